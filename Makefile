@@ -13,6 +13,8 @@ RTL := $(sort $(wildcard rtl/*.sv))
 MODEL := $(sort $(wildcard model/*.sv))
 TB := $(sort $(wildcard tb/*.sv))
 MACRO_MODELS := $(sort $(wildcard tb/macros/*.sv))
+KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 TESTS := workload sameflow fullqueue masked skew overload wrap ring reset_core reset_ring reset_both requests
 PERIOD_NS := 9.615
 
@@ -26,15 +28,16 @@ all: place
 
 # Lint the RTL
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	    --top-module $(TOP) $(MACRO_MODELS) $(RTL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD \
+	    --top-module $(TOP) $(MACRO_MODELS) $(CELL_MODELS) $(RTL) 2>&1 | grep -v -e '$(KIT_VERILOG)' ; \
+	    test $${PIPESTATUS[0]} -eq 0
 
 # Build and run every bench run in Verilator
 $(BUILD)/sim/Vdbd_tb: $(RTL) $(MODEL) $(TB) $(MACRO_MODELS)
 	mkdir -p $(BUILD)/sim
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module dbd_tb -Mdir $(BUILD)/sim -o Vdbd_tb \
-	    $(MACRO_MODELS) $(RTL) $(MODEL) $(TB) > $(BUILD)/sim/build.log
+	    -Wno-TIMESCALEMOD --top-module dbd_tb -Mdir $(BUILD)/sim -o Vdbd_tb \
+	    $(MACRO_MODELS) $(CELL_MODELS) $(RTL) $(MODEL) $(TB) > $(BUILD)/sim/build.log 2>&1
 
 sim: $(BUILD)/sim/Vdbd_tb
 	fail=0; pass=0; \

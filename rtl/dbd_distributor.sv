@@ -1,0 +1,541 @@
+// Channel distributor of one RF port
+
+module dbd_distributor #(
+  parameter int CHANNELS = 64,
+  parameter int PORT = 0,
+  parameter int PORT_CHANNELS = CHANNELS / 2
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic              cfg_enable,
+  input  logic              sweep_done,
+  input  logic [63:0]       cfg_ch_enable,
+  input  logic [64*32-1:0]  cfg_group_mask,
+  input  logic              group_mask_write,
+  input  logic [5:0]        group_mask_write_group,
+  input  logic              credit_load,
+  input  logic [5:0]        credit_load_channel,
+  input  logic [7:0]        credit_load_value,
+
+  input  logic              credit_valid,
+  input  logic [5:0]        credit_channel,
+  input  logic [3:0]        credit_count,
+
+  input  logic              deq_valid,
+  input  logic [5:0]        deq_channel,
+  input  logic [13:0]       deq_length,
+  input  logic              time_tick,
+
+  input  logic              mask_valid,
+  input  logic              mask_from_candidate,
+  input  logic              mask_load,
+  input  logic [5:0]        mask_group,
+  input  logic [13:0]       mask_length,
+  input  logic [16:0]       mask_offset,
+  input  logic              horizon_enable,
+  input  logic [20:0]       horizon_limit,
+  input  logic              forward_enable,
+  input  logic [20:0]       forward_limit,
+  input  logic              hold_check,
+
+  input  logic              candidate_valid,
+  input  logic [9:0]        candidate_flow,
+  input  logic [13:0]       candidate_length,
+  input  logic [23:0]       candidate_handle,
+  input  logic [15:0]       candidate_sequence,
+  input  logic [5:0]        candidate_group,
+  input  logic              candidate_flow_enabled,
+  input  logic              candidate_recheck,
+
+  output logic              charge,
+  output logic              discard,
+  output logic              hold_request,
+
+  output logic              pick_valid,
+  output logic [5:0]        pick_channel,
+  output logic [9:0]        pick_flow,
+  output logic [13:0]       pick_length,
+  output logic [19:0]       pick_lag_before,
+
+  output logic              enq_valid,
+  output logic [5:0]        enq_channel,
+  output logic [63:0]       enq_entry,
+
+  output logic [31:0]       group_ready,
+  output logic [32*5-1:0]   ch_depth,
+  output logic [32*20-1:0]  ch_backlog,
+  output logic [32*8-1:0]   ch_credit,
+
+  output logic              discard_event,
+  output logic              stall_event
+);
+
+  localparam logic PORT_BIT = PORT[0];
+  localparam logic [5:0] WALK_END = 6'(PORT_CHANNELS);
+
+  function automatic logic [31:0] lowest_one32(input logic [31:0] value);
+    logic [31:0] below;
+    below = value << 1;
+    below = below | (below << 1);
+    below = below | (below << 2);
+    below = below | (below << 4);
+    below = below | (below << 8);
+    below = below | (below << 16);
+    return value & ~below;
+  endfunction
+
+  function automatic logic [15:0] lowest_one16(input logic [15:0] value);
+    logic [15:0] below;
+    below = value << 1;
+    below = below | (below << 1);
+    below = below | (below << 2);
+    below = below | (below << 4);
+    below = below | (below << 8);
+    return value & ~below;
+  endfunction
+
+  function automatic logic [4:0] encode32(input logic [31:0] one_hot);
+    logic [4:0] index;
+    index = 5'd0;
+    for (int i = 0; i < 32; i++) begin
+      if (one_hot[i]) begin
+        index = index | 5'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [20:0] clamp_limit(input logic signed [33:0] distance);
+    if (distance <= 34'sd0) begin
+      return 21'd0;
+    end
+    if (distance >= 34'sd1048576) begin
+      return 21'h100000;
+    end
+    return {1'b0, distance[19:0]};
+  endfunction
+
+  function automatic logic [19:0] saturate20(input logic [20:0] value);
+    return value[20] ? 20'hFFFFF : value[19:0];
+  endfunction
+
+  logic [31:0]        exists;
+  logic [31:0]        channel_enable;
+  logic [31:0][31:0]  group_row;
+
+  logic [31:0][4:0]   depth;
+  logic [31:0][15:0]  level;
+  logic [31:0][7:0]   credit;
+  logic [31:0]        credit_ok;
+  logic [31:0][19:0]  lag;
+
+  logic               credit_in_valid;
+  logic [4:0]         credit_in_index;
+  logic [3:0]         credit_in_count;
+
+  logic               mask_port;
+  logic [31:0]        mask_row;
+  logic [31:0]        window_masked;
+  logic [31:0]        eligible_next;
+  logic [31:0]        eligible;
+  logic [20:0]        bound_pick;
+  logic [20:0]        bound_limit;
+  logic               pending_hit;
+  logic [20:0]        pending_limit;
+  logic [14:0]        pair_length;
+  logic [31:0]        hold_bits;
+
+  logic               candidate_port;
+  logic [31:0]        live;
+  logic [15:0]        level_any;
+  logic [15:0]        level_first;
+  logic [31:0]        at_level;
+  logic [31:0]        pick_next;
+  logic [31:0]        take;
+  logic [19:0]        lag_picked;
+  logic               found;
+
+  logic               pick_clk;
+  logic [31:0]        pick_one_hot;
+  logic [23:0]        pick_handle;
+  logic [15:0]        pick_sequence;
+
+  logic [19:0]        raise_value;
+  logic [31:0]        raise;
+  logic [31:0][19:0]  bound;
+  logic [31:0][19:0]  bound_next;
+  logic [4:0]         walk_group;
+  logic [5:0]         walk_channel;
+  logic [19:0]        walk_max;
+  logic [19:0]        walk_sample;
+  logic               walk_abort;
+  logic [19:0]        walk_step;
+  logic [19:0]        walk_raise;
+  logic [19:0]        walk_next;
+  logic               walk_last;
+  logic               walk_cleared;
+  logic               bound_consume;
+  logic [4:0]         bound_group;
+  logic [13:0]        bound_length;
+
+  logic [31:0]        ready_channel;
+
+  // Slice the port's configuration
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      exists[c] = c < PORT_CHANNELS;
+    end
+  end
+
+  assign channel_enable = cfg_ch_enable[PORT*32 +: 32] & exists;
+
+  always_comb begin
+    for (int g = 0; g < 32; g++) begin
+      group_row[g] = cfg_group_mask[(PORT*32 + g)*32 +: 32] & exists;
+    end
+  end
+
+  // Register credit returns
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_in_valid <= 1'b0;
+      credit_in_index <= 5'd0;
+      credit_in_count <= 4'd0;
+    end else begin
+      credit_in_valid <= credit_valid && credit_channel[5] == PORT_BIT;
+      credit_in_index <= credit_channel[4:0];
+      credit_in_count <= credit_count;
+    end
+  end
+
+  // Compute the eligible set
+  assign mask_port = mask_valid && mask_group[5] == PORT_BIT;
+  assign mask_row = group_row[mask_group[4:0]];
+
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      window_masked[c] = (horizon_enable && {1'b0, lag[c]} < horizon_limit)
+                         || (forward_enable && {1'b0, lag[c]} < forward_limit);
+    end
+  end
+
+  assign eligible_next = mask_port ? (mask_row & channel_enable & ~window_masked) : 32'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eligible <= 32'd0;
+    end else if (mask_load) begin
+      eligible <= eligible_next;
+    end
+  end
+
+  // Check the group bound for a same-flow follower
+  // The bound term covers every channel the predecessor in the pick stage
+  // can take. The pending term covers the charge of the last edge, which
+  // reaches the bound registers only on the next edge.
+  assign bound_limit = clamp_limit($signed({13'd0, bound_pick}) - $signed({17'd0, mask_offset}));
+  assign pending_hit = pick_valid && |(mask_row & pick_one_hot);
+  assign pending_limit = clamp_limit($signed({14'd0, pick_lag_before})
+                                     + $signed({19'd0, pair_length})
+                                     - $signed({17'd0, mask_offset}));
+
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      hold_bits[c] = eligible_next[c]
+                     && ({1'b0, lag[c]} < bound_limit || (pending_hit && {1'b0, lag[c]} < pending_limit));
+    end
+  end
+
+  assign hold_request = hold_check && mask_port && |hold_bits;
+
+  // Select the shallowest eligible channel
+  // Credit and room are taken from the live flops, because the eligible set
+  // was registered before the previous pick charged. A full channel sits at
+  // no level, so the level terms below also stand for room.
+  assign candidate_port = candidate_valid && candidate_group[5] == PORT_BIT && !candidate_recheck;
+
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      live[c] = eligible[c] && credit_ok[c];
+    end
+    for (int d = 0; d < 16; d++) begin
+      level_any[d] = 1'b0;
+      for (int c = 0; c < 32; c++) begin
+        level_any[d] = level_any[d] || (live[c] && level[c][d]);
+      end
+    end
+  end
+
+  assign level_first = lowest_one16(level_any);
+
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      at_level[c] = live[c] && |(level[c] & level_first);
+    end
+  end
+
+  assign pick_next = lowest_one32(at_level);
+  assign found = |level_any;
+  assign charge = candidate_port && candidate_flow_enabled && found;
+  assign discard = candidate_port && !candidate_flow_enabled;
+  assign take = charge ? pick_next : 32'd0;
+
+  always_comb begin
+    lag_picked = 20'd0;
+    for (int c = 0; c < 32; c++) begin
+      lag_picked = lag_picked | (lag[c] & {20{pick_next[c]}});
+    end
+  end
+
+  // Register the pick
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+      discard_event <= 1'b0;
+      stall_event <= 1'b0;
+    end else begin
+      pick_valid <= charge;
+      discard_event <= discard;
+      stall_event <= candidate_port && candidate_flow_enabled && !found;
+    end
+  end
+
+  dbd_clock_gate u_pick_gate (
+    .clk       (clk),
+    .enable    (charge),
+    .scan_en   (scan_en),
+    .gated_clk (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    pick_one_hot <= pick_next;
+    pick_channel <= {PORT_BIT, encode32(pick_next)};
+    pick_flow <= candidate_flow;
+    pick_length <= candidate_length;
+    pick_handle <= candidate_handle;
+    pick_sequence <= candidate_sequence;
+    pick_lag_before <= lag_picked;
+  end
+
+  assign enq_valid = pick_valid;
+  assign enq_channel = pick_valid ? pick_channel : 6'd0;
+  assign enq_entry = pick_valid ? {pick_handle, pick_length, pick_sequence, pick_flow} : 64'd0;
+
+  // Update the per-channel state
+  for (genvar c = 0; c < 32; c++) begin : g_channel
+    if (c < PORT_CHANNELS) begin : g_present
+      logic        dequeue;
+      logic        refill;
+      logic        reload;
+      logic        drain;
+      logic        drain_lag;
+      logic        grow;
+      logic        shrink;
+      logic [4:0]  depth_q;
+      logic [15:0] level_q;
+      logic [15:0] level_down;
+      logic        credit_ok_q;
+      logic [8:0]  credit_sum;
+      logic [8:0]  credit_less;
+      logic [7:0]  credit_keep;
+      logic [7:0]  credit_take;
+      logic [7:0]  credit_q;
+      logic [19:0] lag_keep;
+      logic [19:0] lag_take;
+      logic [19:0] lag_q;
+      logic [19:0] unsent_q;
+      logic [20:0] unsent_grow;
+      logic [19:0] unsent_keep;
+
+      assign dequeue = deq_valid && deq_channel == {PORT_BIT, 5'(c)};
+      assign refill = credit_in_valid && credit_in_index == 5'(c) && channel_enable[c];
+      assign reload = credit_load && credit_load_channel == {PORT_BIT, 5'(c)};
+      assign drain = time_tick && unsent_q != 20'd0;
+      assign drain_lag = drain && lag_q != 20'd0;
+
+      // Step the depth and its level
+      // The level code is shifted rather than decoded from the new depth,
+      // so the pick only drives the final multiplexers.
+      assign grow = take[c] && !dequeue;
+      assign shrink = dequeue && !take[c] && !level_q[0];
+      assign level_down = depth_q[4] ? 16'h8000 : {1'b0, level_q[15:1]};
+
+      // Add returns and take the charge
+      assign credit_sum = {1'b0, credit_q} + (refill ? {5'd0, credit_in_count} : 9'd0);
+      assign credit_less = credit_sum - 9'd1;
+      assign credit_keep = credit_sum[8] ? 8'hFF : credit_sum[7:0];
+      assign credit_take = credit_less[8] ? 8'hFF : credit_less[7:0];
+
+      // Charge and drain the backlog
+      assign lag_keep = lag_q - {19'd0, drain_lag};
+      assign lag_take = saturate20({1'b0, lag_q} + {7'd0, candidate_length} - {20'd0, drain_lag});
+      assign unsent_grow = {1'b0, unsent_q} + {7'd0, deq_length} - {20'd0, drain};
+      assign unsent_keep = unsent_q - {19'd0, drain};
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          depth_q <= 5'd0;
+          level_q <= 16'd1;
+          credit_q <= 8'd0;
+          credit_ok_q <= 1'b0;
+          lag_q <= 20'd0;
+          unsent_q <= 20'd0;
+        end else begin
+          if (grow) begin
+            depth_q <= depth_q + 5'd1;
+            level_q <= {level_q[14:0], 1'b0};
+          end else if (shrink) begin
+            depth_q <= depth_q - 5'd1;
+            level_q <= level_down;
+          end
+          if (reload) begin
+            credit_q <= credit_load_value;
+            credit_ok_q <= credit_load_value != 8'd0;
+          end else if (take[c]) begin
+            credit_q <= credit_take;
+            credit_ok_q <= credit_take != 8'd0;
+          end else begin
+            credit_q <= credit_keep;
+            credit_ok_q <= credit_keep != 8'd0;
+          end
+          lag_q <= take[c] ? lag_take : lag_keep;
+          unsent_q <= dequeue ? saturate20(unsent_grow) : unsent_keep;
+        end
+      end
+
+      assign depth[c] = depth_q;
+      assign level[c] = level_q;
+      assign credit[c] = credit_q;
+      assign credit_ok[c] = credit_ok_q;
+      assign lag[c] = lag_q;
+    end else begin : g_absent
+      assign depth[c] = 5'd0;
+      assign level[c] = 16'd0;
+      assign credit[c] = 8'd0;
+      assign credit_ok[c] = 1'b0;
+      assign lag[c] = 20'd0;
+    end
+  end
+
+  // Raise the group bounds after a charge
+  assign raise_value = saturate20({1'b0, pick_lag_before} + {7'd0, pick_length});
+
+  always_comb begin
+    for (int g = 0; g < 32; g++) begin
+      raise[g] = pick_valid && |(group_row[g] & pick_one_hot);
+    end
+  end
+
+  // Walk one group at a time for its exact maximum
+  // Each channel's lag is sampled into a register and folded in on the next
+  // cycle, and the bound is installed one cycle after the last sample.
+  // Raises seen during the walk are folded in as well, so the installed
+  // value still covers a channel charged after the walk had passed it.
+  assign walk_last = walk_channel == WALK_END;
+  assign walk_step = (!walk_last && group_row[walk_group][walk_channel[4:0]]) ? lag[walk_channel[4:0]] : 20'd0;
+  assign walk_raise = raise[walk_group] ? raise_value : 20'd0;
+  assign walk_cleared = group_mask_write && group_mask_write_group == {PORT_BIT, walk_group};
+
+  always_comb begin
+    walk_next = walk_max;
+    if (walk_sample > walk_next) begin
+      walk_next = walk_sample;
+    end
+    if (walk_raise > walk_next) begin
+      walk_next = walk_raise;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_group <= 5'd0;
+      walk_channel <= 6'd0;
+      walk_max <= 20'd0;
+      walk_sample <= 20'd0;
+      walk_abort <= 1'b0;
+    end else if (walk_last) begin
+      walk_group <= walk_group + 5'd1;
+      walk_channel <= 6'd0;
+      walk_max <= 20'd0;
+      walk_sample <= 20'd0;
+      walk_abort <= 1'b0;
+    end else begin
+      walk_channel <= walk_channel + 6'd1;
+      walk_max <= walk_next;
+      walk_sample <= walk_step;
+      walk_abort <= walk_abort || walk_cleared;
+    end
+  end
+
+  // Update the group bounds
+  // A mask write sets the bound to all ones until the walk has measured
+  // the group again, because the new member's lag is not yet covered.
+  always_comb begin
+    for (int g = 0; g < 32; g++) begin
+      if (group_mask_write && group_mask_write_group == {PORT_BIT, 5'(g)}) begin
+        bound_next[g] = 20'hFFFFF;
+      end else if (walk_last && !walk_abort && walk_group == 5'(g)) begin
+        bound_next[g] = walk_next;
+      end else if (raise[g] && raise_value > bound[g]) begin
+        bound_next[g] = raise_value;
+      end else begin
+        bound_next[g] = bound[g];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bound <= '0;
+    end else begin
+      bound <= bound_next;
+    end
+  end
+
+  // Precompute the bound plus length of the next candidate
+  assign bound_consume = mask_load && !mask_from_candidate;
+  assign bound_group = bound_consume ? mask_group[4:0] : candidate_group[4:0];
+  assign bound_length = bound_consume ? mask_length : candidate_length;
+
+  // Register the bound and the length pair
+  // Once the candidate charges, its length and the next candidate's length
+  // are the pair that the follower's pending term adds.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bound_pick <= 21'd0;
+      pair_length <= 15'd0;
+    end else begin
+      bound_pick <= {1'b0, bound_next[bound_group]} + {7'd0, bound_length};
+      pair_length <= {1'b0, candidate_length} + {1'b0, bound_length};
+    end
+  end
+
+  // Report groups with room and credit
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      ready_channel[c] = channel_enable[c] && credit[c] >= 8'd8 && depth[c] <= 5'd8;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_ready <= 32'd0;
+    end else begin
+      for (int g = 0; g < 32; g++) begin
+        group_ready[g] <= cfg_enable && sweep_done && |(group_row[g] & ready_channel);
+      end
+    end
+  end
+
+  // Export the channel state
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      ch_depth[c*5 +: 5] = depth[c];
+      ch_backlog[c*20 +: 20] = lag[c];
+      ch_credit[c*8 +: 8] = credit[c];
+    end
+  end
+
+endmodule
