@@ -117,6 +117,19 @@ module dbd_distributor #(
     return {1'b0, distance[19:0]};
   endfunction
 
+  // Subtract one with a prefix OR, because synthesis otherwise builds a
+  // 20-stage borrow chain. Bits up to the lowest one flip.
+  function automatic logic [19:0] decrement20(input logic [19:0] value);
+    logic [19:0] below;
+    below = value << 1;
+    below = below | (below << 1);
+    below = below | (below << 2);
+    below = below | (below << 4);
+    below = below | (below << 8);
+    below = below | (below << 16);
+    return value ^ ~below;
+  endfunction
+
   function automatic logic [19:0] saturate20(input logic [20:0] value);
     return value[20] ? 20'hFFFFF : value[19:0];
   endfunction
@@ -146,15 +159,18 @@ module dbd_distributor #(
   logic [20:0]        pending_limit;
   logic [14:0]        pair_length;
   logic [31:0]        hold_bits;
+  logic [31:0]        hold_seen;
 
   logic               candidate_port;
   logic [31:0]        live;
   logic [15:0]        level_any;
   logic [15:0]        level_first;
-  logic [31:0]        at_level;
+  logic [15:0][31:0]  level_lowest;
   logic [31:0]        pick_next;
   logic [31:0]        take;
   logic [19:0]        lag_picked;
+  logic [31:0][19:0]  lag_raised;
+  logic [19:0]        raise_picked;
   logic               found;
 
   logic               pick_clk;
@@ -163,6 +179,7 @@ module dbd_distributor #(
   logic [15:0]        pick_sequence;
 
   logic [19:0]        raise_value;
+  logic [19:0]        pick_raise;
   logic [31:0]        raise;
   logic [31:0][19:0]  bound;
   logic [31:0][19:0]  bound_next;
@@ -177,7 +194,8 @@ module dbd_distributor #(
   logic               walk_last;
   logic               walk_cleared;
   logic               bound_consume;
-  logic [4:0]         bound_group;
+  logic [20:0]        bound_head;
+  logic [20:0]        bound_candidate;
   logic [13:0]        bound_length;
 
   logic [31:0]        ready_channel;
@@ -248,7 +266,18 @@ module dbd_distributor #(
     end
   end
 
-  assign hold_request = hold_check && mask_port && |hold_bits;
+  // Register the hold bits
+  // The OR of the bits is taken in the next cycle, when the follower is the
+  // candidate, so the per-channel compares end on a flop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_seen <= 32'd0;
+    end else begin
+      hold_seen <= (hold_check && mask_port) ? hold_bits : 32'd0;
+    end
+  end
+
+  assign hold_request = |hold_seen;
 
   // Select the shallowest eligible channel
   // Credit and room are taken from the live flops, because the eligible set
@@ -268,24 +297,39 @@ module dbd_distributor #(
     end
   end
 
-  assign level_first = lowest_one16(level_any);
-
+  // Find the lowest channel of every level beside the level search
+  // The per-level choice runs in parallel with the search for the lowest
+  // level, which then only selects, to shorten the select-and-charge loop.
   always_comb begin
-    for (int c = 0; c < 32; c++) begin
-      at_level[c] = live[c] && |(level[c] & level_first);
+    for (int d = 0; d < 16; d++) begin
+      logic [31:0] at_level;
+      for (int c = 0; c < 32; c++) begin
+        at_level[c] = live[c] && level[c][d];
+      end
+      level_lowest[d] = lowest_one32(at_level);
     end
   end
 
-  assign pick_next = lowest_one32(at_level);
+  assign level_first = lowest_one16(level_any);
+
+  always_comb begin
+    pick_next = 32'd0;
+    for (int d = 0; d < 16; d++) begin
+      pick_next = pick_next | (level_lowest[d] & {32{level_first[d]}});
+    end
+  end
+
   assign found = |level_any;
   assign charge = candidate_port && candidate_flow_enabled && found;
   assign discard = candidate_port && !candidate_flow_enabled;
-  assign take = charge ? pick_next : 32'd0;
+  assign take = (candidate_port && candidate_flow_enabled) ? pick_next : 32'd0;
 
   always_comb begin
     lag_picked = 20'd0;
+    raise_picked = 20'd0;
     for (int c = 0; c < 32; c++) begin
       lag_picked = lag_picked | (lag[c] & {20{pick_next[c]}});
+      raise_picked = raise_picked | (lag_raised[c] & {20{pick_next[c]}});
     end
   end
 
@@ -317,6 +361,7 @@ module dbd_distributor #(
     pick_handle <= candidate_handle;
     pick_sequence <= candidate_sequence;
     pick_lag_before <= lag_picked;
+    pick_raise <= raise_picked;
   end
 
   assign enq_valid = pick_valid;
@@ -343,6 +388,7 @@ module dbd_distributor #(
       logic [7:0]  credit_take;
       logic [7:0]  credit_q;
       logic [19:0] lag_keep;
+      logic [20:0] lag_sum;
       logic [19:0] lag_take;
       logic [19:0] lag_q;
       logic [19:0] unsent_q;
@@ -369,10 +415,11 @@ module dbd_distributor #(
       assign credit_take = credit_less[8] ? 8'hFF : credit_less[7:0];
 
       // Charge and drain the backlog
-      assign lag_keep = lag_q - {19'd0, drain_lag};
-      assign lag_take = saturate20({1'b0, lag_q} + {7'd0, candidate_length} - {20'd0, drain_lag});
+      assign lag_keep = drain_lag ? decrement20(lag_q) : lag_q;
+      assign lag_sum = {1'b0, lag_q} + {7'd0, candidate_length};
+      assign lag_take = saturate20(lag_sum - {20'd0, drain_lag});
       assign unsent_grow = {1'b0, unsent_q} + {7'd0, deq_length} - {20'd0, drain};
-      assign unsent_keep = unsent_q - {19'd0, drain};
+      assign unsent_keep = drain ? decrement20(unsent_q) : unsent_q;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -410,17 +457,21 @@ module dbd_distributor #(
       assign credit[c] = credit_q;
       assign credit_ok[c] = credit_ok_q;
       assign lag[c] = lag_q;
+      assign lag_raised[c] = saturate20(lag_sum);
     end else begin : g_absent
       assign depth[c] = 5'd0;
       assign level[c] = 16'd0;
       assign credit[c] = 8'd0;
       assign credit_ok[c] = 1'b0;
       assign lag[c] = 20'd0;
+      assign lag_raised[c] = 20'd0;
     end
   end
 
   // Raise the group bounds after a charge
-  assign raise_value = saturate20({1'b0, pick_lag_before} + {7'd0, pick_length});
+  // The raise is the picked channel's lag plus length, summed beside the
+  // pick and registered with it, so no adder precedes the bound compare.
+  assign raise_value = pick_raise;
 
   always_comb begin
     for (int g = 0; g < 32; g++) begin
@@ -495,8 +546,11 @@ module dbd_distributor #(
   end
 
   // Precompute the bound plus length of the next candidate
+  // Both choices are formed and the consume decision, which comes late from
+  // the pick, selects one.
   assign bound_consume = mask_load && !mask_from_candidate;
-  assign bound_group = bound_consume ? mask_group[4:0] : candidate_group[4:0];
+  assign bound_head = {1'b0, bound_next[mask_group[4:0]]} + {7'd0, mask_length};
+  assign bound_candidate = {1'b0, bound_next[candidate_group[4:0]]} + {7'd0, candidate_length};
   assign bound_length = bound_consume ? mask_length : candidate_length;
 
   // Register the bound and the length pair
@@ -507,7 +561,7 @@ module dbd_distributor #(
       bound_pick <= 21'd0;
       pair_length <= 15'd0;
     end else begin
-      bound_pick <= {1'b0, bound_next[bound_group]} + {7'd0, bound_length};
+      bound_pick <= bound_consume ? bound_head : bound_candidate;
       pair_length <= {1'b0, candidate_length} + {1'b0, bound_length};
     end
   end

@@ -77,17 +77,19 @@ module dbd_skew_tracker (
   localparam logic signed [31:0] EXPIRY_DISTANCE = 32'sd524288;
   localparam logic signed [31:0] SCRUB_DISTANCE = 32'sd1048576;
 
-  function automatic logic [20:0] clamp_limit(input logic signed [33:0] distance);
-    if (distance <= 34'sd0) begin
+  // The distance is the relative horizon less the offset. A negative
+  // relative value masks nothing, and otherwise the 32-bit difference cannot
+  // wrap, so its own sign and upper bits decide the clamp.
+  function automatic logic [20:0] clamp_limit(input logic [31:0] relative, input logic [31:0] distance);
+    if (relative[31] || distance[31]) begin
       return 21'd0;
     end
-    if (distance >= 34'sd1048576) begin
+    if (|distance[30:20]) begin
       return 21'h100000;
     end
     return {1'b0, distance[19:0]};
   endfunction
 
-  logic [15:0] time_fraction;
   logic [16:0] fraction_sum;
 
   logic        sweeping;
@@ -158,19 +160,18 @@ module dbd_skew_tracker (
   logic        consume;
   logic        charged;
 
-  logic [9:0]  mask_flow;
-  logic        mask_merged;
-  logic [31:0] head_relative;
-  logic [31:0] candidate_relative;
+  logic        candidate_entered;
+  logic [1:0]  mask_source;
+  logic [2:0][9:0]  source_flow;
+  logic [2:0][31:0] source_horizon;
+  logic [2:0][16:0] source_offset;
+  logic [2:0]       source_horizon_enable;
+  logic [2:0][20:0] source_horizon_limit;
+  logic [2:0]       source_forward_enable;
+  logic [2:0][20:0] source_forward_limit;
   logic [31:0] merged_relative;
-  logic signed [33:0] head_distance;
-  logic signed [33:0] candidate_distance;
-  logic signed [33:0] merged_distance;
-  logic signed [33:0] horizon_distance;
-  logic        horizon_expired;
-  logic        forward_hit;
+  logic        merged_stale;
   logic [31:0] forward_relative;
-  logic signed [33:0] forward_distance;
   logic        forward_expired;
 
   logic [1:0]  access_state;
@@ -183,7 +184,7 @@ module dbd_skew_tracker (
   logic [1:0]  scrub_phase;
   logic [9:0]  scrub_index;
   logic        scrub_cancel;
-  logic [8:0]  scrub_wait;
+  logic [12:0] scrub_wait;
   logic        scrub_free;
   logic        scrub_step;
   logic        scrub_hazard;
@@ -200,16 +201,23 @@ module dbd_skew_tracker (
   logic [31:0] port_din;
 
   // Advance the channel time
-  assign fraction_sum = {1'b0, time_fraction} + {1'b0, cfg_line_rate};
+  // The register holds the fraction already summed with the rate, so the
+  // tick that every channel's drain waits on leaves a flop. A LINE_RATE
+  // write therefore reaches the tick one cycle later. The reset value is
+  // the fraction 0 plus the reset rate.
   assign time_tick = fraction_sum[16] && !time_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       channel_time <= 32'd0;
-      time_fraction <= 16'd0;
+      fraction_sum <= 17'd4380;
     end else begin
       channel_time <= time_load ? time_load_value : channel_time + {31'd0, time_tick};
-      time_fraction <= time_load ? 16'd0 : fraction_sum[15:0];
+      if (time_load) begin
+        fraction_sum <= {1'b0, cfg_line_rate};
+      end else begin
+        fraction_sum <= {1'b0, fraction_sum[15:0]} + {1'b0, cfg_line_rate};
+      end
     end
   end
 
@@ -343,24 +351,29 @@ module dbd_skew_tracker (
   end
 
   // Track the candidate in the pick stage
+  // The distributors register their hold bits at the consume edge and raise
+  // hold_request in the candidate's first cycle. The recheck is decided there
+  // from flops, which keeps the compare tree out of the consume logic.
+  assign candidate_recheck = candidate_entered && |hold_request;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
-      candidate_recheck <= 1'b0;
+      candidate_entered <= 1'b0;
       candidate_stalled <= 1'b0;
       hold_event <= 1'b0;
     end else begin
-      hold_event <= consume && |hold_request;
+      hold_event <= candidate_recheck;
       if (consume) begin
         candidate_valid <= 1'b1;
-        candidate_recheck <= |hold_request;
+        candidate_entered <= 1'b1;
         candidate_stalled <= 1'b0;
       end else if (leave) begin
         candidate_valid <= 1'b0;
-        candidate_recheck <= 1'b0;
+        candidate_entered <= 1'b0;
         candidate_stalled <= 1'b0;
       end else if (candidate_valid) begin
-        candidate_recheck <= 1'b0;
+        candidate_entered <= 1'b0;
         candidate_stalled <= !candidate_recheck;
       end
     end
@@ -415,7 +428,6 @@ module dbd_skew_tracker (
   // A stalled or rechecked candidate takes the mask logic for the cycle,
   // and the head waits.
   assign mask_valid = mask_from_candidate || head_valid;
-  assign mask_flow = mask_from_candidate ? candidate_flow : head_flow;
   assign mask_group = mask_from_candidate ? candidate_group : head_group;
   assign mask_length = mask_from_candidate ? candidate_length : head_length;
   assign mask_offset = mask_from_candidate ? candidate_offset : head_offset;
@@ -426,40 +438,64 @@ module dbd_skew_tracker (
   // Compute the window limits
   // A channel is masked when its lag is below a limit, and the limits are
   // the distances H - T - W - L, one for the stored horizon and one for the
-  // arrival of a same-flow descriptor charged on the last edge. The stored
-  // horizon is taken from the head, the candidate or the write-back
-  // register, and each distance is formed before the choice.
-  assign head_relative = head_horizon - channel_time;
-  assign candidate_relative = candidate_horizon - channel_time;
+  // arrival of a same-flow descriptor charged on the last edge. Each mask
+  // source (candidate, skid, flow result) gets its own limits from its own
+  // registers and the source is chosen last, so the selects never wait on
+  // the adders.
+  assign source_flow = {result_flow, skid_flow, candidate_flow};
+  assign source_horizon = {result_horizon, skid_horizon, candidate_horizon};
+  assign source_offset = {result_offset, skid_offset, candidate_offset};
+
   assign merged_relative = stage5_horizon - channel_time;
-  assign head_distance = $signed({{2{head_relative[31]}}, head_relative}) - $signed({17'd0, head_offset});
-  assign candidate_distance = $signed({{2{candidate_relative[31]}}, candidate_relative})
-                              - $signed({17'd0, candidate_offset});
-  assign merged_distance = $signed({{2{merged_relative[31]}}, merged_relative}) - $signed({17'd0, mask_offset});
-  assign mask_merged = stage5_valid && stage5_flow == mask_flow;
-
-  always_comb begin
-    if (mask_merged) begin
-      horizon_expired = $signed(merged_relative) > EXPIRY_DISTANCE;
-      horizon_distance = merged_distance;
-    end else if (mask_from_candidate) begin
-      horizon_expired = $signed(candidate_relative) > EXPIRY_DISTANCE;
-      horizon_distance = candidate_distance;
-    end else begin
-      horizon_expired = $signed(head_relative) > EXPIRY_DISTANCE;
-      horizon_distance = head_distance;
-    end
-  end
-
-  assign forward_hit = stage4_valid && stage4_flow == mask_flow;
+  assign merged_stale = $signed(merged_relative) > EXPIRY_DISTANCE;
   assign forward_relative = stage4_gap + {12'd0, stage4_lag};
   assign forward_expired = $signed(forward_relative) > EXPIRY_DISTANCE;
-  assign forward_distance = $signed({{2{forward_relative[31]}}, forward_relative}) - $signed({17'd0, mask_offset});
 
-  assign horizon_enable = !horizon_expired && !(forward_hit && forward_expired);
-  assign forward_enable = forward_hit && !forward_expired;
-  assign horizon_limit = clamp_limit(horizon_distance);
-  assign forward_limit = clamp_limit(forward_distance);
+  for (genvar s = 0; s < 3; s++) begin : g_source
+    logic        stage5_hit;
+    logic        stage4_hit;
+    logic [31:0] own_relative;
+    logic [31:0] own_distance;
+    logic [31:0] merged_distance;
+    logic [31:0] forward_distance;
+    logic [20:0] own_limit;
+    logic [20:0] merged_limit;
+
+    assign stage5_hit = stage5_valid && stage5_flow == source_flow[s];
+    assign stage4_hit = stage4_valid && stage4_flow == source_flow[s];
+
+    assign own_relative = source_horizon[s] - channel_time;
+    assign own_distance = source_horizon[s] - channel_time - {15'd0, source_offset[s]};
+    assign merged_distance = stage5_horizon - channel_time - {15'd0, source_offset[s]};
+    assign forward_distance = stage4_gap + {12'd0, stage4_lag} - {15'd0, source_offset[s]};
+
+    assign own_limit = clamp_limit(own_relative, own_distance);
+    assign merged_limit = clamp_limit(merged_relative, merged_distance);
+
+    // Prefer the write-back register to the source's own copy
+    always_comb begin
+      if (stage5_hit) begin
+        source_horizon_enable[s] = !merged_stale;
+        source_horizon_limit[s] = merged_limit;
+      end else begin
+        source_horizon_enable[s] = !($signed(own_relative) > EXPIRY_DISTANCE);
+        source_horizon_limit[s] = own_limit;
+      end
+      if (stage4_hit && forward_expired) begin
+        source_horizon_enable[s] = 1'b0;
+      end
+    end
+
+    assign source_forward_enable[s] = stage4_hit && !forward_expired;
+    assign source_forward_limit[s] = clamp_limit(forward_relative, forward_distance);
+  end
+
+  // Select the limits of the mask source
+  assign mask_source = mask_from_candidate ? 2'd0 : (skid_valid ? 2'd1 : 2'd2);
+  assign horizon_enable = source_horizon_enable[mask_source];
+  assign horizon_limit = source_horizon_limit[mask_source];
+  assign forward_enable = source_forward_enable[mask_source];
+  assign forward_limit = source_forward_limit[mask_source];
 
   // Serve register access to the window records
   assign access_pending = mem_req_valid && mem_req_target == 2'd2 && access_state == ACCESS_IDLE;
@@ -529,16 +565,16 @@ module dbd_skew_tracker (
       scrub_phase <= SCRUB_READ;
       scrub_index <= 10'd0;
       scrub_cancel <= 1'b0;
-      scrub_wait <= 9'd0;
+      scrub_wait <= 13'd0;
     end else if (!sweeping) begin
       if (scrub_step) begin
         scrub_phase <= SCRUB_READ;
         scrub_index <= scrub_index + 10'd1;
         scrub_cancel <= 1'b0;
-        scrub_wait <= 9'd0;
+        scrub_wait <= 13'd0;
       end else begin
-        if (!scrub_wait[8]) begin
-          scrub_wait <= scrub_wait + 9'd1;
+        if (!scrub_wait[12]) begin
+          scrub_wait <= scrub_wait + 13'd1;
         end
         case (scrub_phase)
           SCRUB_READ: begin
@@ -568,7 +604,7 @@ module dbd_skew_tracker (
     end
   end
 
-  assign slot_request = (access_pending && !issue_access) || scrub_wait[8];
+  assign slot_request = (access_pending && !issue_access) || scrub_wait[12];
 
   // Arbitrate port 0 of the window macros
   always_comb begin
