@@ -1,7 +1,7 @@
 // Channel-bonding distributor top
 
 module dbd_top #(
-  parameter int         CHANNELS  = 64,
+  parameter int         CHANNELS  = 32,
   parameter logic [7:0] RING_NODE = 8'h10
 ) (
   input  logic         core_clk,
