@@ -1,0 +1,257 @@
+Protocol models
+===============
+
+The ordering rule of the block is model-checked in Murphi beside the RTL. Two models
+cover it. The message model follows one bonded flow from the distributor over the
+channels' queues and lines into the cable modem's resequencer. The pipeline model
+follows the descriptor pipeline cycle by cycle, with its tables, bypasses, forwarding,
+group bound and hold rule. Both are checked exhaustively by rumur at the sizes below.
+
+You run both models with ``make model``, or directly with ``model/murphi/run.sh``. The
+script builds each verifier into ``build/murphi/``, runs it with 4 threads and a limit of
+300 s, and exits non-zero when a model reports an error, runs out of time or ends
+without a verdict. ``model/murphi/run.sh mutants`` flips each design rule of the models
+in turn (the ``true`` constants at the top of each file) and passes only when every
+flipped rule is caught by the property named for it. Neither command runs in CI.
+
+Message model
+-------------
+
+``model/murphi/dbd_messages.m`` contains one flow of five packets with lengths of one to
+three bytes, three channels in one bonding group, and the resequencer of one modem.
+Each channel has a queue, framer credit, the backlog ``lag`` and the dequeued but
+unsent byte count ``unsent``. Its framer holds up to two fetched packets and sends one
+byte of the first on every byte time. A packet reaches the modem when its last byte has
+been sent, so the arrival time comes from the line and not from the estimate.
+
+The distributor picks the shallowest eligible channel (credit, room, not masked by the
+window, lowest index on a tie) and writes back the horizon as the maximum of the old
+horizon and the picked arrival ``T + lag + L``. Credit is returned when a packet leaves
+the line. The modem accepts the next expected packet, holds later ones, and gives up on
+a hole once a held packet has waited longer than the window, as a DOCSIS resequencer
+does. A packet that arrives after its number was passed, or twice, is an error.
+
+Time is kept relative to the channel-time counter (the horizon is stored as ``H - T``),
+so the state space is finite without a wrap. The model leaves out the pipeline timing,
+a second flow, the token buckets, the counter wrap, the expiry rule and the scrub. A
+second flow would only add backlog, which the varied packet lengths already produce.
+
+.. list-table:: Message model sizes
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Channels, queue depth, framer credit
+     - 3, 2, 3
+   * - Packets fetched ahead by a framer
+     - 2
+   * - Packets, lengths
+     - 5, 1 to 3 bytes
+   * - Resequencing window
+     - 2 bytes of line time
+
+.. list-table:: Message model properties
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - Ownership
+     - Every issued packet is in exactly one place: the distributor, a queue, a framer,
+       held at the modem or delivered (invariant ``ownership``).
+   * - Data
+     - The host receives sequence numbers 0 to 4 once each, and the modem never
+       receives a duplicate or a passed number.
+   * - Order
+     - The host receives every packet in sequence without a gap (assertion in the
+       modem's release). A window violation shows here, because the modem skips the
+       hole.
+   * - Credit
+     - Depth, fetched packets and credit of each channel add up to its credit grant.
+   * - Deadlock
+     - From every reachable state all five packets can still be delivered (liveness),
+       and no state before that is without a successor.
+
+Pipeline model
+--------------
+
+``model/murphi/dbd_pipeline.m`` has one rule per clock cycle. Its parameters choose the
+cycle's inputs: a descriptor or none, a byte tick of the channel-time counter with or
+without the lines draining, and one framer event (a dequeue or a credit return on one
+channel). It contains these tables and registers:
+
+* word B (sequence) and the window record of each flow,
+* depth, credit and backlog of each channel, and the group bound of each group,
+* the ingress, context read, flow result, mask, pick (queue-write) and write-back
+  registers.
+
+The sequence number is read at edge 1 and bypassed from the flow result and mask
+stages, newest first, and written back when the flow result moves to the mask stage.
+The horizon is read at edge 1 and written at edge 5. It is forwarded from the
+queue-write stage and from the register that holds the previous cycle's write, the
+newest match replacing the stage's own value, and the write-back takes the maximum of
+the forwarded horizon and the picked arrival. The pick ANDs the registered eligible set
+with live credit and not-full bits. The follower of a same-flow descriptor in the pick
+stage is held one cycle when the group bound would change its window mask. The group
+bound is raised by every charge, and one group a cycle is recomputed from the lags.
+
+A read of a word that is written on the same edge returns undefined data. The model
+gives it any value of its range, and each value is explored. A descriptor that finds no
+channel waits in the mask stage, and the stages behind it hold.
+
+The model keeps time relative to the counter like the message model, so it leaves out
+the 32-bit wrap, the expiry rule and the scrub. Those are left to the RTL tests of the
+skew tracker. It also leaves out the skid buffer, ``desc_group_ready``, flows whose word A is
+not valid, register access to the SRAMs and the token buckets. A dequeue is taken as
+soon as the entry is written, which is earlier than the header builder can, so every
+real timing is included. The backlog drains on a byte tick by the model's choice, not
+from the queued packets, and saturates at its maximum, as the RTL counter does. Flow 1
+is background traffic. It occupies stages and charges channel 1, but its own sequence
+number and horizon are not tracked. All descriptors are one byte long.
+
+.. list-table:: Pipeline model sizes
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Flows
+     - 2 (flow 0 checked, flow 1 background)
+   * - Channels, queue depth, framer credit
+     - 2, 1, 2
+   * - Bonding groups
+     - flow 0 on channels 0 and 1, flow 1 on channel 1
+   * - Window, backlog range, sequence numbers
+     - 1 byte, 0 to 2 bytes, modulo 3
+
+.. list-table:: Pipeline model properties
+   :header-rows: 1
+
+   * - Property
+     - Check
+   * - Data
+     - Each flow-0 descriptor reaches the pick with the next sequence number, with no
+       duplicate and no skip.
+   * - No lost update
+     - The horizon that a pick writes back is never below the arrival of any earlier
+       descriptor of the flow. This covers the same-flow gaps of 1 to 5 descriptors,
+       with other flows, bubbles and stalls between.
+   * - Window
+     - A descriptor never arrives more than the window ahead of an earlier descriptor of
+       its flow, including the follower of the hold rule.
+   * - Depth and credit
+     - Depth never exceeds the queue and credit never goes below zero.
+   * - Group bound
+     - Every group bound is at least the backlog of each of its channels.
+   * - Deadlock
+     - A descriptor in the pick stage never waits two cycles in a row while a channel of
+       its group has credit, room and an open window, and no state is without a
+       successor.
+
+Results
+-------
+
+.. list-table:: Model results, ``model/murphi/run.sh`` on 2026-12-23, 4 threads
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - Message model
+     - 89,152
+     - 1 s
+     - pass
+   * - Pipeline model
+     - 1,448,586
+     - 105 s
+     - pass
+
+In the same session ``model/murphi/run.sh mutants`` caught all 13 flipped rules. Each
+flipped rule failed the property named beside it in the script.
+
+Decisions made while modelling
+------------------------------
+
+These points are not settled by the descriptor pipeline's description alone. The RTL
+must follow them.
+
+* A read stage that is held captures its address again on every edge, because the
+  macro's read data is undefined one edge after the read. The held read can then meet
+  a write of the same word, which the forwarding covers.
+* The sequence number is written back once, on the edge on which the flow result moves
+  to the mask stage. The bypass is taken by stage (flow result first, then mask), not
+  by the age of the descriptor.
+* Forwarding takes the queue-write stage first, then the write register, then the
+  stage's own value. The queue-write stage already holds the maximum, so the newest
+  match is also the largest.
+* A descriptor held in the flow result or the mask stage takes the forwarded horizon
+  again in every cycle it is held (counterexamples 1 and 2).
+* The group bound recomputation writes the maximum of the recomputed value and the
+  charge of the same cycle (counterexample 4). A walk that spans several cycles must
+  also raise its running maximum with every charge to a channel of the group being
+  walked.
+* The credit and not-full bits at the pick are live, so the eligible set registered
+  at the mask stage holds only the group, enable and window terms.
+
+Counterexamples
+---------------
+
+Cycle numbers count from the edge on which the first descriptor is accepted (edge 0).
+A credit return in cycle *n* means ``credit_valid`` high in the cycle before edge *n*.
+
+1. Held flow result loses a horizon write
+   Flow F is bonded on channels 0 and 1 with a 4,000-byte window, and flow G uses
+   channel 1 alone. Channel 0 holds 8,000 bytes of backlog and has credit. Channel 1
+   is empty with zero credit. The queue manager sends F (1,500 bytes) at edge 0,
+   G (64 bytes) at edge 1 and F (1,500 bytes) at edge 2. A credit return of 2 for
+   channel 1 follows in cycle 8. The first F goes to channel 0 with an arrival of
+   about T + 9,500. G waits in the pick stage from cycle 4 until the credit is counted.
+   The second F formed its flow result at edge 4, before the first F's write, and waits
+   behind G. With forwarding only from the queue-write stage and the write register,
+   both have passed when it reaches the mask stage, so it masks with the stale record,
+   takes channel 1 and lands about 8,000 bytes ahead of the first F.
+   The design must place the second F on channel 0, and F's ``WINDOW`` register must
+   read at least the first F's arrival afterwards. The fix is the refresh rule above.
+
+2. Stalled pick writes back a stale horizon
+   Flow F is bonded on channels 0 and 1 with a 10,000-byte window. Channel 0 holds
+   8,000 bytes of backlog and one credit, and channel 1 is empty with no credit. F is
+   sent at edges 0 and 1 (1,500 bytes each), and channel 1 gets a credit return of 1
+   in cycle 8. The first F takes channel 0. The window is wide enough that the group
+   bound changes no mask, so the second F is not held and enters the mask stage
+   without the first F's arrival. It then waits for credit until cycle 8. Without the
+   refresh it writes back the maximum of its own stale horizon and its arrival on
+   channel 1, so F's ``WINDOW`` register ends near T + 1,500 instead of T + 9,500, and
+   a later F can be placed too early. The design must leave the record at or above the
+   first F's arrival.
+
+3. A framer that lets its line idle breaks the window
+   This case comes from the message model. Flow F is bonded on channels A and B. F's
+   packet n goes to channel A with estimated arrival T + lag + L, and packet n+1 goes to
+   idle channel B just inside the window. If channel A's framer then leaves its line
+   idle while packet n is queued (it sends no header request, or its token bucket is
+   negative), packet n arrives later than its estimate by the idle time. Once that
+   exceeds the window, the modem skips packet n. The arrival estimate is exact only
+   while every channel's line is busy whenever its queue holds a packet. The
+   specification must require that every channel of a bonding group has a token rate
+   of at least the line rate and a framer that keeps a header request outstanding
+   while it has room. Otherwise the window is not guaranteed. A testbench framer must
+   therefore request without gaps in the window tests.
+
+4. Group bound recomputation drops a same-cycle charge
+   When the recomputation of group g writes its result in the cycle in which a channel
+   of g is charged, the charge's raise is overwritten by the older maximum, and the
+   bound falls below that channel's backlog. A later follower is then not held when it
+   must be. No port sequence selects the cycle of the walk, so this case is covered by
+   an RTL assertion that every group bound is at least the backlog of each channel in
+   its group, checked through the random traffic tests. The fix is the maximum rule
+   above.
+
+5. Bytes fetched by a framer but not sent
+   The message model confirms the case of the framer's unsent bytes. Without the
+   ``unsent`` count, a channel whose framer has fetched packets ahead looks idle, the
+   next packet of the flow is placed on it, and the modem skips a hole. With the count
+   in the backlog no error is reachable.
+
+The hold rule, the sequence bypass, both forwarding sources, the live credit and
+not-full bits and the refresh of the mask stage are each needed. With any one of them
+removed, the pipeline model finds a failing sequence within 120 s.
