@@ -77,24 +77,28 @@ module dbd_header_builder #(
   localparam logic [15:0][79:0] HCS_MATRIX = hcs_matrix();
   localparam logic [15:0] HCS_CONSTANT = hcs_serial(16'hFFFF, 80'(0)) ^ 16'hFFFF;
 
-  function automatic logic [63:0] prefix_or(input logic [63:0] value);
-    logic [63:0] result;
-    result = value;
-    for (int step = 1; step < 64; step = step * 2) begin
-      result = result | (result << step);
+  function automatic logic [63:0] above(input logic [5:0] position);
+    logic [63:0] mask;
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      mask[bit_index] = 6'(bit_index) > position;
     end
-    return result;
+    return mask;
   endfunction
 
-  function automatic logic [5:0] encode(input logic [63:0] one_hot);
-    logic [5:0] index;
+  // Find the lowest set bit by a tree of two-way selects, so the depth is
+  // one mux per halving rather than a priority chain
+  function automatic logic [6:0] lowest_set(input logic [127:0] value);
+    logic [127:0]      found;
+    logic [127:0][6:0] index;
+    found = value;
     index = '0;
-    for (int position = 0; position < 64; position++) begin
-      if (one_hot[position]) begin
-        index = index | 6'(position);
+    for (int width = 1; width < 128; width = width * 2) begin
+      for (int node = 0; node < 64 / width; node++) begin
+        index[node] = found[2 * node] ? index[2 * node] : index[2 * node + 1] | 7'(width);
+        found[node] = found[2 * node] || found[2 * node + 1];
       end
     end
-    return index;
+    return index[0];
   endfunction
 
   logic                    request_valid;
@@ -103,11 +107,7 @@ module dbd_header_builder #(
 
   logic [63:0]             rotate_mask;
   logic [63:0]             upper;
-  logic [63:0]             upper_covered;
-  logic [63:0]             all_covered;
-  logic [5:0]              upper_winner;
-  logic [5:0]              all_winner;
-  logic                    use_upper;
+  logic [6:0]              winner;
   logic                    pick;
   logic [2:0]              free_slots;
 
@@ -162,6 +162,7 @@ module dbd_header_builder #(
       logic       remove;
       logic [3:0] outstanding;
       logic       busy;
+      logic       pickable;
 
       assign add = request_valid && request_channel == 6'(channel);
       assign remove = pop_valid && pop_channel == 6'(channel);
@@ -189,7 +190,20 @@ module dbd_header_builder #(
         end
       end
 
-      assign eligible[channel] = outstanding != 4'd0 && queue_ready[channel] && tokens_ok[channel] && !busy;
+      // Register the eligibility for the next cycle
+      // Requests enter by their next state, and a pop takes the channel out at
+      // once. Tokens and queue_ready enter a cycle late, which is safe because
+      // both fall only through the channel's own dequeue. Busy is taken before
+      // its clear, so the channel sits out the cycle in which its tokens settle.
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          pickable <= 1'b0;
+        end else begin
+          pickable <= (add || outstanding != 4'd0) && queue_ready[channel] && tokens_ok[channel] && !busy && !remove;
+        end
+      end
+
+      assign eligible[channel] = pickable;
       assign ch_requests[channel * 4 +: 4] = outstanding;
     end else begin : g_absent
       assign eligible[channel] = 1'b0;
@@ -197,14 +211,11 @@ module dbd_header_builder #(
     end
   end
 
-  // Round-robin pick from the channel after the last winner. The search
-  // above the pointer and the wrapped search run side by side.
+  // Round-robin pick from the channel after the last winner
+  // One search runs over the channels above the pointer followed by all
+  // channels, so a wrapped winner needs no second search and select.
   assign upper = eligible & rotate_mask;
-  assign use_upper = |upper;
-  assign upper_covered = prefix_or(upper);
-  assign all_covered = prefix_or(eligible);
-  assign upper_winner = encode(upper & ~(upper_covered << 1));
-  assign all_winner = encode(eligible & ~(all_covered << 1));
+  assign winner = lowest_set({eligible, upper});
 
   // Pick at most every other cycle, and only with a free header slot
   assign pick = !pop_valid && free_slots != 3'd0 && |eligible;
@@ -216,12 +227,9 @@ module dbd_header_builder #(
       rotate_mask <= '0;
     end else begin
       pop_valid <= pick;
-      if (pick && use_upper) begin
-        pop_channel <= upper_winner;
-        rotate_mask <= upper_covered << 1;
-      end else if (pick) begin
-        pop_channel <= all_winner;
-        rotate_mask <= all_covered << 1;
+      if (pick) begin
+        pop_channel <= winner[5:0];
+        rotate_mask <= above(winner[5:0]);
       end
     end
   end

@@ -45,6 +45,7 @@ module dbd_queue #(
   logic [1:0]       access_pair;
   logic             access_word;
   logic [7:0]       access_address;
+  logic [5:0]       access_channel;
   logic             access_pair_busy;
   logic             access_read_conflict;
   logic             access_go;
@@ -62,104 +63,102 @@ module dbd_queue #(
   logic [7:0][31:0] macro_dout1;
 
   // Decode the RF port and bank of each user
+  // The bank is channel index bit 0, so even and odd channels of a port share
+  // the load and every macro holds channels at any channel count.
   always_comb begin
     for (int pair = 0; pair < 4; pair++) begin
-      enq_pair_hit[pair] = enq_valid && enq_channel[5:4] == 2'(pair);
-      pop_pair_hit[pair] = pop_valid && pop_channel[5:4] == 2'(pair);
+      enq_pair_hit[pair] = enq_valid && {enq_channel[5], enq_channel[0]} == 2'(pair);
+      pop_pair_hit[pair] = pop_valid && {pop_channel[5], pop_channel[0]} == 2'(pair);
     end
   end
 
   // Head and tail pointers
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
-    localparam int BANK_CHANNELS = (pair % 2) == 0 ? PORT_CHANNELS : PORT_CHANNELS - 16;
+    logic tail_clk;
+    logic head_clk;
 
-    if (BANK_CHANNELS > 0) begin : g_used
-      logic tail_clk;
-      logic head_clk;
+    // Clock a bank's pointers only when its queues are written or read
+    dbd_clock_gate u_tail_gate (
+      .clk       (clk),
+      .enable    (enq_pair_hit[pair]),
+      .scan_en   (scan_en),
+      .gated_clk (tail_clk)
+    );
 
-      // Clock a bank's pointers only when its queues are written or read
-      dbd_clock_gate u_tail_gate (
-        .clk       (clk),
-        .enable    (enq_pair_hit[pair]),
-        .scan_en   (scan_en),
-        .gated_clk (tail_clk)
-      );
+    dbd_clock_gate u_head_gate (
+      .clk       (clk),
+      .enable    (pop_pair_hit[pair]),
+      .scan_en   (scan_en),
+      .gated_clk (head_clk)
+    );
 
-      dbd_clock_gate u_head_gate (
-        .clk       (clk),
-        .enable    (pop_pair_hit[pair]),
-        .scan_en   (scan_en),
-        .gated_clk (head_clk)
-      );
+    for (genvar index = 0; index < 16; index++) begin : g_channel
+      localparam int PORT_INDEX = index * 2 + pair % 2;
+      localparam int CHANNEL = (pair / 2) * 32 + PORT_INDEX;
 
-      for (genvar index = 0; index < 16; index++) begin : g_channel
-        localparam int CHANNEL = pair * 16 + index;
+      if (PORT_INDEX < PORT_CHANNELS) begin : g_present
+        logic [4:0] tail_count;
+        logic [4:0] head_count;
+        logic       ready;
 
-        if (index < BANK_CHANNELS) begin : g_present
-          logic [4:0] tail_count;
-          logic [4:0] head_count;
-          logic       ready;
-
-          // Advance the tail on the queue write
-          always_ff @(posedge tail_clk or negedge rst_n) begin
-            if (!rst_n) begin
-              tail_count <= '0;
-            end else if (enq_channel[3:0] == 4'(index)) begin
-              tail_count <= tail_count + 5'd1;
-            end
+        // Advance the tail on the queue write
+        always_ff @(posedge tail_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            tail_count <= '0;
+          end else if (enq_channel[4:1] == 4'(index)) begin
+            tail_count <= tail_count + 5'd1;
           end
-
-          // Advance the head on the pop read
-          always_ff @(posedge head_clk or negedge rst_n) begin
-            if (!rst_n) begin
-              head_count <= '0;
-            end else if (pop_channel[3:0] == 4'(index)) begin
-              head_count <= head_count + 5'd1;
-            end
-          end
-
-          // Keep the non-empty flag in a register of its own, so the
-          // arbiter sees a flop output rather than a pointer compare
-          always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-              ready <= 1'b0;
-            end else if (enq_pair_hit[pair] && enq_channel[3:0] == 4'(index)) begin
-              ready <= 1'b1;
-            end else if (pop_pair_hit[pair] && pop_channel[3:0] == 4'(index)) begin
-              ready <= head_count + 5'd1 != tail_count;
-            end
-          end
-
-          assign tail[CHANNEL] = tail_count;
-          assign head[CHANNEL] = head_count;
-          assign queue_ready[CHANNEL] = ready;
-        end else begin : g_absent
-          assign tail[CHANNEL] = '0;
-          assign head[CHANNEL] = '0;
-          assign queue_ready[CHANNEL] = 1'b0;
         end
+
+        // Advance the head on the pop read
+        always_ff @(posedge head_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            head_count <= '0;
+          end else if (pop_channel[4:1] == 4'(index)) begin
+            head_count <= head_count + 5'd1;
+          end
+        end
+
+        // Keep the non-empty flag in a register of its own, so the
+        // arbiter sees a flop output rather than a pointer compare
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            ready <= 1'b0;
+          end else if (enq_pair_hit[pair] && enq_channel[4:1] == 4'(index)) begin
+            ready <= 1'b1;
+          end else if (pop_pair_hit[pair] && pop_channel[4:1] == 4'(index)) begin
+            ready <= head_count + 5'd1 != tail_count;
+          end
+        end
+
+        assign tail[CHANNEL] = tail_count;
+        assign head[CHANNEL] = head_count;
+        assign queue_ready[CHANNEL] = ready;
+      end else begin : g_absent
+        assign tail[CHANNEL] = '0;
+        assign head[CHANNEL] = '0;
+        assign queue_ready[CHANNEL] = 1'b0;
       end
-    end else begin : g_unused
-      assign tail[pair * 16 +: 16] = '0;
-      assign head[pair * 16 +: 16] = '0;
-      assign queue_ready[pair * 16 +: 16] = '0;
     end
   end
 
   // Slot addresses
-  assign enq_address = {enq_channel[3:0], tail[enq_channel][3:0]};
-  assign pop_address = {pop_channel[3:0], head[pop_channel][3:0]};
+  assign enq_address = {enq_channel[4:1], tail[enq_channel][3:0]};
+  assign pop_address = {pop_channel[4:1], head[pop_channel][3:0]};
 
   // Register access on port 0
   assign access_request = mem_req_valid && mem_req_target == 2'd3 && access_state == ACCESS_IDLE;
   assign access_pair = mem_req_addr[10:9];
   assign access_word = mem_req_addr[8];
   assign access_address = mem_req_addr[7:0];
+  assign access_channel = {mem_req_addr[10], mem_req_addr[7:4], mem_req_addr[9]};
   assign access_pair_busy = enq_pair_hit[access_pair];
 
   // A register write never shares an edge with a pop read of the same word,
-  // because the macro leaves that read undefined.
-  assign access_read_conflict = mem_req_write && pop_pair_hit[access_pair] && pop_address == access_address;
+  // because the macro leaves that read undefined. The write waits while its
+  // channel is popped, which covers every word of the channel and compares
+  // only flops. The builder pops one channel at most every fifth cycle.
+  assign access_read_conflict = mem_req_write && pop_valid && pop_channel == access_channel;
 
   assign access_go = access_request && !access_pair_busy && !access_read_conflict;
   assign slot_request = access_request && access_pair_busy;
@@ -218,7 +217,7 @@ module dbd_queue #(
     if (!rst_n) begin
       pop_pair <= '0;
     end else if (pop_valid) begin
-      pop_pair <= pop_channel[5:4];
+      pop_pair <= {pop_channel[5], pop_channel[0]};
     end
   end
 

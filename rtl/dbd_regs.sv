@@ -122,7 +122,7 @@ module dbd_regs #(
   assign is_queue = (reg_req_addr[15:11] == 5'b00100);
   if (PORT_CHANNELS < 32) begin : g_partial_port
     assign channel_exists = (channel[4:0] <= PORT_LIMIT);
-    assign queue_channel_exists = ({reg_req_addr[9], reg_req_addr[7:4]} <= PORT_LIMIT);
+    assign queue_channel_exists = ({reg_req_addr[7:4], reg_req_addr[9]} <= PORT_LIMIT);
   end else begin : g_full_port
     assign channel_exists = 1'b1;
     assign queue_channel_exists = 1'b1;
