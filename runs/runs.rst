@@ -1,0 +1,43 @@
+Runs
+====
+
+Synthesis rows give the slack of the synthesis report, which uses ideal clocks and nets without buffers.
+Each run's record gives the synthesis estimate of the layout beside it. Synthesis does not time hold, and
+it has no routing, so those columns are empty for it. Area includes the 14 SRAM macros (3,232,931 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC count
+     - Area (um2)
+     - Cells
+   * - synth-1
+     - 2026-12-23
+     - 63d86ee, RTL not yet committed
+     - synthesis
+     - -6.029
+     - -20,405.7
+     -
+     -
+     -
+     - 4,284,162
+     - 122,075
+   * - synth-3
+     - 2026-12-23
+     - 0668caa
+     - synthesis
+     - -2.835
+     - -4,986.9
+     -
+     -
+     -
+     - 3,925,235
+     - 81,120
