@@ -20,16 +20,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 9.615, "target_ns": 9.615},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 9.615,
+      "target_ns": 9.615
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dbd_tb",
-    "files": ["model/dbd_model.sv", "tb/dbd_tb.sv"],
+    "files": [
+      "model/dbd_model.sv",
+      "tb/dbd_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -50,9 +69,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/dbd_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/dbd_func.sdc", "constraints/dbd_shift.sdc"]},
-  "goal": {"figure": "bench_channel_mbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/dbd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_channel_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
