@@ -1,0 +1,2335 @@
+// Keelson-DBD top-level testbench
+
+`timescale 1ns/1ps
+
+// Register jobs for the ring master, kept in a class so that the many call sites stay small
+class dbd_ring_jobs;
+  typedef struct {
+    int ticket;
+    bit write;
+    bit raw;
+    logic [15:0] address;
+    logic [31:0] data;
+  } job_t;
+
+  dbd_model_pkg::dbd_model model;
+  job_t jobs [$];
+  int tickets = 0;
+  int finished = 0;
+  logic [31:0] results [int];
+  bit oks [int];
+  int flows_of_group [64][$];
+
+  function new(dbd_model_pkg::dbd_model model);
+    this.model = model;
+  endfunction
+
+  function int push(input bit write, input logic [15:0] address, input logic [31:0] data, input bit raw = 0);
+    job_t job;
+    tickets++;
+    job.ticket = tickets;
+    job.write = write;
+    job.raw = raw;
+    job.address = address;
+    job.data = data;
+    jobs.push_back(job);
+    return tickets;
+  endfunction
+
+  function void write(input logic [15:0] address, input logic [31:0] data);
+    void'(push(1, address, data));
+  endfunction
+
+  function void check(input logic [15:0] address);
+    void'(push(0, address, 0));
+  endfunction
+
+  // Channel configuration, skipping registers that already hold the value
+  function void setup_channel(input int c, input int credit, input int rate, input int bucket, input bit enable);
+    if (model.ch_rate[c] != rate)
+      write(dbd_model_pkg::REG_CH_RATE + 16'(c), rate);
+    if (model.ch_bucket[c] != bucket)
+      write(dbd_model_pkg::REG_CH_BUCKET + 16'(c), bucket);
+    write(dbd_model_pkg::REG_CH_CREDIT + 16'(c), credit);
+    if (model.ch_enable[c] != enable)
+      write(dbd_model_pkg::REG_CH_CONFIG + 16'(c), enable);
+  endfunction
+
+  function void setup_flow(input int flow, input int group, input int window, input int sequence_number,
+                           input bit valid);
+    logic [31:0] word_a;
+    word_a = 0;
+    word_a[19:0] = 20'($urandom);
+    word_a[22:20] = 3'($urandom);
+    word_a[28:23] = group;
+    word_a[29] = 1'($urandom);
+    word_a[30] = valid;
+    write(dbd_model_pkg::REG_FLOW_A + 16'(flow), word_a);
+    write(dbd_model_pkg::REG_FLOW_B + 16'(flow), {16'(window), 16'(sequence_number)});
+    flows_of_group[group].push_back(flow);
+  endfunction
+
+  function void check_channel(input int c);
+    check(dbd_model_pkg::REG_CH_DEPTH + 16'(c));
+    check(dbd_model_pkg::REG_CH_CREDIT + 16'(c));
+    check(dbd_model_pkg::REG_CH_REQUESTS + 16'(c));
+    if (model.line_rate == 0)
+      check(dbd_model_pkg::REG_CH_BACKLOG + 16'(c));
+  endfunction
+endclass
+
+module dbd_tb;
+  import dbd_model_pkg::*;
+
+  localparam real RING_PERIOD = 40.0;
+  localparam int RESET_NS = 160;
+  localparam int SWEEP_CYCLES = 512;
+  localparam int LINE_UNITS = 4380;
+  localparam int MAX_ERRORS = 25;
+
+  localparam int KIND_FORWARD = 0;
+  localparam int KIND_OWN = 1;
+  localparam int KIND_OPTIONAL = 2;
+
+  // Clocks and resets
+  real core_period = 9.615;
+  logic core_clk = 0;
+  logic ring_clk = 0;
+  logic core_rst_n = 1;
+  logic ring_rst_n = 1;
+
+  // Ports
+  logic desc_valid = 0;
+  logic desc_ready;
+  logic [9:0] desc_flow = 0;
+  logic [13:0] desc_length = 0;
+  logic [23:0] desc_handle = 0;
+  logic [63:0] desc_group_ready;
+  logic hreq_valid = 0;
+  logic hreq_ready;
+  logic [5:0] hreq_channel = 0;
+  logic hdr_valid;
+  logic hdr_ready = 0;
+  logic [127:0] hdr_data;
+  logic [5:0] hdr_channel;
+  logic credit_valid = 0;
+  logic [5:0] credit_channel = 0;
+  logic [3:0] credit_count = 0;
+  logic ring_in_valid = 0;
+  logic [15:0] ring_in_data = 0;
+  logic ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [15:0] scan_in = 0;
+  logic [15:0] scan_out;
+
+  dbd_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_flow(desc_flow),
+    .desc_length(desc_length),
+    .desc_handle(desc_handle),
+    .desc_group_ready(desc_group_ready),
+    .hreq_valid(hreq_valid),
+    .hreq_ready(hreq_ready),
+    .hreq_channel(hreq_channel),
+    .hdr_valid(hdr_valid),
+    .hdr_ready(hdr_ready),
+    .hdr_data(hdr_data),
+    .hdr_channel(hdr_channel),
+    .credit_valid(credit_valid),
+    .credit_channel(credit_channel),
+    .credit_count(credit_count),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  dbd_model model;
+  dbd_ring_jobs jobs;
+  string test_name;
+  int seed = 1;
+  int errors = 0;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+  bit exact_mode = 0;
+  bit use_window = 0;
+  bit checks_on = 0;
+
+  // Report a mismatch
+  function automatic void mismatch(input string text);
+    errors++;
+    $display("MISMATCH %0.1f ns, cycle %0d: %s", $realtime, cycle, text);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL (%0d mismatches, stopped)", errors);
+      $error("too many mismatches");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string text);
+    $display("[%0.1f ns] %s: %s", $realtime, test_name, text);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Queue manager
+
+  typedef struct {
+    logic [9:0] flow;
+    logic [13:0] length;
+    int gap;
+    bit force_present;
+  } descriptor_t;
+
+  descriptor_t qm_fifo [$];
+  bit qm_obey = 1;
+  bit qm_generate = 0;
+  int qm_weight [64];
+  int qm_min_length = 64;
+  int qm_max_length = 256;
+  bit qm_busy = 0;
+  descriptor_t qm_current;
+  logic [23:0] qm_handle;
+  int qm_gap_left = 0;
+  int handle_counter = 1;
+  longint valid_cycles = 0;
+  longint accept_cycles = 0;
+  bit enable_requested = 0;
+  longint first_ready_cycle = -1;
+  int last_accept_id = -1;
+  longint last_accept_cycle = -1;
+
+  function automatic logic [23:0] next_handle();
+    logic [23:0] handle;
+    handle = 24'(handle_counter * 24'h9E3779);
+    handle_counter++;
+    return handle;
+  endfunction
+
+  function automatic bit qm_choose(output descriptor_t chosen);
+    int total;
+    int pick;
+    total = 0;
+    for (int g = 0; g < 64; g++)
+      if (jobs.flows_of_group[g].size() > 0 && (!qm_obey || desc_group_ready[g]))
+        total += qm_weight[g];
+    if (total == 0)
+      return 0;
+    pick = $urandom_range(total - 1);
+    for (int g = 0; g < 64; g++)
+      if (jobs.flows_of_group[g].size() > 0 && (!qm_obey || desc_group_ready[g])) begin
+        if (pick < qm_weight[g]) begin
+          chosen.flow = jobs.flows_of_group[g][$urandom_range(jobs.flows_of_group[g].size() - 1)];
+          chosen.length = $urandom_range(qm_max_length, qm_min_length);
+          chosen.gap = 0;
+          chosen.force_present = 0;
+          return 1;
+        end
+        pick -= qm_weight[g];
+      end
+    return 0;
+  endfunction
+
+  task automatic qm_step();
+    logic [5:0] group;
+    bit present;
+
+    // Take the accepted descriptor
+    if (desc_valid && desc_ready && core_rst_n) begin
+      accept_descriptor(desc_flow, desc_length, desc_handle);
+      qm_busy = 0;
+      qm_gap_left = qm_current.gap;
+    end
+    if (desc_valid)
+      valid_cycles++;
+    if (desc_valid && desc_ready && core_rst_n)
+      accept_cycles++;
+
+    // Wait out a gap
+    if (qm_gap_left > 0) begin
+      qm_gap_left--;
+      desc_valid <= 0;
+      return;
+    end
+
+    // Fetch the next descriptor
+    if (!qm_busy) begin
+      if (qm_fifo.size() > 0) begin
+        qm_current = qm_fifo.pop_front();
+        qm_busy = 1;
+      end else if (qm_generate && qm_choose(qm_current))
+        qm_busy = 1;
+      if (qm_busy)
+        qm_handle = next_handle();
+    end
+
+    // Present it only for a group that was ready at the last edge
+    present = 0;
+    if (qm_busy) begin
+      group = model.flow_a[qm_current.flow][28:23];
+      present = !qm_obey || qm_current.force_present || desc_group_ready[group] === 1'b1;
+      if (!present && qm_generate && qm_fifo.size() == 0)
+        qm_busy = 0;
+    end
+    desc_valid <= present;
+    if (present) begin
+      desc_flow <= qm_current.flow;
+      desc_length <= qm_current.length;
+      desc_handle <= qm_handle;
+    end else begin
+      desc_flow <= $urandom;
+      desc_length <= $urandom;
+      desc_handle <= $urandom;
+    end
+  endtask
+
+  function automatic void accept_descriptor(input logic [9:0] flow, input logic [13:0] length,
+                                            input logic [23:0] handle);
+    int id;
+    if (model.handle_to_id.exists(handle))
+      mismatch($sformatf("bench reused handle %h", handle));
+    id = model.accept(flow, length, handle);
+    last_accept_id = id;
+    last_accept_cycle = cycle;
+    if (exact_mode) begin
+      model.waiting.push_back(id);
+      model.settle(use_window);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Framers
+
+  bit framer_auto [64];
+  int framer_limit [64];
+  int framer_outstanding [64];
+  int framer_buffer [64][$];
+  longint framer_line [64];
+  int framer_credit [64];
+  bit framer_returns = 0;
+  int framer_speed = 1;
+  int request_fifo [$];
+  bit request_busy = 0;
+  int request_rr = 0;
+  int credit_rr = 0;
+  int hdr_stall_pct = 0;
+  typedef struct {
+    int channel;
+    int count;
+  } credit_t;
+  credit_t credit_fifo [$];
+
+  // Token and delivery bookkeeping
+  longint model_tokens [64];
+  longint credit_returned [64];
+  bit check_tokens = 1;
+  int token_slack_cycles = 256;
+  int last_id_on [64];
+  longint bytes_on [64];
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_bytes [64];
+  longint window_first [64];
+  longint window_last [64];
+  longint window_last_length [64];
+  int headers_seen = 0;
+  bit hdr_was_stalled = 0;
+  logic [127:0] hdr_stalled_data;
+  logic [5:0] hdr_stalled_channel;
+
+  function automatic bit framer_wants(input int c);
+    int pending;
+    pending = framer_outstanding[c] + framer_buffer[c].size();
+    if (request_busy && hreq_channel == c)
+      pending++;
+    return framer_auto[c] && pending < framer_limit[c] && framer_outstanding[c] < 15;
+  endfunction
+
+  task automatic framer_step();
+    // Take the accepted request
+    if (hreq_valid && hreq_ready && core_rst_n) begin
+      model.header_request(hreq_channel);
+      framer_outstanding[hreq_channel]++;
+      request_busy = 0;
+    end
+
+    // Take the delivered header
+    if (hdr_valid && hdr_ready && core_rst_n)
+      check_header(hdr_channel, hdr_data);
+
+    // Take the returned credit
+    if (credit_valid && core_rst_n) begin
+      if (model.exists(credit_channel) && model.ch_enable[credit_channel])
+        credit_returned[credit_channel] += credit_count;
+      model.credit_return(credit_channel, credit_count);
+      if (exact_mode)
+        model.settle(use_window);
+    end
+
+    // Send on the line and free credit
+    for (int c = 0; c < 64; c++) begin
+      if (framer_buffer[c].size() == 0) begin
+        framer_line[c] = 0;
+        continue;
+      end
+      framer_line[c] += LINE_UNITS * framer_speed;
+      if (framer_line[c] >= (longint'(framer_buffer[c][0]) << 16)) begin
+        framer_line[c] -= longint'(framer_buffer[c][0]) << 16;
+        void'(framer_buffer[c].pop_front());
+        if (framer_returns)
+          framer_credit[c]++;
+      end
+    end
+
+    // Choose the next request
+    if (!request_busy) begin
+      if (request_fifo.size() > 0) begin
+        hreq_channel <= request_fifo.pop_front();
+        request_busy = 1;
+      end else begin
+        for (int k = 0; k < 64; k++) begin
+          int c;
+          c = (request_rr + k) % 64;
+          if (framer_wants(c)) begin
+            hreq_channel <= c;
+            request_busy = 1;
+            request_rr = c + 1;
+            break;
+          end
+        end
+      end
+    end
+    hreq_valid <= request_busy;
+
+    // Choose the next credit return
+    credit_valid <= 0;
+    if (credit_fifo.size() > 0) begin
+      credit_t item;
+      item = credit_fifo.pop_front();
+      credit_valid <= 1;
+      credit_channel <= item.channel;
+      credit_count <= item.count;
+    end else begin
+      for (int k = 0; k < 64; k++) begin
+        int c;
+        c = (credit_rr + k) % 64;
+        if (framer_credit[c] > 0) begin
+          int count;
+          count = framer_credit[c] > 15 ? 15 : framer_credit[c];
+          framer_credit[c] -= count;
+          credit_valid <= 1;
+          credit_channel <= c;
+          credit_count <= count;
+          credit_rr = c + 1;
+          break;
+        end
+      end
+    end
+
+    // Apply back-pressure on the header link
+    hdr_ready <= hdr_stall_pct == 0 || $urandom_range(99) >= hdr_stall_pct;
+  endtask
+
+  // Check one delivered header against the model
+  function automatic void check_header(input logic [5:0] channel, input logic [127:0] data);
+    int id;
+    logic [127:0] expected;
+    int c;
+    c = channel;
+    headers_seen++;
+    if (!model.handle_to_id.exists(data[23:0])) begin
+      mismatch($sformatf("header on channel %0d with unknown handle %h (data %h)", c, data[23:0], data));
+      return;
+    end
+    id = model.handle_to_id[data[23:0]];
+    if (model.packets[id].delivered) begin
+      mismatch($sformatf("second header for descriptor %0d (handle %h) on channel %0d", id, data[23:0], c));
+      return;
+    end
+    if (model.packets[id].lost) begin
+      mismatch($sformatf("header on channel %0d for descriptor %0d, which a core reset cleared", c, id));
+      return;
+    end
+    if (model.packets[id].discard) begin
+      mismatch($sformatf("header on channel %0d for descriptor %0d of an invalid flow", c, id));
+      return;
+    end
+    if (model.requests[c] == 0)
+      mismatch($sformatf("header on channel %0d without an outstanding request", c));
+    else
+      model.requests[c]--;
+    if (framer_outstanding[c] > 0)
+      framer_outstanding[c]--;
+
+    // Channel choice and order
+    if (exact_mode || model.packets[id].channel >= 0) begin
+      if (model.packets[id].channel != c)
+        mismatch($sformatf("descriptor %0d (flow %0d) on channel %0d, expected channel %0d", id,
+                           model.packets[id].flow, c, model.packets[id].channel));
+      else if (model.queue[c].size() == 0 || model.queue[c][0] != id)
+        mismatch($sformatf("channel %0d served descriptor %0d out of queue order (head %0d)", c, id,
+                           model.queue[c].size() ? model.queue[c][0] : -1));
+    end else begin
+      if (!model.in_group(c, model.packets[id].group))
+        mismatch($sformatf("descriptor %0d of group %0d on channel %0d outside its group", id,
+                           model.packets[id].group, c));
+      if (!model.ch_enable[c])
+        mismatch($sformatf("descriptor %0d on disabled channel %0d", id, c));
+      if (id <= last_id_on[c])
+        mismatch($sformatf("channel %0d served descriptor %0d after descriptor %0d", c, id, last_id_on[c]));
+      model.place(id, c);
+    end
+    last_id_on[c] = id;
+
+    // Header fields and HCS
+    expected = model.expected_header(id);
+    if (data !== expected)
+      mismatch($sformatf("header of descriptor %0d on channel %0d: expected %h seen %h%s", id, c, expected,
+                         data, data[63:48] !== expected[63:48] ? " (sequence differs)" :
+                         data[47:32] !== expected[47:32] ? " (HCS differs)" : ""));
+
+    // Tokens
+    if (check_tokens) begin
+      longint slack;
+      slack = longint'(model.ch_rate[c]) * token_slack_cycles;
+      if (model_tokens[c] + slack < 0)
+        mismatch($sformatf("channel %0d served %0d bytes with tokens at %0d bytes", c,
+                           model.packets[id].length, model_tokens[c] >>> 16));
+      model_tokens[c] -= longint'(model.packets[id].length) << 16;
+    end
+
+    // Delivery statistics
+    bytes_on[c] += model.packets[id].length;
+    if (window_start >= 0 && cycle >= window_start && (window_end < 0 || cycle < window_end)) begin
+      if (window_first[c] < 0)
+        window_first[c] = cycle;
+      else
+        window_bytes[c] += window_last_length[c];
+      window_last[c] = cycle;
+      window_last_length[c] = model.packets[id].length;
+    end
+    model.dequeue(c, id);
+    framer_buffer[c].push_back(model.packets[id].length);
+    if (exact_mode)
+      model.settle(use_window);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core-side monitor
+
+  bit core_in_reset = 1;
+  longint core_release_cycle = 0;
+  bit sweep_expected = 1;
+  bit hreq_seen_high = 0;
+
+  task automatic core_checks();
+    // Outputs while in reset and in the sweep
+    if (!core_rst_n) begin
+      if (desc_ready !== 1'b0)
+        mismatch($sformatf("desc_ready is %b while core_rst_n is low", desc_ready));
+      if (hreq_ready !== 1'b0)
+        mismatch($sformatf("hreq_ready is %b while core_rst_n is low", hreq_ready));
+      if (hdr_valid !== 1'b0)
+        mismatch($sformatf("hdr_valid is %b while core_rst_n is low", hdr_valid));
+      return;
+    end
+    if (cycle - core_release_cycle < 3)
+      return;
+    if ($isunknown({desc_ready, hreq_ready, hdr_valid, desc_group_ready, ring_out_valid}))
+      mismatch($sformatf("unknown control output: desc_ready %b hreq_ready %b hdr_valid %b group_ready %h",
+                         desc_ready, hreq_ready, hdr_valid, desc_group_ready));
+    if (sweep_expected && cycle - core_release_cycle < SWEEP_CYCLES) begin
+      if (desc_ready !== 1'b0 || hreq_ready !== 1'b0)
+        mismatch($sformatf("desc_ready %b hreq_ready %b only %0d cycles after core reset", desc_ready,
+                           hreq_ready, cycle - core_release_cycle));
+    end
+    if (desc_ready === 1'b1 && !enable_requested)
+      mismatch("desc_ready is high before CTRL.enable was written");
+    if (desc_ready === 1'b1 && first_ready_cycle < 0)
+      first_ready_cycle = cycle;
+    if (desc_group_ready !== 64'd0 && !enable_requested)
+      mismatch($sformatf("desc_group_ready %h before CTRL.enable was written", desc_group_ready));
+    if (hreq_ready === 1'b1 && !hreq_seen_high) begin
+      hreq_seen_high = 1;
+      if (cycle - core_release_cycle > SWEEP_CYCLES + 64)
+        mismatch($sformatf("hreq_ready rose %0d cycles after core reset", cycle - core_release_cycle));
+    end
+
+    // Header link holds a stalled header
+    if (hdr_was_stalled && (hdr_valid !== 1'b1 || hdr_data !== hdr_stalled_data ||
+                            hdr_channel !== hdr_stalled_channel))
+      mismatch($sformatf("header changed while hdr_ready was low: channel %0d data %h, was channel %0d data %h",
+                         hdr_channel, hdr_data, hdr_stalled_channel, hdr_stalled_data));
+    hdr_was_stalled = hdr_valid === 1'b1 && hdr_ready === 1'b0;
+    hdr_stalled_data = hdr_data;
+    hdr_stalled_channel = hdr_channel;
+  endtask
+
+  task automatic token_step();
+    for (int c = 0; c < 64; c++) begin
+      longint cap;
+      cap = longint'(model.ch_bucket[c]) << 16;
+      model_tokens[c] += model.ch_rate[c];
+      if (model_tokens[c] > cap)
+        model_tokens[c] = cap;
+    end
+  endtask
+
+  bit draining = 0;
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (draining && cycle % 50 == 0)
+      drain_step();
+    if (checks_on)
+      core_checks();
+    qm_step();
+    framer_step();
+    token_step();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ring master
+
+  typedef struct {
+    bit valid;
+    bit first;
+    frame_t frame;
+    logic [15:0] data;
+    int kind;
+  } ring_word_t;
+
+  typedef struct {
+    frame_t frame;
+    int kind;
+  } ring_expect_t;
+
+  ring_word_t ring_tx [$];
+  ring_expect_t ring_expect [$];
+  frame_t ring_responses [$];
+  frame_t ring_frame;
+  int ring_count = 0;
+  bit own_bounced = 0;
+  bit ring_abort = 0;
+  int ring_quiet = 0;
+  longint ring_release_cycle = 0;
+  bit ring_unaligned = 1;
+  longint response_start = -1;
+  longint frames_forwarded = 0;
+  int bounces = 0;
+  longint own_start = -1;
+  longint other_start = -1;
+  bit other_pending = 0;
+  int forward_deltas [int];
+  bit background_done = 1;
+  logic [63:0] flow_words [int];
+
+  function automatic void ring_push_frame(input frame_t frame, input int kind, input int idle_after);
+    ring_word_t word;
+    for (int i = 0; i < 4; i++) begin
+      word.valid = 1;
+      word.first = i == 0;
+      word.frame = frame;
+      word.data = frame[i];
+      word.kind = kind;
+      ring_tx.push_back(word);
+    end
+    for (int i = 0; i < idle_after; i++) begin
+      word.valid = 0;
+      word.first = 0;
+      ring_tx.push_back(word);
+    end
+  endfunction
+
+  // Drive one ring word per cycle
+  task automatic ring_drive();
+    ring_word_t word;
+    bit in_frame;
+    in_frame = ring_tx.size() > 0 && ring_tx[0].valid && !ring_tx[0].first;
+    if (!in_frame && ring_quiet > 0) begin
+      ring_quiet--;
+      ring_in_valid <= 0;
+      ring_in_data <= $urandom;
+      if (ring_quiet == 0 && ring_rst_n)
+        ring_unaligned = 0;
+      return;
+    end
+    if (ring_tx.size() == 0) begin
+      ring_in_valid <= 0;
+      ring_in_data <= $urandom;
+      return;
+    end
+    word = ring_tx.pop_front();
+    ring_in_valid <= word.valid;
+    ring_in_data <= word.valid ? word.data : 16'($urandom);
+    if (word.valid && word.first && word.kind == KIND_OWN) begin
+      own_start = ring_cycle;
+      other_pending = 1;
+    end
+    if (word.valid && word.first && word.kind == KIND_FORWARD && other_pending) begin
+      other_start = ring_cycle;
+      other_pending = 0;
+    end
+    if (word.valid && word.first) begin
+      ring_expect_t item;
+      item.frame = word.frame;
+      item.kind = (ring_unaligned || !ring_rst_n) ? KIND_OPTIONAL : word.kind;
+      ring_expect.push_back(item);
+    end
+  endtask
+
+  function automatic bit same_frame(input frame_t a, input frame_t b);
+    return a[0] == b[0] && a[1] == b[1] && a[2] == b[2] && a[3] == b[3];
+  endfunction
+
+  // Sort one frame from ring_out
+  function automatic void ring_classify(input frame_t frame);
+    int match;
+    match = -1;
+    foreach (ring_expect[i])
+      if (same_frame(ring_expect[i].frame, frame)) begin
+        match = i;
+        break;
+      end
+    if (match < 0 && frame[0][15] && frame[0][7:0] == RING_NODE) begin
+      ring_responses.push_back(frame);
+      return;
+    end
+    if (match < 0) begin
+      mismatch($sformatf("unexpected ring frame %s (next expected %s)", frame_text(frame),
+                         ring_expect.size() ? frame_text(ring_expect[0].frame) : "none"));
+      return;
+    end
+    for (int i = 0; i < match; i++)
+      if (ring_expect[i].kind == KIND_FORWARD)
+        mismatch($sformatf("ring frame %s lost or reordered (seen %s)", frame_text(ring_expect[i].frame),
+                           frame_text(frame)));
+    if (ring_expect[match].kind == KIND_OWN) begin
+      own_bounced = 1;
+      bounces++;
+    end
+    frames_forwarded++;
+    for (int i = 0; i <= match; i++)
+      void'(ring_expect.pop_front());
+  endfunction
+
+  task automatic ring_observe();
+    if (!ring_rst_n) begin
+      if (ring_out_valid !== 1'b0 && checks_on)
+        mismatch($sformatf("ring_out_valid is %b while ring_rst_n is low", ring_out_valid));
+      ring_count = 0;
+      return;
+    end
+    if (!checks_on)
+      return;
+    if ($isunknown(ring_out_valid)) begin
+      mismatch("ring_out_valid unknown");
+      return;
+    end
+    if (ring_out_valid) begin
+      if (ring_count == 0 && ring_out_data[15] && ring_out_data[7:0] == RING_NODE)
+        response_start = ring_cycle;
+      ring_frame[ring_count] = ring_out_data;
+      ring_count++;
+      if (ring_count == 4) begin
+        ring_count = 0;
+        ring_classify(ring_frame);
+      end
+    end else if (ring_count != 0) begin
+      mismatch($sformatf("ring_out_valid fell after %0d words of a frame", ring_count));
+      ring_count = 0;
+    end
+  endtask
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    ring_observe();
+    ring_drive();
+  end
+
+  // One register access; ok is 0 when a ring reset ended it
+  task automatic ring_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                             output logic [31:0] rdata, output logic [1:0] status, output bit ok);
+    frame_t request;
+    frame_t response;
+    longint start;
+    request = request_frame(write, address, wdata, RING_NODE);
+    ok = 0;
+    rdata = 0;
+    status = 0;
+    forever begin
+      own_bounced = 0;
+      ring_abort = 0;
+      ring_push_frame(request, KIND_OWN, 1);
+      start = ring_cycle;
+      while (ring_responses.size() == 0 && !own_bounced && !ring_abort) begin
+        @(posedge ring_clk);
+        if (ring_cycle - start > 4000) begin
+          mismatch($sformatf("no response to ring %s of %04h", write ? "write" : "read", address));
+          return;
+        end
+      end
+      if (ring_abort)
+        return;
+      if (ring_responses.size() > 0)
+        break;
+      repeat ($urandom_range(6, 2)) @(posedge ring_clk);
+    end
+    response = ring_responses.pop_front();
+    if (response[0][14] != write || response[0][11:8] != 0 || response[1] != address)
+      mismatch($sformatf("response %s to %s of %04h", frame_text(response), write ? "write" : "read",
+                         address));
+    if (write && {response[2], response[3]} != wdata)
+      mismatch($sformatf("write response to %04h echoes %h, written %h", address, {response[2], response[3]},
+                         wdata));
+    status = response[0][13:12];
+    rdata = {response[2], response[3]};
+    ok = 1;
+  endtask
+
+  function automatic void write_async(input logic [15:0] address, input logic [31:0] data);
+    jobs.write(address, data);
+  endfunction
+
+  function automatic void check_async(input logic [15:0] address);
+    jobs.check(address);
+  endfunction
+
+  // Wait for every queued register job
+  task automatic sync();
+    while (jobs.finished != jobs.tickets)
+      @(posedge ring_clk);
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    write_async(address, data);
+    sync();
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data, output bit ok,
+                          input bit raw = 0);
+    int ticket;
+    ticket = jobs.push(0, address, 0, raw);
+    while (jobs.finished < ticket)
+      @(posedge ring_clk);
+    data = jobs.results[ticket];
+    ok = jobs.oks[ticket];
+    jobs.results.delete(ticket);
+    jobs.oks.delete(ticket);
+  endtask
+
+  // Ring server: one access at a time, checked against the model
+  initial begin
+    dbd_ring_jobs::job_t job;
+    logic [31:0] rdata;
+    logic [1:0] status;
+    logic [31:0] expected;
+    logic [1:0] expected_status;
+    bit ok;
+    forever begin
+      @(posedge ring_clk);
+      if (jobs == null || jobs.jobs.size() == 0)
+        continue;
+      job = jobs.jobs.pop_front();
+      if (job.write && job.address == REG_CTRL && job.data[0])
+        enable_requested = 1;
+      ring_access(job.write, job.address, job.data, rdata, status, ok);
+      if (!ok && job.write)
+        model.rw_unknown[job.address] = 1;
+      if (ok && job.write) begin
+        expected_status = model.write_register(job.address, job.data);
+        if (exact_mode)
+          model.settle(use_window);
+        if (status != expected_status)
+          mismatch($sformatf("write of %h to %04h: status %b, expected %b", job.data, job.address, status,
+                             expected_status));
+        if (job.address == REG_CTRL && !job.data[0])
+          enable_requested = 0;
+      end
+      if (ok && !job.write) begin
+        if (!job.raw && model.expected_read(job.address, expected, expected_status)) begin
+          if (status != expected_status || rdata != expected)
+            mismatch($sformatf("read of %04h: %h status %b, expected %h status %b", job.address, rdata, status,
+                               expected, expected_status));
+        end else if (status != STATUS_DONE)
+          mismatch($sformatf("read of %04h: status %b", job.address, status));
+      end
+      if (!job.write) begin
+        jobs.results[job.ticket] = rdata;
+        jobs.oks[job.ticket] = ok;
+      end
+      jobs.finished = job.ticket;
+    end
+  end
+
+  task automatic reg_check(input logic [15:0] address);
+    check_async(address);
+    sync();
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    bit ok;
+    reg_read(address, data, ok);
+    if (ok && data != value)
+      mismatch($sformatf("%s (%04h) reads %h, expected %h", what, address, data, value));
+  endtask
+
+  // Read without the model's comparison, for values that the caller judges
+  task automatic reg_get(input logic [15:0] address, output logic [31:0] data);
+    bit ok;
+    reg_read(address, data, ok, 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  function automatic void clear_core_side();
+    model.reset_core();
+    enable_requested = 0;
+    first_ready_cycle = -1;
+    hreq_seen_high = 0;
+    sweep_expected = 1;
+    hdr_was_stalled = 0;
+    request_busy = 0;
+    request_fifo.delete();
+    credit_fifo.delete();
+    for (int c = 0; c < 64; c++) begin
+      framer_outstanding[c] = 0;
+      framer_buffer[c].delete();
+      framer_credit[c] = 0;
+      model_tokens[c] = 0;
+      last_id_on[c] = -1;
+    end
+  endfunction
+
+  task automatic core_reset(input int length_ns);
+    note($sformatf("core reset for %0d ns", length_ns));
+    core_rst_n = 0;
+    clear_core_side();
+    #(length_ns);
+    core_rst_n = 1;
+    core_release_cycle = cycle;
+  endtask
+
+  task automatic ring_reset(input int length_ns);
+    note($sformatf("ring reset for %0d ns", length_ns));
+    ring_rst_n = 0;
+    ring_abort = 1;
+    ring_unaligned = 1;
+    foreach (ring_expect[i])
+      ring_expect[i].kind = KIND_OPTIONAL;
+    ring_responses.delete();
+    begin
+      int keep;
+      keep = 0;
+      while (keep < ring_tx.size() && ring_tx[keep].valid && !ring_tx[keep].first)
+        keep++;
+      while (ring_tx.size() > keep)
+        void'(ring_tx.pop_back());
+    end
+    #(length_ns);
+    ring_rst_n = 1;
+    ring_release_cycle = ring_cycle;
+    ring_quiet = 4;
+  endtask
+
+  // Both resets, then wait out the sweep
+  // Assert both resets with a falling edge, as a reset pulse gives it
+  task automatic power_on();
+    checks_on = 0;
+    #1;
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    #(RESET_NS + $urandom_range(40));
+    ring_rst_n = 1;
+    ring_release_cycle = ring_cycle;
+    ring_quiet = 4;
+    #($urandom_range(30));
+    core_rst_n = 1;
+    core_release_cycle = cycle;
+    checks_on = 1;
+  endtask
+
+  task automatic wait_sweep();
+    logic [31:0] status;
+    bit ok;
+    int tries;
+    tries = 0;
+    while (cycle - core_release_cycle < SWEEP_CYCLES)
+      @(posedge core_clk);
+    do begin
+      reg_read(REG_STATUS, status, ok);
+      tries++;
+    end while (ok && !status[0] && tries < 40);
+    if (!status[0])
+      mismatch("STATUS.sweep_done never set");
+    sweep_expected = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Configuration
+
+  task automatic read_info();
+    logic [31:0] info;
+    reg_get(REG_INFO, info);
+    if (info[15:8] != RING_NODE || info[7:0] < 24 || info[7:0] > 64 || info[0])
+      mismatch($sformatf("INFO reads %h", info));
+    else begin
+      model.port_channels = info[7:0] / 2;
+      model.channels_known = 1;
+    end
+    note($sformatf("CHANNELS = %0d", info[7:0]));
+  endtask
+
+  function automatic void setup_channel(input int c, input int credit, input int rate, input int bucket,
+                                       input bit enable);
+    jobs.setup_channel(c, credit, rate, bucket, enable);
+  endfunction
+
+  function automatic void setup_flow(input int flow, input int group, input int window,
+                                    input int sequence_number, input bit valid = 1);
+    jobs.setup_flow(flow, group, window, sequence_number, valid);
+  endfunction
+
+  function automatic int channel(input int port, input int index);
+    return port * 32 + index;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Traffic
+
+  task automatic send(input int flow, input int length, input int gap = 0, input bit force_present = 1);
+    descriptor_t item;
+    item.flow = flow;
+    item.length = length;
+    item.gap = gap;
+    item.force_present = force_present;
+    qm_fifo.push_back(item);
+  endtask
+
+  task automatic wait_sent(input int limit = 20000);
+    longint start;
+    start = cycle;
+    while ((qm_fifo.size() > 0 || qm_busy) && cycle - start < limit)
+      @(posedge core_clk);
+    if (qm_fifo.size() > 0 || qm_busy)
+      mismatch($sformatf("%0d descriptors not accepted within %0d cycles", qm_fifo.size() + qm_busy, limit));
+    repeat (8) @(posedge core_clk);
+  endtask
+
+  task automatic request(input int c, input int count);
+    repeat (count)
+      request_fifo.push_back(c);
+  endtask
+
+  // Ask for every queued packet and wait until all are delivered
+  // Top up requests for every queued packet while a drain runs
+  function automatic void drain_step();
+    if (exact_mode) begin
+      for (int c = 0; c < 64; c++) begin
+        int missing;
+        missing = model.queue[c].size() - model.requests[c];
+        if (model.requests[c] + missing > 15)
+          missing = 15 - model.requests[c];
+        for (int k = 0; k < request_fifo.size(); k++)
+          if (request_fifo[k] == c)
+            missing--;
+        if (request_busy && hreq_channel == c)
+          missing--;
+        for (int k = 0; k < missing; k++)
+          request_fifo.push_back(c);
+      end
+    end else begin
+      for (int c = 0; c < 64; c++)
+        if (model.exists(c) && model.ch_enable[c])
+          framer_auto[c] = 1;
+    end
+  endfunction
+
+  task automatic drain(input int limit = 40000);
+    longint start;
+    start = cycle;
+    draining = 1;
+    while (model.outstanding_packets() > 0 && cycle - start < limit)
+      @(posedge core_clk);
+    draining = 0;
+    if (model.outstanding_packets() > 0)
+      mismatch($sformatf("%0d accepted descriptors never delivered (waiting %0d)", model.outstanding_packets(),
+                         model.waiting.size()));
+    repeat (20) @(posedge core_clk);
+  endtask
+
+  task automatic wait_queue(input int c, input int size, input int limit);
+    longint start;
+    start = cycle;
+    while (model.queue[c].size() > size && cycle - start < limit)
+      @(posedge core_clk);
+  endtask
+
+  task automatic stop_framers();
+    for (int c = 0; c < 64; c++)
+      framer_auto[c] = 0;
+  endtask
+
+  // Compare the group status with the model once the block is quiet
+  task automatic check_group_ready(input string where);
+    logic [63:0] expected;
+    repeat (12) @(posedge core_clk);
+    expected = model.group_ready_vector();
+    if (desc_group_ready !== expected)
+      mismatch($sformatf("%s: desc_group_ready %h, expected %h", where, desc_group_ready, expected));
+  endtask
+
+  task automatic check_channel(input int c);
+    jobs.check_channel(c);
+    sync();
+  endtask
+
+  task automatic check_counters();
+    check_async(REG_ACCEPTED);
+    check_async(REG_DISCARDED);
+    sync();
+  endtask
+
+  // Rate of the slowest measured channel in Mbps
+  function automatic real lowest_rate(input int first, input int last, output int slowest);
+    real lowest;
+    lowest = 1.0e9;
+    slowest = -1;
+    for (int c = first; c <= last; c++) begin
+      real rate;
+      if (!model.exists(c) || !model.ch_enable[c])
+        continue;
+      if (window_first[c] < 0 || window_last[c] <= window_first[c])
+        rate = 0.0;
+      else
+        rate = window_bytes[c] * 8.0 * 1000.0 / ((window_last[c] - window_first[c]) * core_period);
+      if (rate < lowest) begin
+        lowest = rate;
+        slowest = c;
+      end
+    end
+    return lowest;
+  endfunction
+
+  task automatic open_window();
+    window_start = cycle;
+    window_end = -1;
+    for (int c = 0; c < 64; c++) begin
+      window_bytes[c] = 0;
+      window_first[c] = -1;
+      window_last[c] = -1;
+    end
+  endtask
+
+  // Common start: resets, sweep, INFO
+  task automatic bring_up();
+    power_on();
+    read_info();
+    wait_sweep();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  // Status probe during traffic: depth within the queue, credit never below zero
+  task automatic probe_channel(input int c);
+    int credit_before;
+    longint returned_before;
+    logic [31:0] depth;
+    logic [31:0] credit;
+    credit_before = model.credit[c];
+    returned_before = credit_returned[c];
+    reg_get(REG_CH_DEPTH + 16'(c), depth);
+    if (depth > 16)
+      mismatch($sformatf("channel %0d depth %0d above 16", c, depth));
+    reg_get(REG_CH_CREDIT + 16'(c), credit);
+    if (credit > 255 || longint'(credit) > credit_before + (credit_returned[c] - returned_before))
+      mismatch($sformatf("channel %0d credit %0d above its bound %0d (underflow?)", c, credit,
+                         credit_before + (credit_returned[c] - returned_before)));
+  endtask
+
+  // Small configuration for the reset runs
+  task automatic small_config(input bit with_flows);
+    for (int c = 0; c < 4; c++)
+      setup_channel(c, 20, 4 * LINE_UNITS, 1518, 1);
+    setup_channel(32, 20, 4 * LINE_UNITS, 1518, 1);
+    setup_channel(33, 20, 4 * LINE_UNITS, 1518, 1);
+    write_async(REG_GROUP_MASK + 0, 32'h0000_000F);
+    write_async(REG_GROUP_MASK + 32, 32'h0000_0003);
+    if (with_flows) begin
+      for (int g = 0; g < 64; g++)
+        jobs.flows_of_group[g].delete();
+      setup_flow(10, 0, 16'hFFFF, $urandom);
+      setup_flow(11, 0, 16'hFFFF, $urandom);
+      setup_flow(600, 32, 16'hFFFF, $urandom);
+    end else begin
+      write_async(REG_FLOW_A + 10, model.flow_a[10]);
+      write_async(REG_FLOW_B + 10, model.flow_b[10]);
+      write_async(REG_FLOW_A + 600, model.flow_a[600]);
+      write_async(REG_FLOW_B + 600, model.flow_b[600]);
+    end
+  endtask
+
+  task automatic small_traffic(input bit on);
+    sync();
+    qm_generate = on;
+    qm_obey = 1;
+    framer_returns = 1;
+    framer_speed = 4;
+    for (int c = 0; c < 64; c++) begin
+      framer_auto[c] = on && model.ch_enable[c];
+      framer_limit[c] = 3;
+    end
+  endtask
+
+  // Reconfigure after a core reset, with the flows that the model still knows
+  task automatic restore_after_core_reset();
+    logic [31:0] flow_a_10;
+    logic [31:0] flow_b_10;
+    wait_sweep();
+    for (int c = 0; c < 4; c++)
+      setup_channel(c, 20, 4 * LINE_UNITS, 1518, 1);
+    setup_channel(32, 20, 4 * LINE_UNITS, 1518, 1);
+    setup_channel(33, 20, 4 * LINE_UNITS, 1518, 1);
+    write_async(REG_GROUP_MASK + 0, 32'h0000_000F);
+    write_async(REG_GROUP_MASK + 32, 32'h0000_0003);
+    foreach (flow_words[f]) begin
+      write_async(REG_FLOW_A + 16'(f), flow_words[f][31:0]);
+      write_async(REG_FLOW_B + 16'(f), flow_words[f][63:32]);
+    end
+    reg_write(REG_CTRL, 1);
+  endtask
+
+  task automatic remember_flows();
+    flow_words.delete();
+    for (int g = 0; g < 64; g++)
+      for (int i = 0; i < jobs.flows_of_group[g].size(); i++)
+        flow_words[jobs.flows_of_group[g][i]] = {32'(16'hFFFF << 16), model.flow_a[jobs.flows_of_group[g][i]]};
+  endtask
+
+  // Exact-placement setup: frozen channel time
+  task automatic freeze_time(input logic [31:0] time_value);
+    exact_mode = 1;
+    use_window = 1;
+    reg_write(REG_LINE_RATE, 0);
+    reg_write(REG_CHANNEL_TIME, time_value);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // workload: every channel, bonding groups, framers at line rate
+
+  task automatic run_workload();
+    int ports;
+    int groups;
+    int slowest;
+    real accept_pct;
+    real rate;
+    logic [31:0] stalled;
+    bring_up();
+    note("configuring every channel");
+
+    // Channels at 55.6 Mbps
+    for (int c = 0; c < 64; c++)
+      if (model.exists(c))
+        setup_channel(c, 24, LINE_UNITS, 0, 1);
+
+    // Groups of four, one of eight overlapping them, one single channel
+    groups = (model.port_channels + 3) / 4;
+    for (int p = 0; p < 2; p++) begin
+      logic [31:0] existing;
+      existing = model.port_channels == 32 ? 32'hFFFF_FFFF : (32'd1 << model.port_channels) - 1;
+      for (int k = 0; k < groups; k++) begin
+        write_async(REG_GROUP_MASK + 16'(32 * p + k), (32'hF << (4 * k)) & existing);
+        setup_flow(32 * p * 16 + 2 * k, 32 * p + k, 16'hFFFF, $urandom);
+        setup_flow(32 * p * 16 + 2 * k + 1, 32 * p + k, 16'hFFFF, $urandom);
+      end
+      write_async(REG_GROUP_MASK + 16'(32 * p + 16), 32'h0000_00FF);
+      setup_flow(32 * p * 16 + 100, 32 * p + 16, 16'hFFFF, $urandom);
+      write_async(REG_GROUP_MASK + 16'(32 * p + 17), 32'h0000_0020);
+      setup_flow(32 * p * 16 + 101, 32 * p + 17, 16'hFFFF, $urandom);
+    end
+    check_group_ready("before enable");
+
+    // Traffic
+    qm_generate = 1;
+    qm_obey = 1;
+    qm_min_length = 64;
+    qm_max_length = 256;
+    framer_returns = 1;
+    for (int c = 0; c < 64; c++) begin
+      framer_auto[c] = model.exists(c);
+      framer_limit[c] = 4;
+    end
+    reg_write(REG_CTRL, 1);
+    valid_cycles = 0;
+    accept_cycles = 0;
+    note("traffic started");
+    repeat (6000) @(posedge core_clk);
+    note("measuring");
+    open_window();
+    for (int i = 0; i < 8; i++) begin
+      repeat (4000) @(posedge core_clk);
+      probe_channel($urandom_range(model.port_channels - 1) + 32 * (i % 2));
+    end
+    window_end = cycle;
+    accept_pct = valid_cycles ? 100.0 * accept_cycles / valid_cycles : 0.0;
+    rate = lowest_rate(0, 63, slowest);
+    note($sformatf("%0d accepted in %0d cycles with desc_valid high; slowest channel %0d", accept_cycles,
+                   valid_cycles, slowest));
+    $display("FIGURE desc_accept_pct %0.1f", accept_pct);
+    $display("FIGURE channel_mbps %0.2f", rate);
+
+    // Drain and settle the framers
+    qm_generate = 0;
+    framer_speed = 32;
+    drain();
+    repeat (2000) @(posedge core_clk);
+    note("checking final state");
+    for (int c = 0; c < 64; c++)
+      if (model.exists(c))
+        reg_check(REG_CH_CREDIT + 16'(c));
+    for (int i = 0; i < 4; i++)
+      check_channel($urandom_range(model.port_channels - 1) + 32 * (i % 2));
+    check_counters();
+    reg_get(REG_STALLED, stalled);
+    note($sformatf("STALLED %0d", stalled));
+    check_group_ready("after drain");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // sameflow: same-flow descriptors back to back and with others between
+
+  task automatic run_sameflow();
+    int f;
+    bring_up();
+    freeze_time(32'h0000_1000);
+    for (int c = 0; c < 4; c++)
+      setup_channel(c, 255, 65535, 4000, 1);
+    write_async(REG_GROUP_MASK + 1, 32'h0000_0007);
+    write_async(REG_GROUP_MASK + 2, 32'h0000_0008);
+    for (int k = 0; k < 12; k++)
+      setup_flow(100 + k + (k % 3 == 2 ? 512 : 0), 1, (k % 2) ? 2500 : 100, k == 11 ? 16'hFFFE : $urandom);
+    for (int k = 0; k < 5; k++)
+      setup_flow(200 + k, 2, 16'hFFFF, $urandom);
+    reg_write(REG_CTRL, 1);
+    for (int gap = 0; gap <= 5; gap++)
+      for (int round = 0; round < 2; round++) begin
+        f = 100 + 2 * gap + round + ((2 * gap + round) % 3 == 2 ? 512 : 0);
+        note($sformatf("flow %0d with %0d others between", f, gap));
+        for (int k = 0; k < 4; k++) begin
+          send(f, k == 0 ? 1000 : $urandom_range(1500, 64));
+          if (k < 3)
+            for (int j = 0; j < gap; j++)
+              send(200 + j, $urandom_range(1500, 64));
+        end
+        wait_sent();
+        reg_check(REG_WINDOW + 16'(f));
+        reg_check(REG_FLOW_B + 16'(f));
+        drain();
+      end
+    for (int c = 0; c < 4; c++)
+      check_channel(c);
+    check_counters();
+    check_group_ready("end");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // fullqueue: full queues, zero credit, depth and credit bounds
+
+  task automatic run_fullqueue();
+    logic [31:0] stalled_before;
+    logic [31:0] stalled_after;
+    int full;
+    int starved;
+    bring_up();
+    freeze_time(32'h0000_1000);
+    full = channel(1, 8);
+    starved = channel(1, 9);
+    setup_channel(full, 16, 65535, 2000, 1);
+    setup_channel(starved, 0, 65535, 2000, 1);
+    write_async(REG_GROUP_MASK + 40, 32'h0000_0100);
+    write_async(REG_GROUP_MASK + 41, 32'h0000_0200);
+    setup_flow(300, 40, 16'hFFFF, $urandom);
+    setup_flow(301, 41, 16'hFFFF, $urandom);
+    reg_write(REG_CTRL, 1);
+
+    // Depth 15 and credit 1, then two back to back
+    note("one-channel group at depth 15, credit 1");
+    for (int k = 0; k < 15; k++)
+      send(300, $urandom_range(1500, 64));
+    wait_sent();
+    check_channel(full);
+    check_group_ready("depth 15");
+    send(300, 100);
+    send(300, 200);
+    repeat (60) @(posedge core_clk);
+    if (model.waiting.size() != 1)
+      mismatch("model does not hold the second descriptor");
+    check_channel(full);
+    reg_get(REG_STALLED, stalled_before);
+    reg_get(REG_STALLED, stalled_after);
+    if (stalled_after <= stalled_before)
+      mismatch($sformatf("STALLED did not advance while a descriptor waited (%0d, %0d)", stalled_before, stalled_after));
+    credit_fifo.push_back('{full, 1});
+    repeat (40) @(posedge core_clk);
+    check_channel(full);
+    request(full, 1);
+    repeat (60) @(posedge core_clk);
+    check_channel(full);
+    drain();
+    check_channel(full);
+
+    // Zero credit
+    note("zero credit");
+    send(301, 500);
+    repeat (60) @(posedge core_clk);
+    if (model.waiting.size() != 1)
+      mismatch("model placed a descriptor on a channel without credit");
+    check_channel(starved);
+    credit_fifo.push_back('{starved, 2});
+    repeat (40) @(posedge core_clk);
+    drain();
+    check_channel(starved);
+
+    // Random traffic over a bonded group with probes
+    note("random traffic with probes");
+    exact_mode = 0;
+    for (int c = 0; c < 4; c++)
+      setup_channel(c, 12, 65535, 2000, 1);
+    reg_write(REG_GROUP_MASK + 0, 32'h0000_000F);
+    setup_flow(700, 0, 16'hFFFF, $urandom);
+    setup_flow(701, 0, 16'hFFFF, $urandom);
+    jobs.flows_of_group[40].delete();
+    jobs.flows_of_group[41].delete();
+    sync();
+    qm_generate = 1;
+    qm_obey = 1;
+    framer_returns = 1;
+    framer_speed = 8;
+    for (int c = 0; c < 4; c++) begin
+      framer_auto[c] = 1;
+      framer_limit[c] = 2;
+    end
+    for (int i = 0; i < 12; i++) begin
+      if (i % 3 == 0)
+        for (int k = 0; k < 10; k++)
+          send(700 + k % 2, $urandom_range(256, 64));
+      repeat ($urandom_range(400, 100)) @(posedge core_clk);
+      probe_channel(i % 4);
+    end
+    qm_generate = 0;
+    wait_sent();
+    drain();
+    repeat (3000) @(posedge core_clk);
+    for (int c = 0; c < 4; c++)
+      check_channel(c);
+    check_counters();
+    check_group_ready("end");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // masked: every channel of a group masked or disabled
+
+  task automatic run_masked();
+    logic [31:0] stalled_before;
+    logic [31:0] stalled_after;
+    bring_up();
+    freeze_time(32'h0000_2000);
+    setup_channel(8, 20, 65535, 2000, 0);
+    setup_channel(9, 20, 65535, 2000, 0);
+    setup_channel(10, 20, 65535, 2000, 1);
+    setup_channel(11, 20, 65535, 2000, 1);
+    write_async(REG_GROUP_MASK + 2, 32'h0000_0300);
+    write_async(REG_GROUP_MASK + 4, 32'h0000_0400);
+    setup_flow(400, 2, 16'hFFFF, $urandom);
+    setup_flow(401, 3, 16'hFFFF, $urandom);
+    setup_flow(402, 4, 16'hFFFF, $urandom);
+    setup_flow(403, 4, 16'hFFFF, $urandom, 0);
+    reg_write(REG_CTRL, 1);
+    check_group_ready("disabled group");
+
+    // Disabled channels, freed by CH_CONFIG
+    note("group with every channel disabled");
+    send(400, 700);
+    send(402, 300);
+    request(10, 1);
+    repeat (200) @(posedge core_clk);
+    reg_get(REG_STALLED, stalled_before);
+    reg_check(REG_CH_DEPTH + 10);
+    reg_get(REG_STALLED, stalled_after);
+    if (stalled_after <= stalled_before)
+      mismatch($sformatf("STALLED did not advance (%0d, %0d)", stalled_before, stalled_after));
+    check_counters();
+    check_channel(9);
+    reg_write(REG_CH_CONFIG + 9, 1);
+    request(9, 1);
+    repeat (100) @(posedge core_clk);
+    check_channel(9);
+    check_channel(10);
+    drain();
+
+    // Empty group mask, freed by GROUP_MASK
+    note("group with an empty mask");
+    send(401, 900);
+    send(402, 100);
+    repeat (200) @(posedge core_clk);
+    if (model.waiting.size() != 2)
+      mismatch("model placed a descriptor of an empty group");
+    reg_write(REG_GROUP_MASK + 3, 32'h0000_0800);
+    drain();
+    check_channel(11);
+
+    // Masked again after a disable
+    note("channel disabled under a waiting group");
+    reg_write(REG_CH_CONFIG + 11, 0);
+    send(401, 64);
+    repeat (200) @(posedge core_clk);
+    reg_write(REG_GROUP_MASK + 3, 32'h0000_0200);
+    drain();
+    check_channel(8);
+    check_channel(11);
+
+    // Invalid flow: discarded, sequence_number still advances
+    note("invalid flow");
+    repeat (3)
+      send(403, 128);
+    send(402, 64);
+    wait_sent();
+    drain();
+    reg_check(REG_FLOW_B + 403);
+    check_counters();
+    check_group_ready("end");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // skew: overlapping groups whose spread exceeds the window, unsent bytes
+
+  task automatic run_skew();
+    logic [31:0] held_before;
+    logic [31:0] held_after;
+    bring_up();
+    freeze_time(32'h0001_0000);
+    for (int c = 12; c < 16; c++)
+      setup_channel(c, 100, 65535, 4000, 1);
+    setup_channel(8, 50, 65535, 4000, 1);
+    setup_channel(9, 50, 65535, 4000, 1);
+    write_async(REG_GROUP_MASK + 4, 32'h0000_F000);
+    write_async(REG_GROUP_MASK + 5, 32'h0000_8000);
+    write_async(REG_GROUP_MASK + 6, 32'h0000_0300);
+    write_async(REG_GROUP_MASK + 7, 32'h0000_0100);
+    setup_flow(20, 5, 16'hFFFF, $urandom);
+    setup_flow(21, 4, 6950, $urandom);
+    setup_flow(22, 4, 6950, $urandom);
+    setup_flow(23, 7, 16'hFFFF, $urandom);
+    setup_flow(24, 6, 1500, $urandom);
+    reg_write(REG_CTRL, 1);
+
+    // Deep channel in an overlapping group
+    note("channel 15 loaded 2.6 ms deep through group 5");
+    for (int k = 0; k < 12; k++)
+      send(20, 1518);
+    wait_sent();
+    check_channel(15);
+    reg_get(REG_HELD, held_before);
+    note("burst of one flow over group 4, window 1 ms");
+    for (int k = 0; k < 6; k++)
+      send(21, 500);
+    wait_sent();
+    reg_get(REG_HELD, held_after);
+    note($sformatf("HELD advanced by %0d", held_after - held_before));
+    if (held_after - held_before < 1 || held_after - held_before > 5)
+      mismatch($sformatf("HELD advanced by %0d for five same-flow followers", held_after - held_before));
+    reg_check(REG_WINDOW + 21);
+
+    // Same again spaced out, and a second flow between
+    for (int k = 0; k < 6; k++) begin
+      send(22, $urandom_range(1500, 64), k % 3);
+      send(21, $urandom_range(1500, 64));
+    end
+    wait_sent();
+    reg_check(REG_WINDOW + 21);
+    reg_check(REG_WINDOW + 22);
+    for (int c = 12; c < 16; c++)
+      check_channel(c);
+    drain();
+
+    // Framer has taken bytes it has not sent
+    note("bytes taken by the framer but not sent");
+    send(23, 1500);
+    wait_sent();
+    request(8, 1);
+    drain();
+    check_channel(8);
+    send(24, 200, 6);
+    send(24, 64, 6);
+    wait_sent();
+    reg_check(REG_WINDOW + 24);
+    check_channel(8);
+    check_channel(9);
+    drain();
+    check_counters();
+    check_group_ready("end");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // overload: one group offered more than its channel carries
+
+  task automatic run_overload();
+    int slowest;
+    real rate;
+    bring_up();
+    note("configuring 16 channels");
+    for (int i = 0; i < 8; i++) begin
+      setup_channel(channel(0, i), 24, LINE_UNITS, 0, 1);
+      setup_channel(channel(1, i), 24, LINE_UNITS, 0, 1);
+    end
+    write_async(REG_GROUP_MASK + 0, 32'h0000_0001);
+    write_async(REG_GROUP_MASK + 1, 32'h0000_000E);
+    write_async(REG_GROUP_MASK + 2, 32'h0000_00F0);
+    write_async(REG_GROUP_MASK + 32, 32'h0000_000F);
+    write_async(REG_GROUP_MASK + 33, 32'h0000_00F0);
+    setup_flow(0, 0, 16'hFFFF, $urandom);
+    setup_flow(1, 0, 16'hFFFF, $urandom);
+    setup_flow(2, 1, 16'hFFFF, $urandom);
+    setup_flow(3, 2, 16'hFFFF, $urandom);
+    setup_flow(512, 32, 16'hFFFF, $urandom);
+    setup_flow(513, 33, 16'hFFFF, $urandom);
+    sync();
+    qm_weight[0] = 40;
+    qm_generate = 1;
+    qm_obey = 1;
+    qm_min_length = 64;
+    qm_max_length = 256;
+    framer_returns = 1;
+    for (int c = 0; c < 64; c++) begin
+      framer_auto[c] = model.ch_enable[c];
+      framer_limit[c] = 4;
+    end
+    reg_write(REG_CTRL, 1);
+    repeat (5000) @(posedge core_clk);
+    open_window();
+    repeat (30000) @(posedge core_clk);
+    window_end = cycle;
+    rate = lowest_rate(0, 63, slowest);
+    note($sformatf("slowest channel %0d at %0.2f Mbps, overloaded channel 0 at %0.2f Mbps", slowest, rate,
+                   window_bytes[0] * 8.0 * 1000.0 / ((window_last[0] - window_first[0]) * core_period)));
+    begin
+      int overloaded;
+      overloaded = 0;
+      foreach (model.packets[i])
+        if (model.packets[i].group == 0)
+          overloaded++;
+      note($sformatf("%0d descriptors accepted for the overloaded group, %0d in all", overloaded,
+                     model.packets.size()));
+    end
+    if (rate < 55.0)
+      mismatch($sformatf("channel %0d delivered %0.2f Mbps under overload", slowest, rate));
+    qm_generate = 0;
+    framer_speed = 32;
+    drain();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // wrap: channel time near its wrap, idle and expired horizons
+
+  task automatic run_wrap();
+    logic [31:0] start_time;
+    logic [31:0] later_time;
+    logic [31:0] now;
+    bring_up();
+    start_time = 32'hFFFF_F000;
+    freeze_time(start_time);
+    setup_channel(2, 60, 65535, 4000, 1);
+    setup_channel(3, 60, 65535, 4000, 1);
+    write_async(REG_GROUP_MASK + 6, 32'h0000_000C);
+    write_async(REG_GROUP_MASK + 7, 32'h0000_0008);
+    write_async(REG_GROUP_MASK + 8, 32'h0000_0004);
+    setup_flow(500, 6, 1000, $urandom);
+    setup_flow(501, 7, 16'hFFFF, $urandom);
+    setup_flow(502, 8, 16'hFFFF, $urandom);
+    for (int f = 500; f < 503; f++)
+      write_async(REG_WINDOW + 16'(f), start_time - 10);
+    reg_write(REG_CTRL, 1);
+
+    // Horizon across the wrap
+    note("horizon wraps past zero");
+    repeat (3)
+      send(501, 1500);
+    repeat (4)
+      send(502, 64);
+    send(500, 200, 4);
+    send(500, 64, 4);
+    wait_sent();
+    reg_check(REG_WINDOW + 500);
+    check_channel(2);
+    check_channel(3);
+
+    // Idle flow with a horizon far ahead: expired
+    note("idle flow, horizon 2^30 ahead");
+    setup_flow(503, 6, 1000, $urandom);
+    reg_write(REG_WINDOW + 503, start_time + 32'h4000_0000);
+    send(503, 100, 4);
+    wait_sent();
+    reg_check(REG_WINDOW + 503);
+
+    // Exactly 2^19 ahead still masks, one more byte expires
+    note("horizon 2^19 ahead waits for the counter");
+    setup_flow(504, 6, 1000, $urandom);
+    setup_flow(505, 6, 1000, $urandom);
+    reg_write(REG_WINDOW + 504, start_time + 32'h0008_0000);
+    send(504, 100);
+    repeat (300) @(posedge core_clk);
+    if (model.waiting.size() != 1)
+      mismatch("model placed the descriptor behind a live horizon");
+    later_time = start_time + 32'h0008_0000;
+    reg_write(REG_CHANNEL_TIME, later_time);
+    repeat (50) @(posedge core_clk);
+    reg_write(REG_WINDOW + 505, later_time + 32'h0008_0001);
+    send(505, 100, 4);
+    wait_sent();
+    reg_check(REG_WINDOW + 504);
+    reg_check(REG_WINDOW + 505);
+    drain();
+
+    // Scrub clamps a record more than 2^20 behind
+    note("scrub of stale records");
+    reg_write(REG_WINDOW + 506, later_time - 32'h0010_0000 - 5000);
+    reg_write(REG_WINDOW + 507, later_time - 32'h0010_0000);
+    repeat (4000) @(posedge core_clk);
+    model.window[506] = later_time - 32'h0010_0000;
+    reg_check(REG_WINDOW + 506);
+    reg_check(REG_WINDOW + 507);
+
+    // Running counter across the wrap
+    note("running channel time across the wrap");
+    use_window = 0;
+    reg_write(REG_LINE_RATE, 65535);
+    setup_flow(508, 6, 16'hFFFF, $urandom);
+    reg_write(REG_WINDOW + 508, 32'hFFFF_FF00);
+    reg_write(REG_CHANNEL_TIME, 32'hFFFF_FF00);
+    for (int k = 0; k < 16; k++)
+      send(508, $urandom_range(256, 64), 20);
+    wait_sent();
+    reg_get(REG_CHANNEL_TIME, now);
+    if (now > 32'h0001_0000)
+      mismatch($sformatf("CHANNEL_TIME reads %h after the wrap", now));
+    drain();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // ring: register access during traffic, forwarding, collisions
+
+  task automatic inject_other(input int node);
+    frame_t frame;
+    frame = request_frame($urandom_range(1), 16'($urandom), $urandom, 8'(node));
+    ring_push_frame(frame, KIND_FORWARD, $urandom_range(3, 1));
+  endtask
+
+  task automatic run_ring();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] now;
+    bit ok;
+    frame_t fake;
+    logic [15:0] unmapped [6] = '{16'h0009, 16'h00FF, 16'h0340, 16'h0400, 16'h3000, 16'hFFFF};
+    bring_up();
+    small_config(1);
+    small_traffic(1);
+    reg_write(REG_CTRL, 1);
+
+    // Configuration registers read back
+    note("rw registers");
+    for (int k = 0; k < 6; k++) begin
+      int c;
+      c = 42 + k;
+      reg_write(REG_CH_RATE + 16'(c), $urandom);
+      reg_write(REG_CH_BUCKET + 16'(c), $urandom);
+      reg_write(REG_CH_CREDIT + 16'(c), $urandom);
+      reg_write(REG_GROUP_MASK + 16'(20 + k), $urandom);
+      inject_other($urandom_range(8'hFF, 8'h11));
+      reg_check(REG_CH_RATE + 16'(c));
+      reg_check(REG_CH_BUCKET + 16'(c));
+      reg_check(REG_CH_CREDIT + 16'(c));
+      reg_check(REG_GROUP_MASK + 16'(20 + k));
+      reg_check(REG_CH_CONFIG + 16'(c));
+    end
+    reg_check(REG_CTRL);
+    reg_check(REG_INFO);
+    reg_check(REG_LINE_RATE);
+
+    // Unmapped addresses and read-only writes
+    note("unmapped addresses and read-only registers");
+    foreach (unmapped[i]) begin
+      reg_check(unmapped[i]);
+      reg_write(unmapped[i], $urandom);
+    end
+    reg_write(REG_INFO, 32'hFFFF_FFFF);
+    reg_check(REG_INFO);
+    reg_write(REG_CH_DEPTH + 2, 32'h1F);
+    reg_write(REG_CH_REQUESTS + 2, 32'hF);
+    if (model.port_channels < 32) begin
+      reg_check(REG_CH_CONFIG + 16'(model.port_channels));
+      reg_write(REG_CH_RATE + 16'(model.port_channels), 32'h1234);
+    end
+
+    // Flow memories through register access, both banks
+    note("indirect SRAM access");
+    for (int k = 0; k < 8; k++) begin
+      int f;
+      f = 900 + k - (k % 2 ? 512 : 0);
+      reg_write(REG_FLOW_A + 16'(f), $urandom & 32'h3FFF_FFFF);
+      reg_write(REG_FLOW_B + 16'(f), $urandom);
+      reg_get(REG_CHANNEL_TIME, now);
+      reg_write(REG_WINDOW + 16'(f), now + $urandom_range(32'h0007_0000));
+      inject_other(8'h20 + k);
+      reg_check(REG_FLOW_A + 16'(f));
+      reg_check(REG_FLOW_B + 16'(f));
+      reg_check(REG_WINDOW + 16'(f));
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      reg_write(REG_QUEUE + 16'(model.queue_address(12, slot, 0)), $urandom);
+      reg_write(REG_QUEUE + 16'(model.queue_address(44, slot, 1)), $urandom);
+      reg_check(REG_QUEUE + 16'(model.queue_address(12, slot, 0)));
+      reg_check(REG_QUEUE + 16'(model.queue_address(44, slot, 1)));
+    end
+
+    // Forwarded responses of other nodes and our own while busy
+    note("forwarding and retries");
+    fake[0] = {1'b1, 1'b0, 2'b00, 4'h0, RING_NODE};
+    fake[1] = 16'hFFFF;
+    fake[2] = 16'hDEAD;
+    fake[3] = 16'hBEEF;
+    ring_push_frame(fake, KIND_FORWARD, 1);
+    ring_push_frame(request_frame(0, REG_INFO, 0, RING_NODE), KIND_OWN, 0);
+    ring_push_frame(request_frame(0, REG_LINE_RATE, 0, RING_NODE), KIND_OWN, 1);
+    repeat (200) @(posedge ring_clk);
+    if (ring_responses.size() != 1 || bounces == 0)
+      mismatch($sformatf("second request while busy: %0d responses, %0d returned", ring_responses.size(), bounces));
+    ring_responses.delete();
+
+    // A frame arriving in each cycle of a response
+    note("frames arriving during a response");
+    for (int k = 0; k < 48; k++) begin
+      frame_t other;
+      longint start;
+      other = request_frame(1, 16'($urandom), $urandom, 8'h33);
+      ring_push_frame(request_frame(0, REG_INFO, 0, RING_NODE), KIND_OWN, 2 + k / 2);
+      ring_push_frame(other, KIND_FORWARD, 0);
+      if (k % 2)
+        ring_push_frame(request_frame(0, 16'h1234, 32'h55AA_55AA, 8'h34), KIND_FORWARD, 1);
+      start = ring_cycle;
+      response_start = -1;
+      while (ring_responses.size() == 0 && ring_cycle - start < 400)
+        @(posedge ring_clk);
+      if (ring_responses.size() == 0) begin
+        mismatch("no response during the collision sweep");
+        break;
+      end
+      forward_deltas[int'(other_start - response_start)] = 1;
+      void'(ring_responses.pop_front());
+      repeat (12) @(posedge ring_clk);
+    end
+    begin
+      int overlaps;
+      string seen;
+      overlaps = 0;
+      seen = "";
+      foreach (forward_deltas[d]) begin
+        seen = {seen, $sformatf(" %0d", d)};
+        if (d >= -3 && d <= 2)
+          overlaps++;
+      end
+      note($sformatf("arrival minus response start:%s", seen));
+      if (overlaps < 4)
+        mismatch($sformatf("only %0d arrival offsets overlapped a response", overlaps));
+    end
+
+    // Queue contents of delivered packets
+    note("queue entries");
+    small_traffic(0);
+    wait_sent();
+    drain();
+    for (int c = 0; c < 4; c++)
+      for (int slot = 0; slot < 3; slot++) begin
+        reg_check(REG_QUEUE + 16'(model.queue_address(c, slot, 0)));
+        reg_check(REG_QUEUE + 16'(model.queue_address(c, slot, 1)));
+      end
+    note($sformatf("%0d frames forwarded, %0d returned requests", frames_forwarded, bounces));
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_core: core reset alone in mid-traffic
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    bit ok;
+    int first_id;
+    bring_up();
+    small_config(1);
+    remember_flows();
+    small_traffic(1);
+    reg_write(REG_CTRL, 1);
+    repeat (3000) @(posedge core_clk);
+
+    // Reset with a ring read in flight and credit returned during it
+    note("core reset in mid-traffic");
+    background_done = 0;
+    fork
+      begin
+        logic [31:0] info;
+        reg_get(REG_INFO, info);
+        background_done = 1;
+      end
+    join_none
+    repeat (6) @(posedge ring_clk);
+    small_traffic(0);
+    qm_fifo.delete();
+    core_rst_n = 0;
+    clear_core_side();
+    #(RESET_NS);
+    @(posedge core_clk);
+    credit_fifo.push_back('{0, 7});
+    #1;
+    credit_fifo.push_back('{1, 3});
+    request_fifo.push_back(0);
+    send(10, 300, 0, 1);
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1;
+    core_release_cycle = cycle;
+    note("core reset released");
+    wait (background_done);
+
+    // Nothing counted from before the enable
+    wait_sweep();
+    reg_check(REG_CH_CREDIT + 0);
+    reg_check(REG_CH_CREDIT + 1);
+    reg_check(REG_CH_REQUESTS + 0);
+    reg_check(REG_ACCEPTED);
+    reg_check(REG_FLOW_A + 10);
+    check_group_ready("after core reset");
+
+    // Reconfigure; the held descriptor goes in the first cycle desc_ready is high
+    for (int c = 0; c < 4; c++)
+      setup_channel(c, 20, 4 * LINE_UNITS, 1518, 1);
+    setup_channel(32, 20, 4 * LINE_UNITS, 1518, 1);
+    setup_channel(33, 20, 4 * LINE_UNITS, 1518, 1);
+    reg_write(REG_GROUP_MASK + 0, 32'h0000_000F);
+    reg_write(REG_GROUP_MASK + 32, 32'h0000_0003);
+    foreach (flow_words[f]) begin
+      reg_write(REG_FLOW_A + 16'(f), flow_words[f][31:0]);
+      reg_write(REG_FLOW_B + 16'(f), flow_words[f][63:32] | $urandom_range(65535));
+    end
+    first_id = model.packets.size();
+    reg_write(REG_CTRL, 1);
+    wait_sent();
+    if (first_ready_cycle < 0 || model.packets.size() <= first_id ||
+        last_accept_cycle < 0 || model.packets.size() != first_id + 1)
+      mismatch("held descriptor not accepted after enable");
+    else
+      note($sformatf("held descriptor accepted at cycle %0d, desc_ready first high at %0d", last_accept_cycle,
+                     first_ready_cycle));
+    if (first_ready_cycle >= 0 && last_accept_cycle != first_ready_cycle)
+      mismatch($sformatf("held descriptor accepted at cycle %0d, desc_ready high from %0d", last_accept_cycle,
+                         first_ready_cycle));
+    reg_check(REG_CH_CREDIT + 0);
+    reg_check(REG_CH_CREDIT + 1);
+    small_traffic(1);
+    repeat (4000) @(posedge core_clk);
+    small_traffic(0);
+    drain();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_ring: ring reset alone in each cycle of a ring transfer
+
+  task automatic ring_transfer_length(output int length);
+    longint start;
+    logic [31:0] info;
+    start = ring_cycle;
+    reg_get(REG_INFO, info);
+    length = ring_cycle - start;
+  endtask
+
+  task automatic check_config_intact();
+    reg_check(REG_CTRL);
+    reg_check(REG_GROUP_MASK + 0);
+    reg_check(REG_CH_CONFIG + 0);
+    reg_check(REG_CH_RATE + 1);
+    reg_check(REG_LINE_RATE);
+  endtask
+
+  task automatic run_reset_ring();
+    int length;
+    bring_up();
+    small_config(1);
+    small_traffic(1);
+    reg_write(REG_CTRL, 1);
+    ring_transfer_length(length);
+    note($sformatf("ring transfer takes %0d ring cycles", length));
+    for (int k = 0; k <= length + 2; k++) begin
+      logic [15:0] address;
+      logic [31:0] value;
+      address = REG_GROUP_MASK + 16'(20 + k % 8);
+      value = $urandom | 32'h8000_0001;
+      own_start = -1;
+      background_done = 0;
+      fork
+        begin
+          reg_write(address, value);
+          background_done = 1;
+        end
+      join_none
+      wait (own_start >= 0);
+      while (ring_cycle - own_start < k)
+        @(posedge ring_clk);
+      #($urandom_range(35, 1));
+      ring_reset(RESET_NS);
+      wait (background_done);
+      repeat (8) @(posedge ring_clk);
+      reg_write(address, value ^ 32'h0F0F_0000);
+      reg_check(address);
+      if (k % 4 == 0)
+        check_config_intact();
+    end
+    check_config_intact();
+    repeat (2000) @(posedge core_clk);
+    small_traffic(0);
+    drain();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_both: each reset and both at minimum length, from random states
+
+  task automatic run_reset_both();
+    int length;
+    int kind;
+    bring_up();
+    small_config(1);
+    remember_flows();
+    small_traffic(1);
+    reg_write(REG_CTRL, 1);
+    repeat ($urandom_range(3000, 200)) @(posedge core_clk);
+    ring_transfer_length(length);
+    note($sformatf("ring transfer takes %0d ring cycles", length));
+    for (int k = 0; k <= length + 2; k++)
+      for (kind = 0; kind < 3; kind++) begin
+        own_start = -1;
+        if (kind == 0) begin
+          ring_reset_during_read(k);
+          continue;
+        end
+        background_done = 0;
+        fork
+          begin
+            logic [31:0] rdata;
+            bit ok;
+            reg_read(REG_INFO, rdata, ok);
+            if (!ok && kind == 1)
+              mismatch("ring access lost to a core reset alone");
+            background_done = 1;
+          end
+        join_none
+        wait (own_start >= 0);
+        while (ring_cycle - own_start < k)
+          @(posedge ring_clk);
+        #($urandom_range(35, 1));
+        small_traffic(0);
+        qm_fifo.delete();
+        if (kind == 1)
+          core_reset(RESET_NS);
+        else
+          both_resets(RESET_NS);
+        wait (background_done);
+        restore_after_core_reset();
+        small_traffic(1);
+        repeat ($urandom_range(600, 100)) @(posedge core_clk);
+      end
+    small_traffic(0);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic ring_reset_during_read(input int k);
+    background_done = 0;
+    fork
+      begin
+        logic [31:0] rdata;
+        bit ok;
+        reg_read(REG_INFO, rdata, ok);
+        background_done = 1;
+      end
+    join_none
+    wait (own_start >= 0);
+    while (ring_cycle - own_start < k)
+      @(posedge ring_clk);
+    #($urandom_range(35, 1));
+    ring_reset(RESET_NS);
+    wait (background_done);
+    repeat (6) @(posedge ring_clk);
+    check_config_intact();
+  endtask
+
+  task automatic both_resets(input int length_ns);
+    fork
+      core_reset(length_ns);
+      begin
+        #($urandom_range(20));
+        ring_reset(length_ns);
+      end
+    join
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // requests: outstanding requests, counter limit, back-pressure
+
+  task automatic run_requests();
+    bring_up();
+    freeze_time(32'h0000_4000);
+    for (int c = 10; c < 14; c++)
+      setup_channel(c, 60, 65535, 1000, 1);
+    setup_channel(14, 10, 0, 0, 1);
+    for (int c = 10; c < 15; c++) begin
+      write_async(REG_GROUP_MASK + 16'(c), 32'd1 << c);
+      setup_flow(800 + c, c, 16'hFFFF, $urandom);
+    end
+    reg_write(REG_CTRL, 1);
+
+    // Two requests, then two packets
+    note("two requests before two packets");
+    request(10, 2);
+    repeat (40) @(posedge core_clk);
+    reg_check(REG_CH_REQUESTS + 10);
+    send(810, 400);
+    send(810, 600);
+    wait_sent();
+    repeat (100) @(posedge core_clk);
+    if (model.queue[10].size() != 0)
+      mismatch($sformatf("channel 10 still holds %0d packets after two requests", model.queue[10].size()));
+    check_channel(10);
+
+    // Seventeen requests: fifteen are kept
+    note("request counter limit");
+    request(11, 17);
+    repeat (60) @(posedge core_clk);
+    reg_check(REG_CH_REQUESTS + 11);
+    repeat (17)
+      send(811, $urandom_range(300, 64));
+    wait_sent();
+    wait_queue(11, 2, 6000);
+    repeat (300) @(posedge core_clk);
+    check_channel(11);
+    if (model.queue[11].size() != 2)
+      mismatch($sformatf("channel 11 holds %0d packets, expected 2", model.queue[11].size()));
+    request(11, 2);
+    wait_queue(11, 0, 2000);
+    check_channel(11);
+
+    // Negative tokens hold the queue
+    note("token bucket at rate 0");
+    send(814, 300);
+    send(814, 200);
+    request(14, 2);
+    wait_sent();
+    repeat (300) @(posedge core_clk);
+    reg_expect(REG_CH_TOKENS + 14, -300, "tokens of channel 14");
+    check_channel(14);
+    reg_write(REG_CH_RATE + 14, 65535);
+    repeat (600) @(posedge core_clk);
+    check_channel(14);
+    repeat (2000) @(posedge core_clk);
+    reg_expect(REG_CH_TOKENS + 10, 1000, "tokens of channel 10 at its bucket");
+
+    // Header back-pressure
+    note("hdr_ready back-pressure");
+    hdr_stall_pct = 60;
+    for (int k = 0; k < 40; k++)
+      send(810 + k % 4, $urandom_range(200, 64));
+    for (int c = 10; c < 14; c++)
+      request(c, 10);
+    wait_sent();
+    drain();
+    hdr_stall_pct = 0;
+    for (int c = 10; c < 15; c++)
+      check_channel(c);
+    check_counters();
+    check_group_ready("end");
+  endtask
+
+  // One process per run
+  bit test_started = 0;
+  bit test_finished = 0;
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      run_workload();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "sameflow") begin
+      run_sameflow();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "fullqueue") begin
+      run_fullqueue();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "masked") begin
+      run_masked();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "skew") begin
+      run_skew();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "overload") begin
+      run_overload();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "wrap") begin
+      run_wrap();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ring") begin
+      run_ring();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_ring") begin
+      run_reset_ring();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_both") begin
+      run_reset_both();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "requests") begin
+      run_requests();
+      test_finished = 1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Main
+
+  initial begin
+    longint limit_ns;
+    model = new();
+    jobs = new(model);
+    for (int c = 0; c < 64; c++) begin
+      last_id_on[c] = -1;
+      framer_limit[c] = 4;
+      model_tokens[c] = 0;
+    end
+    for (int g = 0; g < 64; g++)
+      qm_weight[g] = 1;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("dbd_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
+    if (!(test_name inside {"workload", "sameflow", "fullqueue", "masked", "skew", "overload", "wrap", "ring",
+                            "reset_core", "reset_ring", "reset_both", "requests"}))
+      mismatch($sformatf("unknown test %s", test_name));
+    else begin
+      test_started = 1;
+      wait (test_finished);
+    end
+    $display("dbd_tb: %s done at %0t ns, %0d core cycles, %0d headers, %0d mismatches", test_name, $realtime,
+             cycle, headers_seen, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL");
+      $error("%0d mismatches", errors);
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(20_000_000);
+    $display("MISMATCH watchdog expired at %0t ns in %s", $realtime, test_name);
+    $display("BENCH FAIL");
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
