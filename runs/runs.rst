@@ -41,3 +41,14 @@ it has no routing, so those columns are empty for it. Area includes the 14 SRAM 
      -
      - 3,925,235
      - 81,120
+   * - place-1
+     - 2026-12-23
+     - 0668caa netlist, layout scripts not yet committed
+     - placement
+     - 0.394
+     - 0.0
+     -
+     -
+     -
+     - 4,017,502
+     - 90,135
