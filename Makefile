@@ -61,3 +61,37 @@ model:
 
 clean:
 	rm -rf $(BUILD)
+
+# Sign-off groups that need only the sources, and the early checks on the placed design
+SIGNOFF := signoff run signoff/dbd.toml
+.PHONY: signoff-function signoff-early check-function
+
+signoff-function:
+	$(SIGNOFF) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+
+signoff-early: $(BUILD)/3_place.def
+	$(SIGNOFF) --early $(BUILD)/3_place.def -j $(THREADS) --out build/signoff/early
+
+# Continuous integration: every check in turn, then one closing line
+.PHONY: ci
+CI_STEPS := lint sim signoff-function place place_check place_check_defects signoff-early equiv-placed
+
+ci:
+	mkdir -p build/ci
+	pass=0; fail=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	        pass=$$((pass + 1)); echo "ci: $$step passed in $$((SECONDS - start)) s"; \
+	    else \
+	        fail=$$((fail + 1)); echo "ci: $$step FAILED in $$((SECONDS - start)) s"; tail -n 25 build/ci/$$step.log; \
+	    fi; \
+	done; \
+	echo "ci: $$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+# Prove the placed netlist, scan included, equal to the RTL
+.PHONY: equiv-placed
+equiv-placed: $(BUILD)/3_place.odb
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/3_place.v
