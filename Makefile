@@ -44,7 +44,7 @@ sim: $(BUILD)/sim/Vdbd_tb
 	for t in $(TESTS); do \
 	    echo "run test=$$t"; \
 	    if $(BUILD)/sim/Vdbd_tb +test=$$t +period_ns=$(PERIOD_NS) > $(BUILD)/sim/$$t.log 2>&1 \
-	        && tail -n 1 $(BUILD)/sim/$$t.log | grep -qx 'BENCH PASS'; then \
+	        && grep -qx 'BENCH PASS' $(BUILD)/sim/$$t.log && ! grep -q 'BENCH FAIL' $(BUILD)/sim/$$t.log; then \
 	        pass=$$((pass + 1)); \
 	    else \
 	        fail=$$((fail + 1)); \

@@ -234,25 +234,31 @@ package dbd_model_pkg;
         return STATUS_DONE;
       end
       if (address >= REG_QUEUE && address < REG_QUEUE + 16'h0800) begin
+        if (!exists(queue_channel(address[10:0])))
+          return STATUS_UNMAPPED;
         queue_word_write(address[10:0], data);
         return STATUS_DONE;
       end
       return STATUS_UNMAPPED;
     endfunction
 
-    // Queue macro address of a channel slot
+    // Queue word address of a channel slot: bank is index bit 0, the rest of the index leads the macro address
     function logic [10:0] queue_address(input int channel, input int slot, input int word);
       logic [5:0] c;
       logic [3:0] s;
       c = channel;
       s = slot;
-      return {c[5], c[4], word[0], c[3:0], s};
+      return {c[5], c[0], word[0], c[4:1], s};
+    endfunction
+
+    function int queue_channel(input logic [10:0] q);
+      return int'({q[10], q[7:4], q[9]});
     endfunction
 
     function void queue_word_write(input logic [10:0] q, input logic [31:0] data);
       int channel;
       int slot;
-      channel = {q[10], q[9], q[7:4]};
+      channel = queue_channel(q);
       slot = q[3:0];
       if (q[8])
         queue_entry[channel][slot][63:32] = data;
@@ -327,8 +333,12 @@ package dbd_model_pkg;
       if (address >= REG_QUEUE && address < REG_QUEUE + 16'h0800) begin
         int channel;
         int slot;
-        channel = {address[10], address[9], address[7:4]};
+        channel = queue_channel(address[10:0]);
         slot = address[3:0];
+        if (!exists(channel)) begin
+          status = STATUS_UNMAPPED;
+          return 1;
+        end
         if (!entry_written[channel][slot])
           return 0;
         data = address[8] ? queue_entry[channel][slot][63:32] : queue_entry[channel][slot][31:0];

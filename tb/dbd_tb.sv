@@ -83,6 +83,7 @@ module dbd_tb;
 
   localparam real RING_PERIOD = 40.0;
   localparam int RESET_NS = 160;
+  localparam int PRE_RESET_NS = 200;
   localparam int SWEEP_CYCLES = 512;
   localparam int LINE_UNITS = 4380;
   localparam int MAX_ERRORS = 25;
@@ -218,8 +219,28 @@ module dbd_tb;
   longint valid_cycles = 0;
   longint accept_cycles = 0;
   bit enable_requested = 0;
+
+  // Register write on the ring, not yet answered
+  // The block applies a write before its response has crossed back, so a header that the
+  // write freed can arrive first. The scoreboard then applies the write to the model early.
+  bit write_in_flight = 0;
+  bit write_applied = 0;
+  logic [15:0] write_in_flight_address;
+  logic [31:0] write_in_flight_data;
+  logic [1:0] write_in_flight_status;
   longint first_ready_cycle = -1;
   int last_accept_id = -1;
+  longint accept_cycle_of [int];
+
+  // Credit return timed from an acceptance
+  typedef struct {
+    int channel;
+    int count;
+  } credit_t;
+  credit_t timed_credit;
+  int timed_credit_trigger = -1;
+  int timed_credit_edges = 0;
+  longint timed_credit_due = -1;
   longint last_accept_cycle = -1;
 
   function automatic logic [23:0] next_handle();
@@ -314,6 +335,13 @@ module dbd_tb;
     id = model.accept(flow, length, handle);
     last_accept_id = id;
     last_accept_cycle = cycle;
+    accept_cycle_of[id] = cycle;
+
+    // Schedule a credit return that the block samples a set number of edges after this acceptance
+    if (id == timed_credit_trigger) begin
+      timed_credit_due = cycle + timed_credit_edges - 1;
+      timed_credit_trigger = -1;
+    end
     if (exact_mode) begin
       model.waiting.push_back(id);
       model.settle(use_window);
@@ -336,10 +364,6 @@ module dbd_tb;
   int request_rr = 0;
   int credit_rr = 0;
   int hdr_stall_pct = 0;
-  typedef struct {
-    int channel;
-    int count;
-  } credit_t;
   credit_t credit_fifo [$];
 
   // Token and delivery bookkeeping
@@ -377,7 +401,7 @@ module dbd_tb;
     end
 
     // Take the delivered header
-    if (hdr_valid && hdr_ready && core_rst_n)
+    if (hdr_valid && hdr_ready && core_rst_n && checks_on)
       check_header(hdr_channel, hdr_data);
 
     // Take the returned credit
@@ -426,7 +450,12 @@ module dbd_tb;
 
     // Choose the next credit return
     credit_valid <= 0;
-    if (credit_fifo.size() > 0) begin
+    if (cycle == timed_credit_due) begin
+      credit_valid <= 1;
+      credit_channel <= timed_credit.channel;
+      credit_count <= timed_credit.count;
+      timed_credit_due = -1;
+    end else if (credit_fifo.size() > 0) begin
       credit_t item;
       item = credit_fifo.pop_front();
       credit_valid <= 1;
@@ -483,6 +512,13 @@ module dbd_tb;
       model.requests[c]--;
     if (framer_outstanding[c] > 0)
       framer_outstanding[c]--;
+
+    // Apply a register write in flight that freed this descriptor
+    if (exact_mode && model.packets[id].channel < 0 && write_in_flight && !write_applied) begin
+      write_in_flight_status = model.write_register(write_in_flight_address, write_in_flight_data);
+      model.settle(use_window);
+      write_applied = 1;
+    end
 
     // Channel choice and order
     if (exact_mode || model.packets[id].channel >= 0) begin
@@ -856,13 +892,22 @@ module dbd_tb;
       job = jobs.jobs.pop_front();
       if (job.write && job.address == REG_CTRL && job.data[0])
         enable_requested = 1;
+      write_in_flight = job.write;
+      write_applied = 0;
+      write_in_flight_address = job.address;
+      write_in_flight_data = job.data;
       ring_access(job.write, job.address, job.data, rdata, status, ok);
+      write_in_flight = 0;
       if (!ok && job.write)
         model.rw_unknown[job.address] = 1;
       if (ok && job.write) begin
-        expected_status = model.write_register(job.address, job.data);
-        if (exact_mode)
-          model.settle(use_window);
+        if (write_applied) begin
+          expected_status = write_in_flight_status;
+        end else begin
+          expected_status = model.write_register(job.address, job.data);
+          if (exact_mode)
+            model.settle(use_window);
+        end
         if (status != expected_status)
           mismatch($sformatf("write of %h to %04h: status %b, expected %b", job.data, job.address, status,
                              expected_status));
@@ -957,11 +1002,14 @@ module dbd_tb;
     ring_quiet = 4;
   endtask
 
-  // Both resets, then wait out the sweep
-  // Assert both resets with a falling edge, as a reset pulse gives it
+  // Hold both resets released for a few cycles of each clock, then assert them. From a two-state or random
+  // start the synchronizers would otherwise sit asserted with no edge, and flops behind clock gates keep their
+  // start value.
   task automatic power_on();
     checks_on = 0;
-    #1;
+    core_rst_n = 1;
+    ring_rst_n = 1;
+    #(PRE_RESET_NS);
     core_rst_n = 0;
     ring_rst_n = 0;
     #(RESET_NS + $urandom_range(40));
@@ -1532,6 +1580,7 @@ module dbd_tb;
   task automatic run_skew();
     logic [31:0] held_before;
     logic [31:0] held_after;
+    int credit_edges [3] = '{8, 6, 12};
     bring_up();
     freeze_time(32'h0001_0000);
     for (int c = 12; c < 16; c++)
@@ -1592,8 +1641,77 @@ module dbd_tb;
     check_channel(8);
     check_channel(9);
     drain();
+
+    // Horizon of a follower held behind a stalled descriptor, credit freed at several edges
+    foreach (credit_edges[i]) begin
+      horizon_case(2 * i, 0, credit_edges[i]);
+      horizon_case(2 * i + 1, 1, credit_edges[i]);
+    end
+    drain();
     check_counters();
     check_group_ready("end");
+  endtask
+
+  // Flow F over channels {a, b} behind 8,000 bytes on a, with no credit on b until a set edge.
+  // held_result: F, G (on b alone), F; b gets 2 credits and the second F must avoid b, which would land it
+  // about 8,000 bytes early. Otherwise: F, F with a single credit on a; the second F waits, goes to b, and the
+  // horizon must stay at the first F's arrival.
+  task automatic horizon_case(input int k, input bit stalled_pick, input int edges);
+    int a;
+    int b;
+    int group;
+    int flow_f;
+    int first;
+    int last;
+    string spacing;
+    string kind;
+    a = channel(1, 2 * k);
+    b = a + 1;
+    group = 32 + 3 * k;
+    flow_f = 30 + 3 * k + (k % 2 ? 512 : 0);
+    kind = "held flow result";
+    if (stalled_pick)
+      kind = "stalled pick";
+    note($sformatf("%s on channels %0d and %0d, credit on %0d sampled %0d edges after the first F", kind, a, b, b,
+                   edges));
+
+    // Configure the pair
+    setup_channel(a, stalled_pick ? 6 : 20, 65535, 4000, 1);
+    setup_channel(b, 0, 65535, 4000, 1);
+    write_async(REG_GROUP_MASK + 16'(group), 32'd3 << (2 * k));
+    write_async(REG_GROUP_MASK + 16'(group + 1), 32'd2 << (2 * k));
+    write_async(REG_GROUP_MASK + 16'(group + 2), 32'd1 << (2 * k));
+    setup_flow(flow_f, group, stalled_pick ? 10000 : 4000, $urandom);
+    setup_flow(flow_f + 1, group + 1, 16'hFFFF, $urandom);
+    setup_flow(flow_f + 2, group + 2, 16'hFFFF, $urandom);
+    sync();
+
+    // Load channel a with 8,000 bytes
+    repeat (5)
+      send(flow_f + 2, 1600);
+    wait_sent();
+    check_channel(a);
+
+    // Send the burst back to back
+    first = model.packets.size();
+    timed_credit = '{b, stalled_pick ? 1 : 2};
+    timed_credit_edges = edges;
+    timed_credit_trigger = first;
+    send(flow_f, 1500);
+    if (!stalled_pick)
+      send(flow_f + 1, 64);
+    send(flow_f, 1500);
+    wait_sent();
+    repeat (40) @(posedge core_clk);
+    last = model.packets.size() - 1;
+    spacing = "";
+    for (int id = first + 1; id <= last; id++)
+      spacing = {spacing, $sformatf(" %0d", accept_cycle_of[id] - accept_cycle_of[first])};
+    note($sformatf("later descriptors taken at edges%s, second F on channel %0d", spacing,
+                   model.packets[last].channel));
+    reg_check(REG_WINDOW + 16'(flow_f));
+    check_channel(a);
+    check_channel(b);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1759,6 +1877,7 @@ module dbd_tb;
     bit ok;
     frame_t fake;
     logic [15:0] unmapped [6] = '{16'h0009, 16'h00FF, 16'h0340, 16'h0400, 16'h3000, 16'hFFFF};
+    int idle_channels [4] = '{12, 13, 44, 45};
     bring_up();
     small_config(1);
     small_traffic(1);
@@ -1813,11 +1932,24 @@ module dbd_tb;
       reg_check(REG_FLOW_B + 16'(f));
       reg_check(REG_WINDOW + 16'(f));
     end
-    for (int slot = 0; slot < 4; slot++) begin
-      reg_write(REG_QUEUE + 16'(model.queue_address(12, slot, 0)), $urandom);
-      reg_write(REG_QUEUE + 16'(model.queue_address(44, slot, 1)), $urandom);
-      reg_check(REG_QUEUE + 16'(model.queue_address(12, slot, 0)));
-      reg_check(REG_QUEUE + 16'(model.queue_address(44, slot, 1)));
+    note("indirect queue access, both banks and words");
+    foreach (idle_channels[i])
+      for (int slot = 0; slot < 3; slot++)
+        for (int word = 0; word < 2; word++)
+          write_async(REG_QUEUE + 16'(model.queue_address(idle_channels[i], slot * 7, word)), $urandom);
+    sync();
+    foreach (idle_channels[i])
+      for (int slot = 0; slot < 3; slot++)
+        for (int word = 0; word < 2; word++)
+          check_async(REG_QUEUE + 16'(model.queue_address(idle_channels[i], slot * 7, word)));
+    sync();
+    if (model.port_channels < 32) begin
+      int missing [4];
+      missing = '{model.port_channels, 31, 32 + model.port_channels + 1, 63};
+      foreach (missing[i]) begin
+        reg_write(REG_QUEUE + 16'(model.queue_address(missing[i], i, i % 2)), $urandom);
+        reg_check(REG_QUEUE + 16'(model.queue_address(missing[i], i, i % 2)));
+      end
     end
 
     // Forwarded responses of other nodes and our own while busy
