@@ -125,7 +125,7 @@ proc column_rows {name count height bottom top bottom_min top_min channel_min} {
             set top_edge [expr {$ideal + $height}]
             if {$grid > 0} {
                 set top_edge [expr {floor(($top_edge - $sram_grid_offset) / $grid) * $grid + $sram_grid_offset}]
-                if {$top_edge - $height < $lowest - 1e-6} {
+                while {$top_edge - $height < $lowest - 1e-6} {
                     set top_edge [expr {$top_edge + $grid}]
                 }
             }

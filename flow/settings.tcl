@@ -40,8 +40,8 @@ set macro_spacing 60.0
 set header_strip 120.0
 set queue_channel_min 100.0
 set macro_edge_min 40.0
-set keepout_clearance 18.0
-set queue_edge_min 30.0
+set keepout_clearance 10.0
+set queue_edge_min 25.0
 set macro_halo 10.0
 set tap_distance 14
 
