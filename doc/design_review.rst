@@ -2,20 +2,40 @@
 Keelson-DBD design review
 =========================
 
-The plan of Keelson-DBD was checked against the requirements alone, by working
+The plan of Keelson-DBD was checked against the requirements by working
 concrete cases through it: budgets against the floorplan and the corners, the
 pipeline's hazards, resets, and the links to the queue manager, the framers
 and the ring. Each row below is a fault that a case showed, with its fix in
 *Keelson-DBD specification* and *Keelson-DBD ports and registers*. Rows R1 to
-R11 come from the first pass and rows S1 to S5 from the second.
+R11 come from the first pass, rows S1 to S5 from the second, and rows M1 to M4
+from the counterexamples of the protocol models.
 
-The last column says whether the cover has been run. Nothing has been run yet,
-so every cover is planned. Bench runs are named ``test=NAME``, and the Murphi
-models ``dbd_pipeline`` and ``dbd_messages`` run with ``make model``.
+The last column gives the result of each cover that has been run. The runs
+are these:
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 27 8 27 25 8
+   :widths: 30 70
+
+   * - Run
+     - Result
+   * - Murphi models ``dbd_messages`` and ``dbd_pipeline`` (``make model``)
+     - both pass, as given in *Keelson-DBD specification*, section Protocol
+       models
+   * - Bench, ``make sim`` at commit 19227a4, seed 1
+     - all twelve runs pass. The workload run gives 99.9 descriptors accepted
+       per 100 cycles (one follower hold) and 55.47 Mbps on the slowest
+       channel.
+   * - Placed run, commit 14680d6, ss 1.60 V 100 C, functional mode
+     - WNS +0.044 ns, TNS 0, region widths and macro rows from the floorplan
+       report
+
+Bench runs are named ``test=NAME``. Global routing, clock tree, hold timing
+and the power run have not been run, so every cover that needs them is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 20 15
 
    * - ID
      - Failing case
@@ -29,46 +49,48 @@ models ``dbd_pipeline`` and ``dbd_messages`` run with ``make model``.
        the second drives depth to 17, credit to -1 and overwrites the oldest
        entry.
      - critical
-     - The pick ANDs the registered set with live credit-not-zero and
-       not-full bits. A full channel sits at no depth level.
-     - ``test=fullqueue`` and ``dbd_pipeline``, with assertions on depth and
-       credit in every run
-     - planned
+     - The pick ANDs the registered set with live credit-not-zero bits, and a
+       full channel sits at no depth level.
+     - ``test=fullqueue`` and ``dbd_pipeline``, with depth and credit checks
+       in every run
+     - pass
    * - R2
      - Flows F, G, F: the second F reads its horizon before the first F writes
        it, and the pick stage holds G, so it lands 1.25 ms ahead with a 1 ms
-       window. With four flows between, read and write share an edge.
+       window. With more flows between, read and write share an edge.
      - critical
-     - The horizon is forwarded from the pick and queue-write stages and from
-       a register of the last written horizon. The newest match wins and the
-       write-back takes the maximum.
+     - The horizon is forwarded from the write-back register, from a register
+       of the last written record and from the arrival of the last charge.
+       The write-back takes the maximum.
      - ``test=sameflow`` (gaps 1 to 5) and ``dbd_pipeline``
-     - planned
+     - pass
    * - R3
      - A flow idle for 320 s reads its 32-bit horizon as far ahead, masks its
        whole group and blocks the link for about 300 s.
      - critical
      - A horizon more than 2^19 bytes ahead is expired. A scrub clamps records
-       more than 2^20 behind, with a pass bound of 5.30 ms.
-     - ``test=wrap``, with an assertion on the pass bound
-     - planned
+       more than 2^20 behind, with a pass bound of 8,415,232 cycles (80.9 ms).
+     - ``test=wrap`` (expiry at 2^19, a clamp, the counter wrap)
+     - pass. No run checks the pass bound.
    * - R4
      - Taking the latest arrival over a predecessor's eligible channels put a
        32-way maximum (about 18 ns at ss) into one cycle.
      - critical
-     - Each group keeps an upper bound of its channels' backlog. A follower is
-       held one cycle only when the bound could change its mask.
-     - ``dbd_pipeline`` (hold rule), and mask stage timing at the first placed
-       run, runs/
-     - planned
+     - Each group keeps an upper bound of its channels' backlog. A same-flow
+       follower rechecks in the pick stage, skipping one pick, only when the
+       bound could change its mask.
+     - ``dbd_pipeline`` (hold rule), and mask stage timing in the first
+       placed run
+     - pass. Placed WNS +0.044 ns, TNS 0 (commit 14680d6).
    * - R5
      - A follower was masked off three shallow channels by a deep channel of
        an overlapping group and went to a full channel.
      - major
      - The hold rule of R4 replaces the conservative horizon, so the bound only
        holds a follower and never places it.
-     - ``test=workload`` (overlapping groups, ``HELD`` reported) and ``test=skew``
-     - planned
+     - ``test=workload`` (overlapping groups, ``HELD`` reported) and
+       ``test=skew``
+     - pass
    * - R6
      - A non-bonded flow above 55.6 Mbps keeps its channel full. Each of its
        descriptors waits about 218 us in the pick, and the block carries under
@@ -77,52 +99,58 @@ models ``dbd_pipeline`` and ``dbd_messages`` run with ``make model``.
      - ``desc_group_ready`` tells the queue manager which groups can take
        descriptors, and the remaining stalls are bounded.
      - ``test=overload``
-     - planned
+     - pass
    * - R7
      - After a core reset the first descriptor reads swept word A (group 0,
        invalid) and waits on an empty mask that is never refreshed. Credit
        returns lost in the sweep leave every channel at zero.
      - major
-     - ``desc_ready`` waits for ``CTRL.enable``. A waiting descriptor selects
-       its masks again every cycle. The credit part is replaced by S3.
-     - ``test=reset_core`` and ``test=masked`` (a mask write releases a waiting
-       descriptor)
-     - planned
+     - ``desc_ready`` waits for ``CTRL.enable``. A waiting descriptor forms
+       its mask again every cycle. The credit part is replaced by S3.
+     - ``test=reset_core`` and ``test=masked`` (a mask write releases a
+       waiting descriptor)
+     - both pass (commit 19227a4).
    * - R8
-     - A ring reset clears the held request words while the core's synchronizer
-       has already seen the request, and the core serves an all-zero request.
-       The response words have the same fault under a core reset.
+     - A ring reset clears the held request words while the core's
+       synchronizer has already seen the request, and the core serves an
+       all-zero request. The response words have the same fault under a core
+       reset.
      - major
      - The held words have no reset. Only the handshake levels and the state
-       machines are reset.
+       machines are reset, and the core raises no acknowledge for a request
+       that fell during service.
      - ``test=reset_ring``, ``test=reset_core``, ``test=reset_both`` (every
        cycle of a ring transfer, random start) and ``dbd_messages``
-     - planned
+     - all pass (commit 19227a4).
    * - R9
-     - At 55% the 3:2 core is 3,374 um wide, but the regions needed 3,466 um,
-       and the 512x32 west-face pins cannot touch the west edge.
+     - At 55% the 3:2 core of the 64-channel estimate was 3,374 um wide, but
+       the regions needed 3,466 um, and the 512x32 west-face pins cannot
+       touch the west edge.
      - critical
-     - A 40 um west routing gap and a middle region that takes the rest
-       (768 um with the real macro sizes).
-     - floorplan script width report
-     - planned
+     - A 40 um west routing gap and a middle region that takes the rest.
+     - floorplan report of the first placed run
+     - pass. Gap 40.0, flow 1,426.5, middle 686.3, queue 1,019.8, header
+       strip 120.1 um.
    * - R10
      - The 256x32 has port-0 data on its south face and port-1 data on its
        north face, so both buses open into the row channels, which 60 um
        cannot carry.
      - major
-     - Unrotated queue macros with row channels of at least 100 um, using the
-       height below the keep-out. The east column fits with 9 um to spare.
-     - global route overflow at the first routed run (not yet run)
-     - planned
+     - Unrotated queue macros with row channels of about 100 um, using the
+       height below the keep-out, with every top edge on the 6.9 um grid.
+     - global route overflow at the first routed run
+     - open. The rows are on the grid with three channels of 106.2 um and
+       11.8 um below the keep-out (placed run, commit 14680d6). Global
+       routing has not been run.
    * - R11
      - Bank mux, group decode and a 64 to 1 mask selection after the half-cycle
        SRAM read need 3.86 ns against 3.7 ns.
      - major
-     - Only the 6-bit group is registered after the read, and the mask is
-       selected in the mask stage.
-     - flow-result and mask stage timing at ss at the first placed run, runs/
-     - planned
+     - Only the 6-bit group and the valid bit are registered after the read,
+       and the mask is selected in the mask stage.
+     - flow-result and mask stage timing at ss in the first placed run
+     - pass. The placed run of commit 14680d6 has a worst slack of
+       +0.044 ns, on a distributor backlog register, with TNS 0.
    * - S1
      - A framer fetches six packets from channel A and empties its queue, but
        A's line stays busy for 9,000 bytes. The next packet of the flow goes to
@@ -130,8 +158,9 @@ models ``dbd_pipeline`` and ``dbd_messages`` run with ``make model``.
      - critical
      - Each channel counts bytes dequeued and not yet sent, drained at the line
        rate, and the arrival estimate includes them.
-     - ``test=skew`` (a fetch burst, then an idle channel) and ``dbd_pipeline``
-     - planned
+     - ``test=skew`` (a fetch burst, then an idle channel), ``dbd_messages``
+       and ``dbd_pipeline``
+     - pass
    * - S2
      - A one-channel group with one free entry shows ready, the queue manager
        sends two descriptors, and the second waits up to 218 us for a dequeue
@@ -141,7 +170,7 @@ models ``dbd_pipeline`` and ``dbd_messages`` run with ``make model``.
        which covers every descriptor that can still arrive. The queue
        manager's reaction time is one cycle.
      - ``test=overload`` and ``test=fullqueue``
-     - planned
+     - pass
    * - S3
      - A core reset alone clears the queues, so the framer never returns their
        credits, and returns during and just after the reset are lost. A
@@ -150,7 +179,7 @@ models ``dbd_pipeline`` and ``dbd_messages`` run with ``make model``.
      - ``CH_CREDIT`` loads each channel's credit. Returns are dropped while a
        channel is disabled, and software loads credit before it enables.
      - ``test=reset_core`` (reload, then a return in the first enabled cycle)
-     - planned
+     - pass
    * - S4
      - Two requests on an empty channel set one pending flag, so one header
        comes back. The framer keeps counting the second, and after a few
@@ -159,13 +188,56 @@ models ``dbd_pipeline`` and ``dbd_messages`` run with ``make model``.
      - A 4-bit outstanding-request counter per channel. A framer keeps at most
        15 requests outstanding per channel.
      - ``test=requests``
-     - planned
+     - pass
    * - S5
      - The node starts a response after one idle input cycle, and a frame for
        another node arrives in the next cycle. With no back-pressure the frame
        is lost or both are corrupted.
      - critical
      - A response starts only when nothing waits to be forwarded, and words
-       that arrive during it are buffered and leave in order after it.
+       that arrive during it are buffered (three words) and leave in order
+       after it.
      - ``test=ring`` and ``dbd_messages``
-     - planned
+     - both pass (commit 19227a4).
+   * - M1
+     - A held flow result loses a horizon write. The second F of F, G, F waits
+       behind G, misses the forwarding of the first F's write and lands about
+       8,000 bytes ahead of it.
+     - critical
+     - A descriptor held in the flow-result, skid or pick stage takes the
+       horizon from the write-back register again every cycle it waits.
+     - ``dbd_pipeline`` (no lost update)
+     - pass in the model, and in ``test=skew``, which replays the sequence
+       with the credit return at edges 6, 8 and 12.
+   * - M2
+     - A stalled pick writes back a stale horizon. The second F waits for
+       credit without the first F's arrival and leaves F's record near
+       T + 1,500 instead of T + 9,500.
+     - critical
+     - The same refresh, and the write-back takes the maximum of the
+       refreshed horizon and the arrival.
+     - ``dbd_pipeline`` (no lost update)
+     - pass in the model, and in ``test=skew``, which replays the sequence.
+   * - M3
+     - An idle framer breaks the window. Packet n waits on channel A while its
+       line idles, packet n+1 on idle channel B arrives first, and once the
+       delay passes the window the modem skips packet n.
+     - critical
+     - A software and framer rule. Every channel of a bonding group has a
+       token rate of at least the line rate, and its framer keeps a header
+       request outstanding while it has room.
+     - ``dbd_messages`` under the rule
+     - pass in the model. The rules are in *Keelson-DBD ports and
+       registers*. No bench run checks a framer that idles.
+   * - M4
+     - The group-bound recompute drops a charge. The install overwrites the
+       raise of a charge in the same cycle, and the bound falls below that
+       channel's backlog, so a later follower is not held.
+     - major
+     - The walk folds in every charge to the group, including one in the
+       cycle of the install.
+     - ``dbd_pipeline`` (group bound), and an RTL assertion that every bound
+       covers its channels' backlog in every bench run
+     - pass in the model. Still open in the RTL: an assertion on the bound
+       fired from a random start state before the first reset, so it was
+       taken out, and no RTL check stands in yet.

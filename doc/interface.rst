@@ -250,22 +250,29 @@ A descriptor is taken at every edge at which ``desc_valid`` and ``desc_ready``
 are both 1. Once the queue manager raises ``desc_valid`` it must hold it and the
 descriptor fields until the descriptor is taken.
 
-``desc_ready`` is 1 only when ``core_rst_n`` has been released, the flow
-memory sweep is done (``STATUS[0]``), ``CTRL.enable`` is 1, and the skid buffer
-has room. It can fall for single cycles when a register access or the window
-scrub needs an empty pipeline slot, and it falls while a descriptor waits in
-the pick with no eligible channel.
+``desc_ready`` is a register. It is 1 only when ``core_rst_n`` has been
+released, the flow memory sweep is done (``STATUS[0]``), ``CTRL.enable`` is 1,
+and the ingress has room (it holds two descriptors). It can fall for single
+cycles when a register access or the window scrub takes an empty pipeline
+slot, and it falls once the pipeline has filled behind a descriptor that
+waits in the pick with no eligible channel.
 
 Service latency
 ---------------
 
-A descriptor taken at edge *t* is written to its queue at edge *t+5* and can be
-chosen by the header arbiter from edge *t+6*. The earliest pick that serves it
-is registered at edge *t+6*, when its channel has an outstanding request,
-tokens of at least zero and a free header slot, and the arbiter did not pick in
-the previous cycle. ``hdr_valid`` rises with the header five edges after its
-pick when the header link is free, so no header leaves before edge *t+11*. A
-channel's headers leave in the order in which its descriptors were taken.
+A descriptor taken at edge *t* is charged at edge *t+4* (``CH_DEPTH`` and
+``CH_CREDIT`` change there) and written to its queue at edge *t+5*. The
+arbiter's eligibility register can show its channel from edge *t+6*, so the
+earliest pick that serves it is registered at edge *t+7*. That needs a request
+taken by edge *t+5*, tokens of at least zero, a free header slot, no other
+pick registered at edge *t+6*, and no pick of the same channel registered
+after edge *t+2*. ``hdr_valid`` rises five edges after the pick when the header
+register is free, at edge *t+12* at the earliest, so the header is taken at
+edge *t+13* at the earliest. A channel's headers leave in the order in which
+its descriptors were taken.
+
+A held follower (see ``HELD``) is charged one edge later, and a descriptor
+that waits in the pick or behind it is delayed by its wait.
 
 Group status
 ------------
@@ -287,8 +294,9 @@ Sequence numbers
 
 Each descriptor takes the sequence number stored in its flow's word B, and the
 stored value becomes that number plus one (modulo 2^16). A descriptor of a flow
-whose word A has valid = 0 is not queued and produces no header. It still
-advances the flow's sequence number and is counted in ``DISCARDED``.
+whose word A has valid = 0 is not queued, produces no header and writes no
+horizon to the flow's ``WINDOW`` record. It still advances the flow's sequence
+number and is counted in ``DISCARDED``.
 
 Header link
 ===========
@@ -300,23 +308,37 @@ A request is taken at every edge at which ``hreq_valid`` and ``hreq_ready`` are
 both 1. ``hreq_ready`` is a register that is 1 whenever the core is out of reset
 and the sweep is done. There is no other back-pressure.
 
-Each taken request adds one to its channel's outstanding count
-(``CH_REQUESTS``, 0 to 15). A request that would take the count above 15 is
-dropped, so a framer must keep at most 15 requests outstanding per channel. A
-request for a channel that does not exist is dropped. Requests are counted
-whether or not the channel is enabled.
+Each request taken at edge *r* adds one to its channel's outstanding count
+(``CH_REQUESTS``, 0 to 15) at edge *r+1*. A request that would take the count
+above 15 is dropped, so a framer must keep at most 15 requests outstanding per
+channel. A request for a channel that does not exist is dropped. Requests are
+counted whether or not the channel is enabled.
+
+The window guarantee needs a framer rule. The framer of every channel of a
+bonding group keeps a header request outstanding while it has room for
+another packet. A framer that lets its line idle with a packet queued delays
+that packet past its arrival estimate, and the modem can then skip it. A
+testbench framer therefore requests without gaps in the window tests.
 
 Service
 -------
 
-A channel is served when it has an outstanding request, at least one written
-entry and tokens of at least zero, it is not already being served, and the
-header output has a free slot. A round-robin arbiter picks at most one channel
-every other cycle, starting after the last winner. Each pick takes one from the
-outstanding count, pops the channel's oldest entry, takes one from its depth,
-subtracts the packet length from its tokens and adds it to its unsent bytes,
-and produces exactly one header. A request on a channel with an empty queue
-stays outstanding until an entry arrives.
+A channel is eligible for service when it has an outstanding request, at
+least one written entry and tokens of at least zero, and is not being served.
+The eligibility is a register, one edge behind these conditions. A
+round-robin arbiter picks at most one eligible channel every other cycle,
+starting after the last winner, and only while one of the five header slots
+(four buffer entries and the header register) is free. A slot is reserved at
+the pick and freed when its header is taken.
+
+A pick registered at edge *p* takes one from the outstanding count at edge
+*p+1* and pops the channel's oldest entry. Its dequeue takes one from the
+depth, subtracts the packet length from the tokens and adds it to the unsent
+bytes at edge *p+3*. The pick produces exactly one header, and ``hdr_valid``
+rises with it at edge *p+5* at the earliest. A channel is left out of the pick
+from its pick until one cycle after its dequeue, so two picks of one channel
+are at least 5 cycles apart. A request on a channel with an empty queue stays
+outstanding until an entry arrives.
 
 ``hdr_valid`` stays 1, and ``hdr_data`` and ``hdr_channel`` stay unchanged,
 until the header is taken with ``hdr_ready``.
@@ -375,12 +397,13 @@ as it is in ``hdr_data[47:32]``. ``hdr_channel`` is the served channel.
 Credit returns
 ==============
 
-A credit return is taken at every edge at which ``credit_valid`` is 1. It adds
-``credit_count`` to the channel's credit, which saturates at 255. It is dropped
-when the channel does not exist, when ``CH_CONFIG.enable`` of the channel is 0,
-and while ``core_rst_n`` is low. A count of 0 has no effect. Each descriptor
-placed on a channel takes one credit, and a channel with zero credit is never
-picked.
+A credit return is taken at every edge at which ``credit_valid`` is 1. A
+return taken at edge *k* adds ``credit_count`` to the channel's credit at edge
+*k+1*, and the credit saturates at 255. The return is dropped when the channel
+does not exist, when ``CH_CONFIG.enable`` of the channel is 0 in the cycle
+after edge *k*, and while ``core_rst_n`` is low. A count of 0 has no effect.
+Each descriptor placed on a channel takes one credit, and a channel with zero
+credit is never picked.
 
 Registers
 =========
@@ -412,7 +435,7 @@ number (0 to 63) and ``f`` a flow number.
      - INFO
      - ro
      - fixed
-     - [7:0] ``CHANNELS``, [15:8] ``RING_NODE``
+     - [7:0] ``CHANNELS`` (32), [15:8] ``RING_NODE``
    * - 0x0003
      - CHANNEL_TIME
      - rw
@@ -443,7 +466,8 @@ number (0 to 63) and ``f`` a flow number.
      - LINE_RATE
      - rw
      - 4380
-     - [15:0] channel time added per core cycle, in 2^-16 bytes
+     - [15:0] channel time added per core cycle, in 2^-16 bytes. A write
+       reaches the byte tick one cycle after it is stored.
    * - 0x0100 + c
      - CH_CONFIG
      - rw
@@ -463,7 +487,8 @@ number (0 to 63) and ``f`` a flow number.
      - CH_CREDIT
      - rw
      - 0
-     - [7:0] framer credit. A write loads the counter.
+     - [7:0] framer credit. A write loads the counter one cycle after it is
+       stored.
    * - 0x0200 + c
      - CH_DEPTH
      - ro
@@ -488,7 +513,8 @@ number (0 to 63) and ``f`` a flow number.
      - GROUP_MASK
      - rw
      - 0
-     - bit ``i``: channel ``{g[5], i}`` is in group ``g``
+     - bit ``i``: channel ``{g[5], i}`` is in group ``g``, for ``i`` below
+       ``CHANNELS/2``
    * - 0x1000 + f
      - FLOW_A
      - rw
@@ -509,21 +535,33 @@ number (0 to 63) and ``f`` a flow number.
      - rw
      - none
      - descriptor macro word: ``q[10]`` RF port, ``q[9]`` bank, ``q[8]``
-       word, ``q[7:0]`` macro address
+       word, ``q[7:0]`` macro address. The word belongs to channel
+       ``{q[10], q[7:4], q[9]}`` and slot ``q[3:0]``.
 
 The layouts of the flow words, window records and queue entries are in
 *Keelson-DBD specification*, section Memories. Bits not listed read as 0, and
 so do group mask bits of channels that do not exist.
 
-Every access returns a status: 00 done, 01 unmapped. An unmapped address, or
-any register of a channel that does not exist, answers 01 with read data 0 and
-ignores a write. A write to a read-only register is ignored and answers 00.
+Within an RF port, channel index ``i`` keeps its queue in bank ``i[0]`` at
+macro address ``{i[4:1], slot[3:0]}``, and word 0 holds entry bits 31:0. At 32
+channels, for example, channel 12 (index 12 of port 0) is at ``0x2060`` to
+``0x206F`` (word 0) and ``0x2160`` to ``0x216F`` (word 1), and channel 45
+(index 13 of port 1) at ``0x2660`` to ``0x266F`` and ``0x2760`` to ``0x276F``.
+
+Every access returns a status: 00 done, 01 unmapped. An unmapped address, any
+register of a channel that does not exist, and a ``QUEUE`` word of a channel
+that does not exist answer 01 with read data 0 and ignore a write. A write to a
+read-only register is ignored and answers 00. An access to ``FLOW_A``,
+``FLOW_B`` or ``WINDOW`` waits until the sweep is done.
 
 Software rules
 --------------
 
 * Set ``CH_RATE`` no higher than ``LINE_RATE``. The arrival estimate assumes
   that a channel cannot be dequeued faster than its line sends.
+* Set ``CH_RATE`` of every channel of a bonding group no lower than
+  ``LINE_RATE``, so it equals ``LINE_RATE``. A bucket that runs dry idles the
+  line while packets are queued, and the window is then not guaranteed.
 * Write ``FLOW_A``, ``FLOW_B`` and ``WINDOW`` only after ``STATUS[0]`` reads 1.
 * Write ``FLOW_B`` or ``WINDOW`` of a flow only while the queue manager sends no
   descriptor of that flow, and ``FLOW_A`` only while, in addition, the flow has
@@ -573,9 +611,10 @@ A frame is four words on consecutive ``ring_clk`` cycles with
   the next input cycles with ``ring_in_valid`` at 0. No word is lost and no
   frame is split.
 * While ``core_rst_n`` is high the response is ready to go within 12 ring
-  cycles of the last request word. It then waits for the first free slot as
-  above, so a ring that never leaves an idle input cycle delays it without
-  bound. While ``core_rst_n`` is low the request waits.
+  cycles of the last request word, except that an access to ``FLOW_A``,
+  ``FLOW_B`` or ``WINDOW`` also waits for the sweep. It then waits for the
+  first free slot as above, so a ring that never leaves an idle input cycle
+  delays it without bound. While ``core_rst_n`` is low the request waits.
 
 Resets at the ports
 ===================
@@ -610,7 +649,9 @@ derivation is in *Keelson-DBD specification*, section Resets.
      - dropped until the channel is enabled
    * - ring ports
      - not affected, a register access waits
-     - the waiting access is served, possibly again
+     - the waiting access is served. An access that the core had served
+       before the reset but not yet answered is served a second time, and
+       only its second answer is returned.
 
 .. list-table::
    :header-rows: 1
@@ -627,8 +668,10 @@ derivation is in *Keelson-DBD specification*, section Resets.
      - ignored until ``ring_in_valid`` has been 0 for one cycle
    * - core ports
      - not affected
-     - not affected. A register access in flight gets no response, and a
-       write in flight may or may not take effect.
+     - not affected. A register access in flight gets no response, because
+       the crossing raises no acknowledge for a request that the reset
+       dropped. The access may still be performed, so a write in flight may
+       or may not take effect.
 
 A descriptor or request offered at the edge at which a reset is asserted may be
 lost. The queue manager and the framers are reset with the core. After a core
@@ -650,22 +693,22 @@ is one of the outcomes listed.
    * - Meeting
      - Outcome
    * - Word A port 0: header builder read and register access
-     - The header builder goes first. The register access waits at most 2
-       cycles.
+     - The header builder goes first. The register access waits at most 1
+       cycle.
    * - Word B or window port 0: pipeline write-back and register access
      - The write-back goes first. The ingress inserts one empty slot and the
        access takes it, within 13 cycles.
    * - Window port 0: write-back, register access and scrub
      - Write-back, then register access, then scrub. A scrub write never
-       replaces a horizon that the pipeline wrote after the scrub read it.
-   * - Flow macros port 0: sweep and register access
-     - The access takes a cycle after 16 cycles of waiting and the sweep waits
-       one cycle. The order is free, and a written word ends as the written value
-       or as zero.
+       replaces a horizon that the pipeline or a register write stored after
+       the scrub read it.
+   * - Flow and window macros port 0: sweep and register access
+     - The access waits until the sweep is done, and then takes effect.
    * - Queue port 0: queue write and register access
-     - The queue write goes first, and the access takes an empty slot. A
-       register write waits one cycle rather than share an edge with a header
-       builder read of the same word.
+     - The queue write goes first, and the access takes an empty slot.
+   * - Register write to a ``QUEUE`` word and header builder pop of that
+       word's channel
+     - The write waits while the channel is popped, one cycle per pop.
    * - Register write to ``FLOW_A``, ``FLOW_B`` or ``WINDOW`` of a flow with
        descriptors in the pipeline or packets queued
      - The order is free. In-flight write-backs may overwrite the written
@@ -678,10 +721,13 @@ is one of the outcomes listed.
      - Both apply and the depth is unchanged.
    * - Credit: charge and credit return of the same channel
      - The credit becomes min(255, credit + count - 1).
-   * - Credit: ``CH_CREDIT`` write with a charge or credit return
-     - The written value wins, and the charge or return of that cycle is lost.
+   * - Credit: ``CH_CREDIT`` load with a charge or credit return in the same
+       cycle
+     - The loaded value wins, and the charge or return of that cycle is lost.
    * - Credit return and ``CH_CONFIG.enable`` write
-     - The return is counted only if enable was 1 before the write.
+     - A return taken at edge *k* counts only if the enable is 1 in the cycle
+       after edge *k*. A return taken at the edge that stores the write is
+       judged by the new value.
    * - Tokens: refill and dequeue
      - Tokens become min(``CH_BUCKET``, tokens + ``CH_RATE`` - length), in
        2^-16 bytes.
@@ -690,7 +736,9 @@ is one of the outcomes listed.
        dequeued length, and the tick takes one byte from both when
        ``unsent`` was not zero. Both saturate at 2^20 - 1.
    * - ``CHANNEL_TIME`` write and byte tick
-     - The written value wins.
+     - The written value wins, and the tick of that cycle is lost.
+   * - ``LINE_RATE`` write and byte tick
+     - The new rate is added from the cycle after it is stored.
    * - Ring: forwarding and response insertion
      - Forwarding goes first. The response waits for a free slot.
    * - Ring: request for this node while it is busy
@@ -701,8 +749,10 @@ is one of the outcomes listed.
        the new value from the next cycle. Every descriptor taken after the
        response frame has left the block uses the new value.
    * - ``GROUP_MASK[g]`` write and the group bound
-     - The bound of ``g`` becomes all ones until it is next recomputed, so
-       followers in ``g`` may be held one cycle more often.
+     - The bound of ``g`` becomes all ones until the walk next measures
+       ``g``, at most ``33 x (CHANNELS/2 + 1)`` cycles later (561 at 32
+       channels). Meanwhile every same-flow follower in ``g`` is held one
+       cycle and counted in ``HELD``.
    * - Register read of a counter or channel state that changes
      - The value at some edge between the request and the response.
    * - ``CTRL.enable`` cleared while descriptors are offered

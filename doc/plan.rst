@@ -8,20 +8,23 @@ per core cycle, gives each packet the next sequence number of its flow, places
 it on the shallowest queue of its bonding group that the cable modem's
 resequencing window allows, and later returns a finished DOCSIS MAC header for
 the packet when a framer asks for one, paced by per-channel token buckets. The
-block drives two RF ports of up to 32 SC-QAM channels each, at 55.6 Mbps per
-channel.
+block drives two RF ports of ``CHANNELS/2`` SC-QAM channels each at 55.6 Mbps
+per channel. ``CHANNELS`` is 32, which gives 16 channels a port and
+32 x 55.6 Mbps = 1.78 Gbps in all.
 
 The block is one flat level (``dbd``, top module ``dbd_top``) in
-sky130_fd_sc_hd with 14 SRAM macros, about 80,000 cells at 64 channels, a
-104 MHz core clock and a 25 MHz register ring clock. Everything that you can
-see at the pins, including every register, is given in *Keelson-DBD ports
-and registers*. This document gives the design behind it.
+sky130_fd_sc_hd with 14 SRAM macros, a 104 MHz core clock and a 25 MHz
+register ring clock. Everything that you can see at the pins, including every
+register, is given in *Keelson-DBD ports and registers*. This document gives
+the design behind it.
 
-Figures in this document are derived here by hand from the PDK's Liberty and
-LEF views and from the specification's targets. No synthesis, placement or
-simulation run has been made yet, so none of them is a measured result. Any
-figure that rests on the SRAM macros' timing or power uses their typical-only
-Liberty and is an estimate.
+A figure that names a run was measured in that run. The runs are synth-3
+(commit 0668caa, 32 channels), the channel trials of commit 524ed6d and the
+first placed run (commit 94c62a7). Their records are *First synthesis at full
+size*, *Channel count from trial synthesis* and *First placement*. Every other
+figure is derived here by hand from the PDK's Liberty and LEF views, the RTL
+and the specification's targets, and is an estimate. Any figure that rests on
+the SRAM macros' timing or power uses their typical-only Liberty.
 
 Data flow
 =========
@@ -60,40 +63,45 @@ used only through the wrappers listed below.
      - Job
    * - ``dbd_ingress``
      - core
-     - Input register and two-entry skid buffer, so that ``desc_ready`` is a
+     - Ingress register and one spare entry, so that ``desc_ready`` is a
        register output. Inserts one empty pipeline slot when a register
-       access asks for a port-0 cycle.
+       access or the scrub asks for a port-0 cycle.
    * - ``dbd_flow_stage``
      - core
      - Reads flow words A and B, numbers the packet with a same-flow bypass,
-       writes the sequence number back. Sweeps the six flow macros to zero
-       after a core reset. Serves the header builder's word A read.
+       writes the sequence number back. Sweeps the four word A and word B
+       macros to zero after a core reset. Serves the header builder's word A
+       read.
    * - ``dbd_skew_tracker``
      - core
-     - Channel time, window record read and write-back with forwarding,
-       window mask, group bounds and hold rule, window scrub.
+     - Channel time, window record read and write-back with forwarding, the
+       window limits of the mask stage, the skid register, the pick-stage
+       descriptor and its recheck, window scrub, sweep of the two window
+       macros.
    * - ``dbd_distributor`` (two copies)
      - core
-     - Depth, credit, backlog and unsent bytes of the 32 channels of one RF
-       port, and the one-cycle select-and-charge loop.
+     - Depth, credit, ``lag`` and ``unsent`` of the channels of one RF port,
+       the eligible set and hold bits, the select-and-charge loop, the group
+       bounds and their walk, and ``desc_group_ready`` of the port's groups.
    * - ``dbd_queue``
      - core
-     - Head and tail pointers of every channel, queue writes and reads on the
-       eight descriptor macros.
+     - Head and tail pointers and the ready flag of every channel, queue
+       writes and reads on the eight descriptor macros.
    * - ``dbd_token_bucket``
      - core
      - One bucket per channel in 2^-16 byte units.
    * - ``dbd_header_builder``
      - core
-     - Request counters, round-robin service arbiter, header assembly and HCS,
-       header output buffer.
+     - Request counters, eligibility register, round-robin service arbiter,
+       header assembly and HCS, four-entry header buffer and header register.
    * - ``dbd_regs``
      - core
      - Configuration and status registers, event counters, indirect access to
        every SRAM.
    * - ``dbd_ring_node``
      - ring
-     - Frame receive, forwarding, response insertion with its word buffer.
+     - Frame receive, forwarding, response insertion with its three-word
+       buffer.
    * - ``dbd_ring_cdc``
      - both
      - Four-phase request and acknowledge between the ring node and
@@ -110,11 +118,23 @@ used only through the wrappers listed below.
        synchronizer (asynchronous assertion, two-flop release, bypassed by
        ``test_mode``).
 
-The channel count is the top parameter ``CHANNELS`` (even, 24 to 64, planned
-64). A channel number is always 6 bits, with bit 5 the RF port and bits 4:0
-the index within the port. Channel ``c`` exists when ``c[4:0]`` is below
-``CHANNELS/2``. A channel that does not exist is never picked and holds no
-state.
+Channels and groups
+===================
+
+The channel count is the top parameter ``CHANNELS``, even and from 24 to 64.
+Each RF port has ``PORT_CHANNELS = CHANNELS/2`` channels. A channel number is
+always 6 bits, with bit 5 the RF port and bits 4:0 the index within the port.
+Channel ``c`` exists when ``c[4:0]`` is below ``PORT_CHANNELS``. A channel that
+does not exist is never picked and holds no state.
+
+``CHANNELS`` is 32. Trial synthesis put 81,022 cells at 32 channels and 78,560
+at 30, and 32 is the nearest to the 80,000-cell estimate (channel trials,
+commit 524ed6d). A channel costs about 1,430 cells there, and about 35,000
+cells do not depend on the channel count.
+
+There are 64 bonding groups. Group ``g`` belongs to RF port ``g[5]``, and bit
+``i`` of ``GROUP_MASK[g]`` puts channel ``{g[5], i}`` in the group. Only the
+``PORT_CHANNELS`` low bits are stored.
 
 Descriptor pipeline
 ===================
@@ -134,84 +154,118 @@ at edge *e+1*.
    * - 0
      - accept
      - ``desc_valid`` and ``desc_ready`` both high. The descriptor enters the
-       skid buffer or the ingress register.
+       ingress register, or the spare entry when the register is held.
    * - 1
      - context read
      - Word A, word B and the window record of the flow are captured on port 1
        of their macros (bank ``flow[9]``, address ``flow[8:0]``).
    * - 2
      - flow result
-     - The sequence number (bypassed from the two older same-flow descriptors),
-       the 6-bit group, the window and the horizon (forwarded as described
-       below) are registered.
+     - The sequence number, the 6-bit group, the valid bit, the window plus
+       the length, and the horizon are registered, each with its bypass or
+       forwarding.
    * - 3
      - mask
-     - The sequence number plus one is written back on port 0 of word B (byte
-       mask 0011). The group mask is selected, the window mask and the hold
-       rule are evaluated, and the eligible set (in the group mask, enabled,
-       not masked) is registered.
+     - The descriptor leaves the flow-result stage, and its sequence number
+       plus one is written on port 0 of word B (byte mask 0011). The eligible
+       set (in the group mask, enabled, not masked by the window) and the hold
+       bits are registered, and the descriptor enters the pick stage.
    * - 4
      - pick and charge
      - The shallowest eligible channel is picked and its depth, credit and
-       backlog are charged. The queue entry and channel are registered
+       ``lag`` are charged. The queue entry and channel are registered
        (``enq_valid``).
    * - 5
      - queue write
      - The entry is written on port 0 of the channel's two queue macros, the
-       tail advances, and the new horizon is written on port 0 of the window
-       record.
+       tail advances and the channel's ready flag is set. The new horizon is
+       registered in the write-back register.
+   * - 6
+     - window write-back
+     - The write-back register is written on port 0 of the window record.
 
 Acceptance to queue write takes 5 cycles, within the specification's 6. The
-header arbiter sees the new entry from edge 6.
+window write-back leaves from a register one edge after the queue write,
+because the maximum of the horizon and the arrival does not fit before the
+macro's input setup. That register is also a forwarding source.
 
-When the pick finds no eligible channel the descriptor waits in the pick stage
-and every stage behind it holds. Its group mask, window mask, credit and room
-are evaluated again every cycle from the current state, so a later
-``GROUP_MASK`` or ``CH_CONFIG`` write, a dequeue or a credit return can release
-it. A held stage does not repeat its SRAM write-back, so port 0 of word B and
-of the window records is free while the pipeline stalls.
+Stall
+-----
 
-A descriptor whose word A has valid = 0 is discarded at the pick. It is not
-queued, charges nothing, needs no eligible channel and writes no horizon, but
-its sequence write-back (stored value plus one) still takes place. It is
-counted in ``DISCARDED``.
+When the pick finds no eligible channel the descriptor waits in the pick
+stage. The descriptor behind it leaves the flow-result stage into the skid
+register at edge 3 as usual, so its sequence write-back still takes place,
+and the ingress, context-read and flow-result stages then hold. The waiting
+descriptor forms its eligible set again every cycle from its own registers,
+with the current group mask, channel enables and window limits, and the pick
+ANDs the live credit and room bits. A ``GROUP_MASK`` or ``CH_CONFIG`` write, a
+dequeue, a credit return or the drain of ``lag`` can therefore release it.
+The skid descriptor reaches the mask stage once the pick stage has left.
 
-The sequence write-back at edge 3 and the context reads at edges 1, 2 and 3 of
-the two younger descriptors meet on word B. A port-1 read and a port-0 write
-of one address at one edge return undefined data, and the two descriptors that
-read before the write completes use stale data, so the sequence is bypassed
-from the two older same-flow descriptors in stages 2 and 3. The newest match
-wins.
+A held context-read stage captures its address on port 1 again at every edge,
+because the macro's read data is valid for one cycle only. A held flow-result,
+skid or pick stage takes the horizon from the write-back register again in
+every cycle in which that register holds its flow. No held stage repeats an
+SRAM write-back, so port 0 of word B and of the window records is free while
+the pipeline stalls.
+
+Discard
+-------
+
+A descriptor whose word A has valid = 0 leaves the pick stage in its first
+cycle there without a pick. It is not queued, charges nothing, needs no
+eligible channel and writes no horizon, but its sequence write-back (stored
+value plus one) has already taken place at edge 3. It is counted in
+``DISCARDED``.
+
+Sequence bypass
+---------------
+
+The write-back at edge 3 meets the context reads of the younger descriptors on
+word B. A port-1 read and a port-0 write of one address at one edge return
+undefined data, and a read captured before a write has no part of it. The
+flow-result stage therefore takes the sequence number from, newest first:
+
+1. the descriptor of the same flow in the flow-result stage, plus one (its
+   write-back is on this edge),
+2. a register that holds the last word B write in full (the write captured at
+   the same edge as this read), which also covers a register write to word B,
+3. the macro's read data.
+
+A second register of the last word A register write covers the group and
+valid bit in the same way.
 
 Select and charge
 =================
 
-Each distributor keeps, for its 32 channel slots:
+Each distributor keeps, for each channel of its RF port:
 
 * depth 0 to 16, as a binary count and as a one-hot level 0 to 15 (a full
   channel at 16 sits at no level)
-* credit, 8 bits
+* credit, 8 bits, with a registered "not zero" bit
 * ``lag``, 20 bits saturating, the bytes queued plus the bytes dequeued and not
   yet sent on the line
 * ``unsent``, 20 bits saturating, the bytes dequeued and not yet sent
 
-The pick ANDs the registered eligible set with the live "credit not zero" and
-"not full" bits, which the charge itself updates. The registered set was formed
-a cycle before the previous pick charged, and without the live bits two
-back-to-back descriptors could both take a channel's last credit or last slot.
-The result is ANDed with each level, the lowest level that is not empty is
-found, and within it the lowest channel index is taken. The charge adds one to
-depth, takes one from credit and adds the length to ``lag`` of that channel in
-the same cycle, and the next pick reads the updated flops.
+The pick ANDs the registered eligible set with the live "credit not zero"
+bits, which the charge itself updates, and a full channel sits at no level,
+so the level terms stand for room. The registered set was formed a cycle
+before the previous pick charged, and without the live bits two back-to-back
+descriptors could both take a channel's last credit or last slot. The lowest
+level that is not empty is found, and within it the lowest channel index is
+taken. The charge adds one to depth, takes one from credit and adds the
+length to ``lag`` of that channel in the same cycle, and the next pick reads
+the updated flops.
 
 Every input to a channel's next state, other than the one-hot pick itself, is
 computed in parallel with the pick from registered values (``lag`` plus
-length, depth plus and minus one, the next level vector). The pick therefore
-only selects. Dequeues arrive from the header builder through a register, and
-line drain arrives as the channel-time byte tick, so each flop has one update
-per cycle that combines every event of that cycle. The rules for events that
-meet in one cycle are in *Keelson-DBD ports and registers*, section
-Simultaneous events.
+length, depth plus and minus one, the shifted level vector). Dequeues arrive
+from the header builder through a register. Credit returns are registered
+inside the distributor, so a return is added one cycle after it is taken, and
+a ``CH_CREDIT`` load wins over a return and a charge of the same cycle. Line
+drain arrives as the channel-time byte tick. Each flop has one update per cycle
+that combines every event of that cycle. The rules for events that meet in one
+cycle are in *Keelson-DBD ports and registers*, section Simultaneous events.
 
 Skew tracker
 ============
@@ -222,9 +276,14 @@ Channel time
 The channel time ``T`` is a 32-bit byte count with a 16-bit fraction. Every
 core cycle the fraction gains ``LINE_RATE`` (reset value 4380), and each
 carry is a byte tick that adds one to ``T``. At 104 MHz, 4380/65536 bytes per
-cycle is 55.6 Mbps. On each byte tick every channel whose ``unsent`` is not
-zero takes one from ``unsent`` and one from ``lag``, so ``T + lag`` stays
-constant while a channel drains and grows while its line idles.
+cycle is 55.6 Mbps. The sum of the fraction and the rate is held in a
+register, so the tick that every channel's drain waits on leaves a flop, and
+a ``LINE_RATE`` write reaches the tick one cycle later. A ``CHANNEL_TIME``
+write loads ``T``, clears the fraction and drops the tick of that cycle.
+
+On each byte tick every channel whose ``unsent`` is not zero takes one from
+``unsent`` and one from ``lag``, so ``T + lag`` stays constant while a channel
+drains and grows while its line idles.
 
 Window mask
 -----------
@@ -232,9 +291,12 @@ Window mask
 For a packet of length ``L`` the arrival estimate of channel ``c`` is
 ``A = T + lag_c + L``, the end of the packet on that channel's line. With the
 flow's horizon ``H`` (the latest arrival of its packets so far) and window
-``W`` from word B, channel ``c`` is masked when ``A < H - W``. The stage
-computes ``D = H - W - T - L`` as a signed 33-bit value once and masks every
-channel with ``lag_c < D``, so no per-channel adder is needed.
+``W`` from word B, channel ``c`` is masked when ``A < H - W``. The flow result
+already holds ``W + L``, so the mask stage forms one limit ``H - T - W - L``,
+clamped to 0 and 2^20, and the distributors mask every channel whose ``lag``
+is below it. The limits are formed separately for each possible mask source
+(the pick-stage descriptor, the skid register and the flow result) from their
+own registers, and the source is selected last.
 
 A horizon with ``H - T`` (signed 32-bit) above 2^19 is expired and masks
 nothing. A live horizon is never that far ahead, because with ``CH_RATE`` at
@@ -242,54 +304,102 @@ most ``LINE_RATE`` a channel's ``lag`` is at most 16 entries of 16,383 bytes
 plus a full bucket of 65,535 bytes plus one packet, 344,046 bytes, and the
 horizon adds at most one more packet (360,429 bytes against 524,288).
 
-The write-back at edge 5 stores ``max(H, A_picked)`` compared relative to
-``T``, where ``A_picked`` uses the picked channel's ``lag`` before the charge.
-If ``H`` was expired the write-back stores ``A_picked``.
+At the charge the new horizon is ``max(H, A_picked)``, compared relative to
+``T``, where ``A_picked`` uses ``T`` of the charge edge and the picked
+channel's ``lag`` before the charge. If ``H`` was expired the new horizon is
+``A_picked``. It is written to the window record at edge 6.
 
 The channel that holds a flow's horizon is never masked for that flow, because
 its own estimate only grows or stays constant. A window stall therefore ends
 when that channel, or another unmasked one, has room and credit.
 
+Window guarantee
+----------------
+
+The arrival estimate is exact only while every line is busy whenever its
+queue holds a packet. A line that idles with a packet queued delays that
+packet past its estimate, and once the delay passes the window the modem skips
+it (counterexample 3 of the models). The window is therefore guaranteed only
+under two rules outside the block:
+
+* every channel of a bonding group has a token rate (``CH_RATE``) of at least
+  the line rate (``LINE_RATE``), and
+* its framer keeps a header request outstanding while it has room for
+  another packet.
+
+Together with the rule that ``CH_RATE`` is at most ``LINE_RATE``, every channel
+of a bonding group runs at exactly ``LINE_RATE``.
+
 Forwarding
 ----------
 
-The window record is read at edge 1 and written at edge 5, so a descriptor can
-read a record that three older descriptors of the same flow have still to
-write. At edges 2 and 3 the SRAM value is replaced by the newest same-flow
-match among the descriptor in the pick stage, the descriptor in the
-queue-write stage, and a register that holds the horizon written in the
-previous cycle. The last source covers a read captured at the same edge as the
-write, which the macro leaves undefined.
+The window record is read at edge 1 and written at edge 6, so a descriptor can
+read a record that four older descriptors of the same flow have still to
+write. The horizon reaches it from these places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Older descriptor of the flow
+     - Source
+   * - Written at edge 1 or before
+     - The macro, or at edge 1 itself a register of the last record written
+       on port 0 (pipeline, register access or scrub), because the macro
+       leaves that read undefined.
+   * - In the write-back register at edge 2
+     - Taken when the flow result is registered.
+   * - Charged at edge 2 or later while the descriptor waits
+     - Taken from the write-back register in every cycle that the flow
+       result, skid or pick stage holds the descriptor.
+   * - Charged on the edge before the mask is formed
+     - A second window limit from that descriptor's exact arrival, used
+       together with the first.
+   * - In the pick stage while the mask is formed
+     - The hold rule below.
+
+When the write-back register holds the same flow, the mask and the new
+horizon use it in place of the stage's own copy. Each written horizon is the
+maximum over all older descriptors of the flow, so the newest match is also
+the largest.
 
 Group bound and hold rule
 -------------------------
 
-The window mask is registered at edge 3, in the same cycle in which an older
-descriptor is still being picked. When both belong to one flow the follower
-cannot see its predecessor's arrival. Each group ``g`` therefore keeps a
-bound ``LB_g`` that is at least ``lag_c`` of every channel ``c`` in
-``GROUP_MASK[g]``, as seen by the mask stage at every edge.
+The mask of a descriptor is formed at edge 3, in the same cycle in which an
+older descriptor is still being picked. When both belong to one flow the
+follower cannot see its predecessor's arrival. Each group ``g`` therefore keeps
+a bound ``LB_g`` of at least ``lag_c`` of every channel ``c`` in
+``GROUP_MASK[g]``.
 
-* Every charge of channel ``c`` by length ``L`` raises ``LB_g`` to
-  ``max(LB_g, lag_c + L)`` for each group whose mask holds ``c``, at the
-  same edge as the charge. ``LB_g + L`` is also a valid raise and avoids the
-  compare after the pick, at the cost of more holds.
-* A background walk lowers one group's bound at a time to its exact maximum.
-  The walk may sample channels over several cycles, but it must add every
-  charge that the group takes after its sample, so the bound never falls
-  below a current ``lag``.
-* A ``GROUP_MASK[g]`` write sets ``LB_g`` to all ones until the walk next
-  visits ``g``.
+* Every charge of channel ``c`` raises ``LB_g`` to ``max(LB_g, lag_c + L)`` for
+  each group whose mask holds ``c``, one edge after the charge. The hold rule
+  adds the charge of the previous edge itself.
+* A walk measures one group at a time, one channel a cycle, and installs the
+  exact maximum ``PORT_CHANNELS + 1`` cycles after it started the group. It
+  folds in every charge to a channel of the group during the walk, including
+  a charge in the cycle of the install, so the bound never falls below a
+  current ``lag``. Each distributor walks its 32 groups in turn, 544 cycles
+  a round at 32 channels.
+* A ``GROUP_MASK[g]`` write sets ``LB_g`` to all ones, and a walk of ``g`` in
+  progress is dropped. The bound stays all ones until the walk next installs
+  ``g``, at most ``33 x (PORT_CHANNELS + 1)`` cycles later (561 cycles at 32
+  channels), so every same-flow follower in ``g`` is held meanwhile.
 
-When the pick stage holds a same-flow descriptor of length ``L1`` that has not
-yet charged, the mask stage also forms ``H' = max(H, T + LB_g + L1)``. The
-predecessor's true horizon lies between ``H`` and ``H'`` and the mask grows
-with the horizon, so if ``H`` and ``H'`` give the same mask that mask is
-exact. Otherwise the follower is held for one cycle (counted in ``HELD``) and
-its mask is formed again with the predecessor's arrival, now forwarded from the
-queue-write stage. No step needs a maximum over many channels in one cycle. In
-a group whose arrival spread is within the window nothing is held and a burst
-of one flow goes at one descriptor per cycle.
+When the mask stage takes a descriptor whose predecessor of the same flow
+(with valid word A) is being picked in the same cycle, it also registers hold
+bits. A hold bit is set for a channel of the follower's eligible set whose
+``lag`` lies below the limit of ``H' = T + LB + L1``, where ``LB`` is the bound
+of the predecessor's group and ``L1`` its length. A second term covers a
+channel of the group charged on the previous edge, whose raise has not yet
+reached the bound. If any hold bit is set, the follower enters the pick stage
+but skips its pick for one cycle (counted in ``HELD``). In that cycle it forms
+its mask again with the predecessor's exact arrival, forwarded from the
+charge, and it picks in the next cycle. The bound term is conservative, so a
+follower can be held when its mask would not have changed. No step needs a
+maximum over many channels in one cycle. In a group whose arrival spread is
+within the window nothing is held and a burst of one flow goes at one
+descriptor per cycle.
 
 Expiry and scrub
 ----------------
@@ -301,15 +411,21 @@ background scrub walks all 1,024 window records and rewrites a record with
 between 2^20 and 2^31 bytes behind ``T``, which lasts 308.8 s, so a full pass
 must finish well inside 308.8 s of channel time.
 
-The scrub reads a record on port 0 of its window macro in a free cycle and, if
-it must be clamped, writes it in a later free cycle. It drops that write, and
-takes the record again on its next pass, when the pipeline has written the
-record since the scrub read it, or when a context read of the same record is
-captured at the same edge. In both cases a descriptor of the flow has just
-refreshed the horizon or is about to. A step (read or write) that has waited
-256 cycles asks the ingress for one empty slot and takes it when it reaches the
-write-back stage, at most 13 cycles later. A pass is therefore at most 2,048
-steps of 269 cycles, 550,912 cycles or 5.30 ms, which the testbench asserts.
+The scrub reads a record on port 0 of its window macro in a free cycle (no
+sweep, write-back or register access), registers it, checks it, and if it
+must be clamped writes it in a later free cycle. It drops the write, and takes
+the record again on its next pass, when a write-back or a register write
+reaches the record between the read and the write. A context read captured at
+the edge of the scrub write takes the clamped value from the register of the
+last written record.
+
+When a record has made no progress for 4,096 cycles the scrub asks the
+ingress for empty slots, one at a time, until the record is done. An empty
+slot frees port 0 of the window records within 13 cycles. A record therefore
+takes at most 4,096 + 13 cycles for its read and 13 more plus two for its
+write, 4,124 cycles in all. The pass bound for checking allows 4,109 cycles
+for each of a record's two accesses, so a pass takes at most
+2,048 x 4,109 = 8,415,232 cycles, 80.9 ms.
 
 Memories
 ========
@@ -328,15 +444,15 @@ only reads. Both ports of every macro are clocked by ``core_clk``.
    * - Flow word A (identity)
      - sky130_sram_2kbyte_1rw1r_32x512_8, ``u_flow_a0`` (flows 0 to 511),
        ``u_flow_a1`` (512 to 1,023)
-     - header builder read, register access, sweep
+     - sweep, header builder read, register access
      - context read
    * - Flow word B (sequence)
      - sky130_sram_2kbyte_1rw1r_32x512_8, ``u_flow_b0``, ``u_flow_b1``
-     - sequence write-back, register access, sweep
+     - sweep, sequence write-back, register access
      - context read
    * - Window record
      - sky130_sram_2kbyte_1rw1r_32x512_8, ``u_window0``, ``u_window1``
-     - horizon write-back, register access, scrub, sweep
+     - sweep, horizon write-back, register access, scrub
      - context read
    * - Descriptor queue
      - sky130_sram_1kbyte_1rw1r_32x256_8, ``u_queue_p{port}_b{bank}_w{word}``
@@ -344,15 +460,14 @@ only reads. Both ports of every macro are clocked by ``core_clk``.
      - queue write, register access
      - header builder read
 
-Port-0 users of one macro are served in this order: the sweep, the pipeline's
-write-back (or the header builder's read on word A), register access, then the
-scrub. Register access takes a free cycle, and after waiting 16 cycles it takes
-the next cycle and the other user waits one. Against the pipeline this never
-happens, because the ingress inserts an empty slot within 8 cycles of a
-register request to word B, a window record or a queue, and the slot reaches
-the queue-write stage within 5 more. Against the header builder it never
-happens either, because the builder reads word A at most every other cycle. It
-happens only against the sweep.
+Port-0 users of a macro are served in the order of the table. A register
+access never forces a cycle. Against the header builder on word A it waits
+at most one cycle, because the builder reads word A at most every other
+cycle. Against the pipeline on word B, a window record or a queue it asks the
+ingress for an empty slot, which frees the port within 13 cycles. A register
+write to a queue word also waits while the header builder pops that word's
+channel. A register access to a flow or window macro waits until the sweep is
+done.
 
 .. list-table:: Flow word A
    :header-rows: 1
@@ -417,17 +532,43 @@ happens only against the sweep.
      - flow
      - flow number
 
-The word-0 macro holds entry bits 31:0 and the word-1 macro bits 63:32. The
-bank is channel index bit 4, and the macro address is
-``{channel[3:0], slot[3:0]}``, 16 slots per channel.
+The word-0 macro holds entry bits 31:0 and the word-1 macro bits 63:32. Within
+an RF port, channel index ``i`` is in bank ``i[0]`` at macro address
+``{i[4:1], slot[3:0]}``, with 16 slots per channel. Even and odd channels share
+the load, and every macro holds queues at any ``CHANNELS`` from 24 to 64. At 32
+channels each macro holds 8 channels and is half used.
 
-Group masks (64 groups of 32 channels), channel configuration (enable, token
-rate, bucket depth), and channel state (depth, credit, ``lag``, ``unsent``,
-tokens, head and tail, request count) are flops.
+Group masks, group bounds, channel configuration (enable, token rate, bucket
+depth) and channel state (depth, credit, ``lag``, ``unsent``, tokens, head and
+tail, request count) are flops.
 
-After a core reset the flow stage writes zero to all 512 addresses of the six
-flow macros on port 0, one address per cycle (512 cycles), and then sets
-``sweep_done``.
+After a core reset the flow stage and the skew tracker write zero to all 512
+addresses of the six flow macros on port 0, one address per cycle (512
+cycles), and then set ``sweep_done``.
+
+Header service
+==============
+
+A channel is eligible for service when it has an outstanding request, a
+written entry and tokens of at least zero, and is not being served. The
+eligibility is a register. A request enters it one edge after the request is
+taken, and the queue's ready flag, which is set at the queue-write edge,
+enters it one edge later. A round-robin arbiter picks at most one channel
+every other cycle, starting after the last winner, and only while one of the
+five header slots (four buffer entries and the header register) is free.
+
+The pick is registered at edge *p* and pops the entry on port 1 of the queue
+macros at edge *p+1*. The dequeue pulse updates depth, ``unsent`` and tokens at
+edge *p+3*. Word A is read at edge *p+3*, the header is assembled at edge
+*p+4*, and ``hdr_valid`` rises at edge *p+5* when the header register is free.
+A channel is left out of the pick from its pick until one cycle after its
+dequeue pulse, so that tokens, depth and requests are current when it next
+competes. Its picks are therefore at least 5 cycles apart.
+
+For a descriptor accepted at edge *t*, the queue write is at edge *t+5*, the
+eligibility register can show the channel at edge *t+6*, the earliest pick is
+registered at edge *t+7*, and ``hdr_valid`` rises at edge *t+12* at the
+earliest.
 
 Header format
 =============
@@ -453,15 +594,8 @@ otherwise be empty, after an input cycle with ``ring_in_valid`` low and with
 nothing waiting to be forwarded. Words that arrive while the four response
 words go out are kept in a three-word buffer and leave in order after it. At
 most three can arrive, because the response starts only after an idle input
-cycle. The frame format and the forwarding latency are given in *Keelson-DBD
-ports and registers*, section Register ring.
-
-Protocol models
-===============
-
-The pipeline's reads and later write-backs of the flow and window state, the
-credit and depth accounting, and the ring handshake are model-checked in
-Murphi before their RTL is relied on. You run them with ``make model``.
+cycle, so forwarding latency is at most 4 ring cycles. The frame format is
+given in *Keelson-DBD ports and registers*, section Register ring.
 
 .. include:: models.rst
 
@@ -517,8 +651,8 @@ Core reset alone
 A core reset clears the pipeline, queue pointers, depth, credit, ``lag``,
 ``unsent``, tokens, request counters, group bounds, channel time,
 configuration registers, group masks and event counters, and the core side of
-the crossing. After release the flow stage sweeps the flow macros.
-``desc_ready`` stays low until the sweep is done and software has set
+the crossing. After release the flow stage and the skew tracker sweep the flow
+macros. ``desc_ready`` stays low until the sweep is done and software has set
 ``CTRL.enable`` again, and ``hreq_ready`` stays low until the sweep is done.
 Software first reloads the configuration and loads every channel's credit with
 ``CH_CREDIT`` (after draining or resetting the framers), then sets
@@ -533,8 +667,10 @@ hold no entry once the pointers are reset.
 
 The ring side is not reset. A ring request that has not yet been
 acknowledged is served again after the core side returns, because the ring
-side still holds its request level. A write served twice writes the same
-value, and a read returns the value after the reset.
+side still holds its request level, so a core reset can make one access
+happen twice. A write served twice writes the same value, and a read returns
+the value after the reset. A request to a flow or window macro waits for the
+sweep.
 
 Ring reset alone
 ----------------
@@ -548,9 +684,9 @@ and the ring master retries it.
 The ring side's acknowledge synchronizer resets to 1, so it waits until the
 core side is seen idle before it raises a new request. If the core side sees
 the request fall while it is still serving it, it completes the access but
-raises no acknowledge, and returns to idle. The core's configuration and
-traffic are not affected. A register write that was in flight at the ring
-reset may or may not take effect.
+raises no acknowledge, and returns to idle. The access may therefore take
+effect with no response. The core's configuration and traffic are not
+affected otherwise.
 
 Minimum reset length
 --------------------
@@ -586,8 +722,8 @@ crossing may still do with state that the reset touches. With
        ring edge after the pin rises (at least 4 Tr), so that the ring side
        sees it before it checks for a new request, with one period to
        resolve. It can rise up to 2 Tc (to see the request) plus 24 Tc (the
-       register service bound, forced SRAM access included) after the
-       assertion.
+       register service bound outside the sweep, the wait for an empty
+       pipeline slot included) after the assertion.
      - 26 Tc - 4 Tr = 90 ns
    * - Flop reset pulse width, ``sdfrtp`` at ss 100 C 1.60 V and 1.5 ns reset
        transition
@@ -608,17 +744,17 @@ Scan and clock gating
 
 Every flop is a scan flop. There are 16 chains, stitched in the layout after
 the first global placement. Chains 0 to 14 hold the core domain, balanced in
-length (about 1,000 flops each at 64 channels), and chain 15 holds the ring
-domain, so no chain mixes clocks. No chain ends on a synchronizer's first
-stage. In ``shift`` both clocks run at 40 ns with ``scan_en`` and
-``test_mode`` at 1. In the RTL ``scan_in`` is read by nothing and ``scan_out``
-is tied low.
+length, and chain 15 holds the ring domain, so no chain mixes clocks. In the
+first placed run (commit 94c62a7) the core chains hold 672 or 673 flops each
+and the ring chain 215. No chain ends on a synchronizer's first stage. In
+``shift`` both clocks run at 40 ns with ``scan_en`` and ``test_mode`` at 1. In
+the RTL ``scan_in`` is read by nothing and ``scan_out`` is tied low.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp_1`` cells behind
 ``dbd_clock_gate``, with ``scan_en`` as the test enable. They gate the
 configuration banks, per-channel state banks with a natural common enable
 (queue pointers by bank, header slots) and pipeline registers behind a valid
-bit.
+bit. Synthesis keeps all 151 of them (synth-3).
 
 Floorplan
 =========
@@ -627,7 +763,8 @@ Outline
 -------
 
 Utilization counts synthesized cells and macros over the core area less the
-keep-out, as OpenROAD's floorplan utilization does, and starts at 55%.
+keep-out, and starts at 55%. The floorplan script solves for the die height at
+3:2 with a 10 um core margin and rounds the core to whole rows and sites.
 
 .. list-table::
    :header-rows: 1
@@ -639,25 +776,26 @@ keep-out, as OpenROAD's floorplan utilization does, and starts at 55%.
      - 1.707 mm2
    * - Eight 256x32 macros, 479.78 x 397.5 um
      - 1.526 mm2
-   * - Standard cells (estimate)
-     - 0.9 mm2
-   * - Core area, (3.233 + 0.9) / 0.55 + 0.075
-     - 7.589 mm2
-   * - Core at 3:2
-     - 3,374 x 2,249 um
+   * - Standard cells (synth-3)
+     - 0.692 mm2
+   * - Core area needed, (3.233 + 0.692) / 0.55 + 0.075
+     - 7.212 mm2
+   * - Die (first placed run)
+     - 3312.96 x 2208.64 um
+   * - Core (first placed run)
+     - (10.12, 10.88) to (3302.80, 2197.76) um
    * - Keep-out, northeast corner, no cells and no met1 to met3
-     - 300 x 250 um
+     - x 3012.96 to 3312.96, y 1958.64 to 2208.64 um
+   * - Starting utilization (first placed run)
+     - 55.04%
    * - Average cell density outside macros and keep-out
-     - 21%
-
-The outline is set from the first synthesis and frozen with the RTL. The
-widths below are of the die. The flow's core margin, a few microns on each
-side, comes out of the west routing gap and the header strip.
+     - 18%
 
 Width budget
 ------------
 
-The floor follows the data from west to east.
+The floor follows the data from west to east. The widths are of the core and
+were measured in the first placed run (commit 94c62a7).
 
 .. list-table::
    :header-rows: 1
@@ -667,28 +805,28 @@ The floor follows the data from west to east.
      - Width (um)
      - Contents
    * - West routing gap
-     - 40
-     - port-0 control pins on the 512x32 west faces, descriptor pins
+     - 40.0
+     - port-0 control pins on the 512x32 west faces, descriptor port
+       registers
    * - Flow region
-     - 1,426.2
+     - 1,426.5
      - two columns of three 512x32 (683.1 each) and a 60 um channel
    * - Middle region
-     - 768.3
+     - 686.3
      - distributors, skew tracker, token buckets, registers, ring node
    * - Queue region
-     - 1,019.6
+     - 1,019.8
      - two columns of four 256x32 (479.78 each) and a 60 um channel
    * - Header strip
-     - 120
+     - 120.1
      - header builder output registers, and the ``hreq_``, ``hdr_`` and
        ``credit_`` pins below the keep-out
    * - Total
-     - 3,374.1
+     - 3,292.7
      -
 
-The middle region takes what is left. At 768 um by 2,249 um (1.73 mm2) it
-holds the distribution logic with room for the 70% bin limit near the pick
-clusters.
+The middle region takes what is left. At 686 um by 2,187 um (1.50 mm2) it
+holds the distribution logic.
 
 Flow region
 -----------
@@ -696,56 +834,62 @@ Flow region
 Both 512x32 columns are unrotated. Each macro has port-0 controls on its west
 face, port-0 data and mask on its south face, port-1 data and clock on its
 north face and port-1 controls on its east face, so no face can sit against
-the core edge and four horizontal channels are needed. With three rows of
-416.54 um the channels are 250 um each (rows at y = 250, 916 and 1,583 um).
-They hold the ingress and the flow stage. The east column, nearest the header
-builder, holds ``u_flow_a0``, ``u_flow_a1`` and ``u_window1``. The west column
-holds ``u_flow_b0``, ``u_flow_b1`` and ``u_window0``. The descriptor inputs
-and ``desc_ready`` land on the west edge at the height of the upper inner
-channel (y = 1,333 to 1,583 um), and ``desc_group_ready`` at the lower inner
-channel (y = 666 to 916 um), because mid-height is a macro row.
+the core edge and four horizontal channels are needed. Word A takes the east
+column, nearest the header builder (``u_flow_a0`` south, ``u_flow_a1`` north),
+and word B the west column (``u_flow_b0``, ``u_flow_b1``). A column holds three
+macros, so the two window records share the middle row (``u_window0`` west,
+``u_window1`` east). The rows sit at y = 170.96, 895.46 and 1,613.06 um, which
+leaves channels of 160.1, 308.0, 301.1 and 168.2 um from south to north. The
+descriptor pins take a 500 um span centred on the west edge.
 
 Queue region
 ------------
 
 The 256x32 macros stand unrotated in two columns of four, with port-0 data on
 the south face and port-1 data on the north face, so both buses open into the
-row channels. The rows of both columns are aligned so that the row channels
-run through the 60 um column channel. The keep-out overlaps the east column
-by 180 um, so that column has only 1,999.4 um of height.
+row channels. Each queue row holds one bank of one RF port (port 0 bank 0 at
+the south, then port 0 bank 1, port 1 bank 0, port 1 bank 1), with the word-0
+macro in the west column. The rows of both columns are aligned so that the row
+channels run through the 60 um column channel. The keep-out overlaps the east
+column, so the columns end below it.
+
+Every SRAM's top edge sits 1.0 um above a line of the 6.9 um routing grid. The
+queue rows follow from that rule:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - East column, south to north
+   * - Queue column, south to north (placed run, commit 14680d6)
      - Height (um)
-   * - Bottom channel (port-0 bus of the lowest macro)
-     - 55
+   * - Edge channel, core edge to the lowest macro
+     - 27.3
+   * - Row channels
+     - 106.2, 106.2, 106.2
+   * - Gap under the keep-out
+     - 11.8
    * - Four macros
      - 4 x 397.5 = 1,590
-   * - Three row channels, at least 100 um each
-     - 300
-   * - Gap under the keep-out (port-1 bus of the top macro)
-     - 54.4
-   * - Total, up to the keep-out
-     - 1,999.4
 
-The rows sit at y = 55, 552.5, 1,050 and 1,547.5 um. The two edge channels
-carry one macro's bus each and need no cells. This is the tightest place on
-the floor. With edge channels of at least 50 um the fit needs a core at least
-2,240 um tall, which the 3:2 outline at 55% gives only with at least 0.87 mm2
-of cells. If the first synthesis
-gives less, the queue region moves 180 um west so that the header strip spans
-the full keep-out width (300 um) and the queue columns run the full height,
-and the middle region narrows to 588 um.
+The rows sit at y = 38.20, 541.90, 1,045.60 and 1,549.30 um. The two edge
+channels carry one macro's bus each and need no cells. This is the tightest
+place on the floor. Whether the row channels route is not yet known, because
+global routing has not been run.
 
-Macros are not rotated and stand at least 60 um from each other. Halos and soft
-blockages cover the channel ends where pins crowd. Signals use met1 to met4.
-The power grid has met1 rails, met4 straps and met5 straps at the chip grid's
-pitch, with the block's supply pins on met5. Macros join the grid through
-their met4 supply pins. The ring, clock and reset pins land on the south edge
-under the middle region, and the scan pins along the rest of the south edge.
+Macros are not rotated and stand at least 60 um apart across the column
+channels. Halos and soft blockages cover the channel ends where pins crowd.
+Signals use met1 to met4. The ring, clock and reset pins land on the south
+edge under the middle region, and the scan pins along the rest of the south
+edge.
+
+Power grid
+----------
+
+The grid has met1 rails (0.48 um) on the cell rows, met4 straps of 1.6 um at
+56 um pitch and met5 straps of 3.2 um at 180 um pitch. The met5 straps run the
+full width of the block and are its supply pins, fed by the chip's grid at
+the west and east edges. Macros join the grid through their met4 supply
+rings.
 
 Sizes and margins
 =================
@@ -773,37 +917,51 @@ and setup. A scan flop (``sdfrtp_1``) costs about 0.65 ns clock-to-Q and
      - ingress register to port-1 address of six macros (bank decode only)
      - 8.87 ns, lightly used
    * - flow result
-     - SRAM read data, bank mux, sequence increment with bypass select,
+     - SRAM read data, bank mux, sequence bypass select, window plus length,
        horizon forwarding select
      - 3.7 ns after read data
    * - mask
-     - group mask select (64 to 1 by 32), ``D`` as one signed 33-bit sum,
-       32 compares of ``lag``, hold rule with ``LB_g``
+     - window limits per source from registers, source select, group mask
+       select (32 to 1 per port), ``PORT_CHANNELS`` compares of ``lag``
+       against two limits, hold bits to a register
      - 8.87 ns
    * - pick and charge
      - the select-and-charge loop
      - 8.87 ns
    * - queue write
      - entry register in the middle region to the queue macros' port-0 pins,
-       up to about 1 mm of wire
+       up to about 1 mm of wire, and the new horizon into the write-back
+       register
+     - 8.87 ns
+   * - window write-back
+     - write-back register to the window macros' port-0 pins
      - 8.87 ns
    * - header word A
      - word A read data to the header build register, placed in the middle
        region, about 1 mm from the east flow column
      - 3.7 ns after read data
 
+In the placed run of commit 14680d6 every core path meets timing at ss with a
+worst slack of +0.044 ns and no negative slack (ideal clocks, wires estimated
+from placement). The worst paths end on the distributors' backlog registers
+and hold bits, which the charge and the line drain update in one cycle.
+
 SRAM read and use
 -----------------
 
 The macros return read data after the falling edge, at 4.81 ns, plus their
 clock-to-data, at most 0.529 ns in the typical Liberty and 0.58 ns with the 10%
-derate, so data is valid at 5.39 ns. With 0.3 ns uncertainty and the 5% derate, 3.7 ns remains
-for logic, wire and setup. Only the 6-bit group is registered after the read,
-and the group mask is selected in the mask stage, because a bank mux, a 6 to 64
-decode and a 64 to 1 selection after the read would need about 3.9 ns.
+derate, so data is valid at 5.39 ns. With 0.3 ns uncertainty and the 5% derate,
+3.7 ns remains for logic, wire and setup. Only the 6-bit group and the valid
+bit are registered after the read, and the group mask is selected in the mask
+stage, because a bank mux, a 6 to 64 decode and a 64 to 1 selection after the
+read would need about 3.9 ns.
 
 Select-and-charge loop
 ----------------------
+
+The loop was estimated for 32 channels a port, the widest setting. At 16
+channels a port every OR and select is half as wide.
 
 .. list-table::
    :header-rows: 1
@@ -813,16 +971,14 @@ Select-and-charge loop
      - Estimate (ns)
    * - Clock-to-Q of the eligible, credit and level flops
      - 0.65
-   * - AND with live credit and room, AND with each level
+   * - AND with live credit, AND with each level
      - 0.35
    * - Any channel at each of 16 levels (32-input OR)
      - 0.9
    * - Lowest non-empty level
      - 0.9
-   * - Select that level's 32-bit vector
+   * - Select that level's lowest channel, found beside the level search
      - 0.9
-   * - Lowest channel, one-hot
-     - 1.1
    * - Fan-out of the pick to each channel's next-state selects
      - 0.6
    * - Next-state select
@@ -830,14 +986,13 @@ Select-and-charge loop
    * - Wire within the cluster
      - 1.5
    * - Clock to D
-     - 7.3
+     - 6.2
    * - Setup through the scan mux
      - 0.3
 
-The loop needs 7.6 ns of the 8.87 ns, a margin of about 1.2 ns, provided the
-depth, credit, ``lag`` and pick flops of each RF port are placed as one cluster
-beside its pick logic. The first placed run confirms or corrects this
-estimate.
+The loop needs about 6.5 ns of the 8.87 ns, provided the depth, credit,
+``lag`` and pick flops of each RF port are placed as one cluster beside its
+pick logic.
 
 Port budgets
 ------------
@@ -846,31 +1001,38 @@ Input and output delays are the specification's (see *Keelson-DBD ports and
 registers*, section Port budgets). What remains inside the block is 5.0 ns on
 the west ports (9.615 - 4.3 - 0.3), 4.0 ns on the east ports
 (9.615 - 5.3 - 0.3) and 19.7 ns on the ring ports. Every port has a register
-at its edge. On outputs the budget also carries the clock insertion delay to
-the port register, so the tree must reach the east-edge registers early, and
-on inputs with zero minimum delay the same insertion delay must be matched by
-a little hold buffering at ff.
+at its edge, and the placement fixes the 257 port registers beside their pins.
+On outputs the budget also carries the clock insertion delay to the port
+register, so the tree must reach the edge registers early, and on inputs with
+zero minimum delay the same insertion delay must be matched by a little hold
+buffering at ff.
 
 Cells
 -----
 
-About 9,700 flops hold per-channel state at 64 channels (151 bits a channel),
-3,300 hold group masks and bounds, and about 2,000 sit in the pipelines,
-crossings, header slots and counters. At 31.3 um2 a scan flop that is
-0.47 mm2. About 65,000 logic cells of 6.6 um2 on average bring the total to
-about 80,000 cells and 0.9 mm2. ``CHANNELS`` is set after the first synthesis
-to come nearest to the planned size.
+Each channel holds about 154 flops: depth, level, credit, ``lag`` and
+``unsent`` (70) in the distributor, pointers and ready flag (11) in the queue,
+tokens (34), enable, rate and bucket (33), and request count, exclusion and
+eligibility (6) in the header builder. Each of the 64 groups holds
+``PORT_CHANNELS`` mask bits and a 20-bit bound. At 32 channels that is
+4,928 + 2,304 = 7,232 flops. synth-3 has 10,301 registers in 81,120 cells and
+0.692 mm2, so about 3,070 flops sit in the pipelines, crossings, header
+slots, walks and counters.
 
 Power and IR drop
 -----------------
 
 The macros take 96 mW at full access (6 x 8 mW and 8 x 6 mW, the
-specification's figures). The cells are estimated at about 35 mW. About 6,000
-flops clocked every cycle (the rest behind clock gates) at 12 fF of clock
-load each give 19 mW, and 65,000 logic cells at 5 fF and 10% activity give
-9 mW, with the rest in flop data and leakage. The block takes about 131 mW,
-82 mA at 1.60 V. These are estimates until the power run uses the sustained
-workload's activity.
+specification's figures). The cells are estimated at about 37 mW from
+synth-3's counts. About 3,800 flops sit behind clock gates, so about 6,500 are
+clocked every cycle, and at 12 fF of clock load each they take 21 mW. The
+other 70,800 cells at 5 fF and 10% activity take 9 mW, and flop data and
+leakage about 7 mW. The block takes about 133 mW, 83 mA at 1.60 V. These are
+estimates until the power run uses the sustained workload's activity. A static
+drop estimate in the record *First placement*, on the 32-channel netlist with
+the Liberty's default activity (149 mW) and each met5 strap fed at both ends,
+gave 1.33% on VPWR and 1.46% on VGND. That placement had the queue rows off
+the routing grid, and the estimate rests on the typical-only SRAM model.
 
 The limit is 3% per rail, 48 mV at 1.60 V, measured from the block's met5
 supply pins. The block is one level, so it takes the whole of that share, and
@@ -892,24 +1054,24 @@ the chip budgets its own grid on top.
      - 8
 
 The met1 rails are not the limit. At four times the average cell current
-density a 0.48 um rail between straps 150 um apart drops about 0.1 mV. The
-macros draw up to 5 mA (512x32) and 3.75 mA (256x32) each through their met4
-pins, which is why the met4 and met5 shares are the larger ones.
+density a 0.48 um rail between met4 straps 56 um apart drops well under
+0.1 mV. The macros draw up to 5 mA (512x32) and 3.75 mA (256x32) each through
+their met4 pins, which is why the met4 and met5 shares are the larger ones.
 
 Throughput and stall bound
 --------------------------
 
-Each channel drains 4380/65536 bytes per core cycle, 55.6 Mbps, and 64
-channels carry 3.56 Gbps. At 64-byte packets that is one descriptor every 15
+Each channel drains 4380/65536 bytes per core cycle, 55.6 Mbps, and 32
+channels carry 1.78 Gbps. At 64-byte packets that is one descriptor every 30
 cycles on average, so the pipeline's one descriptor per cycle covers bursts.
 Sixteen entries of 1,518 bytes hold 3.5 ms of a channel's line time.
 
 When the queue manager obeys ``desc_group_ready`` a descriptor of a group that
 overlaps no other group cannot stall for room or credit. The status needs 8
 free entries and 8 credits on one channel, which covers every descriptor that
-can still arrive after it falls: two in the skid buffer, one in the ingress
-register, three in stages 1 to 3, one for the status register and one for the
-queue manager's reaction. The remaining stalls are these:
+can still arrive after it falls: two in the ingress, four in the context-read,
+flow-result, skid and pick stages, one for the status register and one for
+the queue manager's reaction. The remaining stalls are these:
 
 .. list-table::
    :header-rows: 1
@@ -919,15 +1081,18 @@ queue manager's reaction. The remaining stalls are these:
      - Bound
    * - Same-flow follower held by the group bound
      - 1 cycle per follower
+   * - Follower in a group whose bound is all ones after a ``GROUP_MASK``
+       write
+     - 1 cycle per follower, for up to ``33 x (PORT_CHANNELS + 1)`` cycles
+       after the write
    * - Register access to word B, a window record or a queue
-     - 1 empty slot per access, at most 1 in 8 cycles
-   * - Scrub step that waited 256 cycles
-     - 1 empty slot per 256 cycles without a free port-0 cycle on the window
-       macros
+     - 1 empty slot per access, slots at least 9 cycles apart
+   * - Scrub record without progress for 4,096 cycles
+     - empty slots at least 9 cycles apart until the record is done
    * - Overlapping groups, or every channel with room masked by the window
      - until one unmasked channel of the group frees an entry, which takes the
-       line time of one packet on it (218 us at 1,518 bytes, 2.36 ms at 16,383 bytes)
-       plus the framer's request delay
+       line time of one packet on it (218 us at 1,518 bytes, 2.36 ms at 16,383
+       bytes) plus the framer's request delay
 
 The last bound holds because the channel that holds the flow's horizon is never
 masked for that flow, and a full channel frees an entry once its framer has
