@@ -52,3 +52,25 @@ it has no routing, so those columns are empty for it. Area includes the 14 SRAM 
      -
      - 4,017,502
      - 90,135
+   * - place-2
+     - 2026-12-23
+     - 94c62a7
+     - placement
+     - 0.388
+     - 0.0
+     -
+     -
+     -
+     -
+     -
+   * - place-3
+     - 2026-12-23
+     - 14680d6
+     - placement
+     - 0.044
+     - 0.0
+     -
+     -
+     -
+     -
+     -
