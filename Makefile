@@ -1,6 +1,7 @@
 # Keelson-DBD build
 
 SHELL := /bin/bash
+export PDK_ROOT ?= /opt/pdk
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 

@@ -238,6 +238,7 @@ and the power run have not been run, so every cover that needs them is open.
        cycle of the install.
      - ``dbd_pipeline`` (group bound), and an RTL assertion that every bound
        covers its channels' backlog in every bench run
-     - pass in the model. Still open in the RTL: an assertion on the bound
-       fired from a random start state before the first reset, so it was
-       taken out, and no RTL check stands in yet.
+     - pass in the model, and the distributor's assertion held in all twelve
+       bench runs of commit 19227a4; it fired when the charge raise was taken
+       out of the recompute. It holds from reset or a zero start only: from a
+       random start before the first reset it can fire.

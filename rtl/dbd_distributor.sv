@@ -545,6 +545,30 @@ module dbd_distributor #(
     end
   end
 
+  // Check that every bound covers its channels
+  // A charge reaches the lag one edge before it reaches the bound, so the
+  // raise in flight counts as part of the bound. A group whose mask is
+  // written in this cycle is skipped, because the new mask is visible one
+  // edge before the bound is set to all ones.
+  function automatic logic bound_covers(input logic [31:0] row, input logic [19:0] bound_value,
+                                        input logic raised, input logic [19:0] raised_value,
+                                        input logic [31:0][19:0] lags);
+    logic [19:0] limit;
+    limit = (raised && raised_value > bound_value) ? raised_value : bound_value;
+    for (int c = 0; c < 32; c++) begin
+      if (row[c] && lags[c] > limit) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  for (genvar g = 0; g < 32; g++) begin : g_bound_check
+    assert property (@(posedge clk)
+      !(group_mask_write && group_mask_write_group == {PORT_BIT, 5'(g)})
+      |-> bound_covers(group_row[g], bound[g], raise[g], raise_value, lag));
+  end
+
   // Precompute the bound plus length of the next candidate
   // Both choices are formed and the consume decision, which comes late from
   // the pick, selects one.

@@ -43,8 +43,8 @@ constraint files, synthesis, the floorplan, the power grid, placement with 16 sc
 placed-design check and the equivalence proof of the placed netlist.
 
 Open, each listed with its figure in signoff/pending: every sign-off check that needs a clock tree, a
-routed layout or a GDS (the flow ends at placement), coverage, the acceptance goal (99.9 of 100, one
-follower hold), and an RTL check of the group bound (review row M4). The design is not signed off.
+routed layout or a GDS (the flow ends at placement), coverage, and the acceptance goal (99.9 of 100, one
+follower hold). The design is not signed off.
 A whole `signoff run` has not been made yet.
 
 There is one level, so no flat timing across a hierarchy is needed.
