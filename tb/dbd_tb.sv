@@ -2245,6 +2245,211 @@ module dbd_tb;
   // ---------------------------------------------------------------------------
   // requests: outstanding requests, counter limit, back-pressure
 
+  // Writes to CTRL, channel pages, group masks and flow memory, then every rw register read back
+  // The flow addresses share the page and channel bits of the channel registers.
+  task automatic check_register_isolation();
+    int probes [4];
+    int pages [5] = '{4, 5, 6, 7, 12};
+    probes[0] = channel(0, 0);
+    probes[1] = channel(0, model.port_channels - 2);
+    probes[2] = channel(1, 0);
+    probes[3] = channel(1, model.port_channels - 2);
+
+    // Write burst
+    write_async(REG_CTRL, 1);
+    write_async(REG_LINE_RATE, 0);
+    foreach (probes[i]) begin
+      write_async(REG_CH_RATE + 16'(probes[i]), 32'h0000_1357 + 32'(i) * 32'h0000_2211);
+      write_async(REG_CH_BUCKET + 16'(probes[i]), 32'h0000_2468 + 32'(i) * 32'h0000_1122);
+      if (!model.ch_enable[probes[i]]) begin
+        write_async(REG_CH_CREDIT + 16'(probes[i]), 32'(17 + i));
+        write_async(REG_CH_CONFIG + 16'(probes[i]), 0);
+      end
+      write_async(REG_GROUP_MASK + 16'(probes[i]), model.group_mask[probes[i]] | 32'h0000_0100);
+    end
+    foreach (pages[p])
+      for (int i = 0; i < 2; i++) begin
+        logic [9:0] flow;
+        flow = 10'(pages[p] * 64 + probes[i]);
+        write_async(REG_FLOW_A + 16'(flow), $urandom);
+        write_async(REG_FLOW_B + 16'(flow), $urandom);
+        write_async(REG_WINDOW + 16'(flow), model.channel_time + $urandom_range(4096));
+      end
+    sync();
+
+    // Read back
+    check_async(REG_CTRL);
+    check_async(REG_LINE_RATE);
+    foreach (probes[i]) begin
+      check_async(REG_CH_CONFIG + 16'(probes[i]));
+      check_async(REG_CH_RATE + 16'(probes[i]));
+      check_async(REG_CH_BUCKET + 16'(probes[i]));
+      check_async(REG_CH_CREDIT + 16'(probes[i]));
+      check_async(REG_GROUP_MASK + 16'(probes[i]));
+    end
+    foreach (pages[p])
+      for (int i = 0; i < 2; i++) begin
+        logic [9:0] flow;
+        flow = 10'(pages[p] * 64 + probes[i]);
+        check_async(REG_FLOW_A + 16'(flow));
+        check_async(REG_FLOW_B + 16'(flow));
+        check_async(REG_WINDOW + 16'(flow));
+      end
+    sync();
+  endtask
+
+  // One word in every queue macro, on channels that are disabled and empty
+  task automatic check_queue_macros();
+    logic [31:0] written [8];
+    for (int macro = 0; macro < 8; macro++) begin
+      int c;
+      c = channel(macro / 4, (macro / 2) % 2);
+      if (model.ch_enable[c] || model.depth[c] != 0)
+        mismatch($sformatf("queue macro check needs channel %0d disabled and empty", c));
+      written[macro] = $urandom;
+      write_async(REG_QUEUE + 16'(model.queue_address(c, 3 + macro, macro % 2)), written[macro]);
+    end
+    sync();
+    for (int macro = 0; macro < 8; macro++) begin
+      int c;
+      c = channel(macro / 4, (macro / 2) % 2);
+      reg_expect(REG_QUEUE + 16'(model.queue_address(c, 3 + macro, macro % 2)), written[macro],
+                 $sformatf("queue word %0d of channel %0d slot %0d", macro % 2, c, 3 + macro));
+    end
+  endtask
+
+  // Each channel of a port in turn is the only shallowest one of its group
+  task automatic check_shallowest_pick(input int port);
+    int group;
+    int flow;
+    group = port * 32 + 21;
+    flow = 900 + port;
+    for (int i = 0; i < model.port_channels; i++)
+      if (!model.ch_enable[channel(port, i)])
+        setup_channel(channel(port, i), 60, 65535, 20000, 1);
+    write_async(REG_GROUP_MASK + 16'(group), (32'd1 << model.port_channels) - 1);
+    setup_flow(flow, group, 16'hFFFF, $urandom);
+    sync();
+
+    // Two packets on every channel
+    repeat (2 * model.port_channels)
+      send(flow, $urandom_range(160, 64));
+    wait_sent();
+    for (int i = 0; i < model.port_channels; i++)
+      if (model.queue[channel(port, i)].size() != 2)
+        mismatch($sformatf("channel %0d holds %0d packets after the spread, expected 2", channel(port, i),
+                           model.queue[channel(port, i)].size()));
+
+    // Serve one, then the next packet must go there
+    for (int i = 0; i < model.port_channels; i++) begin
+      int c;
+      c = channel(port, i);
+      request(c, 1);
+      wait_queue(c, 1, 2000);
+      repeat (4) @(posedge core_clk);
+      send(flow, $urandom_range(160, 64));
+      wait_sent();
+      if (model.queue[c].size() != 2)
+        mismatch($sformatf("channel %0d was the only shallowest one and holds %0d packets, expected 2", c,
+                           model.queue[c].size()));
+      check_async(REG_CH_DEPTH + 16'(c));
+    end
+    sync();
+    drain();
+    for (int i = 0; i < model.port_channels; i++)
+      check_async(REG_CH_DEPTH + 16'(channel(port, i)));
+    sync();
+  endtask
+
+  // Channel time at the highest line rate for a number of cycles; every channel drains by the bytes elapsed
+  task automatic run_channel_time(input int cycles);
+    logic [31:0] time_before;
+    logic [31:0] time_after;
+    int ticks;
+    reg_get(REG_CHANNEL_TIME, time_before);
+    reg_write(REG_LINE_RATE, 65535);
+    repeat (cycles) @(posedge core_clk);
+    reg_write(REG_LINE_RATE, 0);
+    reg_get(REG_CHANNEL_TIME, time_after);
+    ticks = time_after - time_before;
+    note($sformatf("%0d byte ticks in %0d cycles", ticks, cycles));
+    if (ticks <= 0 || ticks > cycles + 1000)
+      mismatch($sformatf("channel time moved by %0d bytes in %0d cycles at the highest rate", ticks, cycles));
+    for (int c = 0; c < 64; c++)
+      model.drain(c, ticks);
+  endtask
+
+  // Backlog of queued and of dequeued-but-unsent bytes, on both RF ports
+  task automatic check_backlog_drain();
+    int targets [6];
+    int served [6];
+    int longest;
+    targets[0] = channel(0, 2);
+    targets[1] = channel(0, 4);
+    targets[2] = channel(0, 7);
+    targets[3] = channel(1, 7);
+    targets[4] = channel(1, 8);
+    targets[5] = channel(1, 10);
+    served[0] = 1;
+    served[1] = 2;
+    served[2] = 1;
+    served[3] = 10;
+    served[4] = 6;
+    served[5] = 1;
+    foreach (targets[i]) begin
+      int c;
+      c = targets[i];
+      if (!model.ch_enable[c])
+        setup_channel(c, 60, 65535, 20000, 1);
+      write_async(REG_GROUP_MASK + 16'(c), 32'd1 << (c % 32));
+      setup_flow(850 + i, c, 16'hFFFF, $urandom);
+    end
+    sync();
+
+    // Served packets, then one packet left queued on every channel
+    foreach (targets[i]) begin
+      request(targets[i], served[i]);
+      for (int k = 0; k < served[i]; k++)
+        case (i)
+          0: send(850 + i, 1200);
+          4: send(850 + i, 1500);
+          3: send(850 + i, 64);
+          default: send(850 + i, $urandom_range(1000, 300));
+        endcase
+      send(850 + i, $urandom_range(600, 100));
+    end
+    wait_sent();
+    foreach (targets[i])
+      wait_queue(targets[i], 1, 20000);
+    repeat (40) @(posedge core_clk);
+    foreach (targets[i]) begin
+      if (model.queue[targets[i]].size() != 1)
+        mismatch($sformatf("channel %0d holds %0d packets, expected 1", targets[i], model.queue[targets[i]].size()));
+      check_channel(targets[i]);
+    end
+
+    // Part of the unsent bytes leave
+    note("backlog after a short drain");
+    run_channel_time(600);
+    foreach (targets[i])
+      check_channel(targets[i]);
+
+    // Every unsent byte leaves and only queued bytes stay
+    note("backlog after a full drain");
+    longest = 0;
+    for (int c = 0; c < 64; c++)
+      if (model.unsent[c] > longest)
+        longest = model.unsent[c];
+    run_channel_time(longest + 400);
+    for (int c = 0; c < 64; c++)
+      if (model.unsent[c] != 0)
+        mismatch($sformatf("channel %0d still has %0d unsent bytes after the full drain", c, model.unsent[c]));
+    foreach (targets[i])
+      check_channel(targets[i]);
+    for (int c = 10; c < 15; c++)
+      check_channel(c);
+  endtask
+
   task automatic run_requests();
     bring_up();
     freeze_time(32'h0000_4000);
@@ -2316,6 +2521,71 @@ module dbd_tb;
       check_channel(c);
     check_counters();
     check_group_ready("end");
+
+    // Register isolation
+    note("register writes stay in their register");
+    check_register_isolation();
+
+    // Queue words on every macro
+    note("queue words on every macro");
+    check_queue_macros();
+
+    // Request counter limit on RF port 1
+    note("request counter limit on RF port 1");
+    setup_channel(channel(1, 10), 60, 65535, 1000, 1);
+    write_async(REG_GROUP_MASK + 16'(channel(1, 10)), 32'd1 << 10);
+    setup_flow(842, channel(1, 10), 16'hFFFF, $urandom);
+    request(channel(1, 10), 17);
+    repeat (60) @(posedge core_clk);
+    reg_check(REG_CH_REQUESTS + 16'(channel(1, 10)));
+    repeat (17)
+      send(842, $urandom_range(300, 64));
+    wait_sent();
+    wait_queue(channel(1, 10), 2, 6000);
+    repeat (300) @(posedge core_clk);
+    check_channel(channel(1, 10));
+    if (model.queue[channel(1, 10)].size() != 2)
+      mismatch($sformatf("channel %0d holds %0d packets, expected 2", channel(1, 10),
+                         model.queue[channel(1, 10)].size()));
+    request(channel(1, 10), 2);
+    wait_queue(channel(1, 10), 0, 2000);
+    check_channel(channel(1, 10));
+
+    // Whole tokens on RF port 1
+    note("token bucket at rate 0 on RF port 1");
+    setup_channel(channel(1, 5), 10, 0, 0, 1);
+    write_async(REG_GROUP_MASK + 16'(channel(1, 5)), 32'd1 << 5);
+    setup_flow(837, channel(1, 5), 16'hFFFF, $urandom);
+    send(837, 300);
+    send(837, 200);
+    request(channel(1, 5), 2);
+    wait_sent();
+    wait_queue(channel(1, 5), 1, 2000);
+    repeat (300) @(posedge core_clk);
+    reg_expect(REG_CH_TOKENS + 16'(channel(1, 5)), -300, "tokens after one dequeue at rate 0");
+    reg_write(REG_CH_RATE + 16'(channel(1, 5)), 65535);
+    repeat (1200) @(posedge core_clk);
+    reg_write(REG_CH_RATE + 16'(channel(1, 5)), 0);
+    reg_expect(REG_CH_TOKENS + 16'(channel(1, 5)), 0, "tokens capped at an empty bucket");
+    send(837, 4795);
+    request(channel(1, 5), 1);
+    wait_sent();
+    wait_queue(channel(1, 5), 0, 2000);
+    repeat (20) @(posedge core_clk);
+    reg_expect(REG_CH_TOKENS + 16'(channel(1, 5)), -4795, "tokens after a long packet at rate 0");
+    check_channel(channel(1, 5));
+
+    // Shallowest pick on every channel index
+    for (int port = 0; port < 2; port++) begin
+      note($sformatf("shallowest pick on every channel of RF port %0d", port));
+      check_shallowest_pick(port);
+    end
+
+    // Backlog drain by byte ticks
+    note("backlog of queued and unsent bytes");
+    check_backlog_drain();
+    drain();
+    check_group_ready("after the backlog drain");
   endtask
 
   // One process per run
