@@ -2556,6 +2556,7 @@ module dbd_tb;
     setup_channel(channel(1, 5), 10, 0, 0, 1);
     write_async(REG_GROUP_MASK + 16'(channel(1, 5)), 32'd1 << 5);
     setup_flow(837, channel(1, 5), 16'hFFFF, $urandom);
+    sync();
     send(837, 300);
     send(837, 200);
     request(channel(1, 5), 2);
@@ -2574,6 +2575,11 @@ module dbd_tb;
     repeat (20) @(posedge core_clk);
     reg_expect(REG_CH_TOKENS + 16'(channel(1, 5)), -4795, "tokens after a long packet at rate 0");
     check_channel(channel(1, 5));
+
+    // Refill the bucket, so the channel can serve in later phases
+    reg_write(REG_CH_RATE + 16'(channel(1, 5)), 65535);
+    repeat (5000) @(posedge core_clk);
+    reg_expect(REG_CH_TOKENS + 16'(channel(1, 5)), 0, "tokens refilled to an empty bucket");
 
     // Shallowest pick on every channel index
     for (int port = 0; port < 2; port++) begin
