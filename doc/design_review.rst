@@ -26,9 +26,9 @@ are these:
      - all twelve runs pass. The workload run gives 99.9 descriptors accepted
        per 100 cycles (one follower hold) and 55.47 Mbps on the slowest
        channel.
-   * - Bench, ``make sim`` at commit c00f3f1
-     - eleven runs pass. ``test=requests`` fails on checks added for surviving
-       mutants and is listed as a miss in the sign-off open items.
+   * - Bench, ``make sim`` at commit bcae62e
+     - all twelve runs pass, with checks for surviving mutants added to
+       ``test=requests``.
    * - Placed run, commit 14680d6, ss 1.60 V 100 C, functional mode
      - WNS +0.044 ns, TNS 0, region widths and macro rows from the floorplan
        report

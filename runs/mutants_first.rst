@@ -27,7 +27,9 @@ On the unmutated RTL the new phases fail (commit c00f3f1)::
     MISMATCH 224303.3 ns, cycle 23326: tokens after one dequeue at rate 0 (02a5) reads 00000000, expected fffffed4
     MISMATCH 743946.6 ns, cycle 77365: 2 accepted descriptors never delivered (waiting 0)
 
-The cause is not found yet: the same token check passes on RF port 0, and the bench's port-1 sequence
-is as likely at fault as the RTL. The run stands in signoff/pending, and the mutant score cannot be
-judged again until it passes. Survivors 2, 13, 21, 23, 26, 28, 96, 97, 102, 103 and 109 have no
-new test yet.
+Both were faults of the new phases, not of the RTL. The RF port 1 token phase sent its first
+descriptors before its flow configuration writes had landed, so they went out with the flow's old
+word A, and it left channel 37's bucket at -4,795 bytes with a rate of 0, so the later pick phase
+found two packets that could never be served. With the phase waiting for its writes and refilling the
+bucket, all twelve runs pass again (commit bcae62e). Survivors 2, 13, 21, 23, 26, 28, 96, 97, 102, 103 and
+109 have no new test yet.

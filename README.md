@@ -30,7 +30,7 @@ from placement.
 | Layers | signals on met1 to met4, met5 power | met5 straps are the supply pins; not routed yet | `make place_check`, commit 14680d6 |
 | Descriptor acceptance | 100 per 100 cycles | 99.9 (814 of 815) | bench `test=workload`, commit 19227a4 |
 | Channel rate | at least 55.0 Mbps | 55.47 Mbps on the slowest channel | bench `test=workload`, commit 19227a4 |
-| Bench | every run passes | 12 of 12 at commit 19227a4; 11 of 12 since the checks for surviving mutants were added to `test=requests` | `make sim`, commits 19227a4 and c00f3f1 |
+| Bench | every run passes | 12 of 12 | `make sim`, commit bcae62e |
 | Equivalence | netlist equal to the RTL | placed netlist with scan proved equal | `make equiv-placed`, commit 94c62a7 |
 | Constraints | budgets, derates, exceptions | lock, sdc, constrained, exceptions and taps pass | `signoff run --early` on the placed DEF, commit 94c62a7 |
 | Mutants | 85% of 30 and 70% of 20 caught | 60% and 55% in the first run | `signoff run --only mutants`, commit 19227a4 |
@@ -45,10 +45,8 @@ placed-design check and the equivalence proof of the placed netlist.
 
 Open, each listed with its figure in signoff/pending: every sign-off check that needs a clock tree, a
 routed layout or a GDS (the flow ends at placement), coverage, the acceptance goal (99.9 of 100, one
-follower hold), the mutant score (60% and 55% against 85% and 70%), and `test=requests`, whose new
-checks for surviving mutants fail on the current RTL for a cause not yet found (channel 37's tokens
-read 0 after one dequeue where -300 is expected, and two descriptors are never delivered). Until that
-run passes the mutants cannot be judged. The design is not signed off.
+follower hold), and the mutant score (60% and 55% in the first run against 85% and 70%; the checks
+added since are described in runs/). The design is not signed off.
 A whole `signoff run` has not been made yet.
 
 There is one level, so no flat timing across a hierarchy is needed.
