@@ -33,3 +33,16 @@ word A, and it left channel 37's bucket at -4,795 bytes with a rate of 0, so the
 found two packets that could never be served. With the phase waiting for its writes and refilling the
 bucket, all twelve runs pass again (commit bcae62e). Survivors 2, 13, 21, 23, 26, 28, 96, 97, 102, 103 and
 109 have no new test yet.
+
+Second run
+----------
+
+The same command on commit bcae62e took 9 minutes. Control logic now passes and all modules still
+miss the bar::
+
+    fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent, 1 set aside)
+    control: 15 of 20 caught (75 %, at least 70)
+
+Survivors 2, 13, 21, 23, 26 and 28 (the skew tracker's limit arithmetic, the window memory's slot
+request, one live bit of the pick and one RF port 1 hold bit) and 96, 97, 102, 103 and 109 in control
+logic still have no test that catches them.

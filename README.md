@@ -33,7 +33,7 @@ from placement.
 | Bench | every run passes | 12 of 12 | `make sim`, commit bcae62e |
 | Equivalence | netlist equal to the RTL | placed netlist with scan proved equal | `make equiv-placed`, commit 94c62a7 |
 | Constraints | budgets, derates, exceptions | lock, sdc, constrained, exceptions and taps pass | `signoff run --early` on the placed DEF, commit 94c62a7 |
-| Mutants | 85% of 30 and 70% of 20 caught | 60% and 55% in the first run | `signoff run --only mutants`, commit 19227a4 |
+| Mutants | 85% of 30 and 70% of 20 caught | 80% (24 of 30) and 75% (15 of 20) | `signoff run --only mutants`, commit bcae62e |
 | Hold, transition, IR drop, DRC, LVS | hold 40 ps at ff, 1.5 ns, 3% | not run | |
 
 ## What is closed and what is open
@@ -45,8 +45,7 @@ placed-design check and the equivalence proof of the placed netlist.
 
 Open, each listed with its figure in signoff/pending: every sign-off check that needs a clock tree, a
 routed layout or a GDS (the flow ends at placement), coverage, the acceptance goal (99.9 of 100, one
-follower hold), and the mutant score (60% and 55% in the first run against 85% and 70%; the checks
-added since are described in runs/). The design is not signed off.
+follower hold), and the mutant score over all modules (80% against 85%; control logic passes at 75%). The design is not signed off.
 A whole `signoff run` has not been made yet.
 
 There is one level, so no flat timing across a hierarchy is needed.
