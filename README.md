@@ -45,7 +45,8 @@ placed-design check and the equivalence proof of the placed netlist.
 
 Open, each listed with its figure in signoff/pending: every sign-off check that needs a clock tree, a
 routed layout or a GDS (the flow ends at placement), coverage, the acceptance goal (99.9 of 100, one
-follower hold), and the mutant score over all modules (80% against 85%; control logic passes at 75%). The design is not signed off.
+follower hold), the mutant score over all modules (80% against 85%; control logic passes at 75%), and six placement
+bins near the west-edge port registers above the 70% density kept free for the B0 ECO. The design is not signed off.
 A whole `signoff run` has not been made yet.
 
 There is one level, so no flat timing across a hierarchy is needed.
