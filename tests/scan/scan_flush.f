@@ -1,0 +1,1 @@
+tests/scan/scan_flush_tb.sv

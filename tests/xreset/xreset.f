@@ -1,0 +1,1 @@
+tests/xreset/xreset_tb.sv
