@@ -10,6 +10,7 @@ SYNTH = gatesyn --run-record $(BUILD)/synth.run.json tools/synth.tcl
 SYNTH_REF = gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -G ,$(SYNTH_PARAMETERS)) \
     --threads $(THREADS)
 PNR = laypnr -exit -no_splash -threads $(THREADS)
+PNR_HOOKS := tools/hooks
 SIM_POPPY = poppy sim --threads $(THREADS)
 EQCHECK = eqcheck
 
@@ -43,3 +44,6 @@ equiv: $(EQUIV_NETLIST)
 	sed -e "s|@TOP@|$(TOP)|g" -e "s|@KIT@|$(KIT_REF)|g" -e "s|@THREADS@|$(THREADS)|" \
 	    tools/eqcheck/job.yaml.in > $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQCHECK) --config job.yaml
+
+# Gate-level scan flush and four-state reset runs
+include tools/netsim.mk
