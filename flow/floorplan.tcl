@@ -312,8 +312,25 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 
 # Constrain the other pins to their edges and place them
 set middle_centre [expr {$flow_region_end + $middle_width / 2.0}]
-set west_low [expr {$die_height / 2.0 - $desc_pin_span / 2.0}]
-set west_high [expr {$die_height / 2.0 + $desc_pin_span / 2.0}]
+
+# Centre the descriptor pins on the flow-column channel nearest the die's middle
+# The flow macros reach to within the west gap of the core's edge, so wires from pins in
+# front of a macro would have to run around it.
+set west_centre ""
+for {set row 0} {$row < [llength $flow_rows] - 1} {incr row} {
+    set channel_low [expr {[lindex $flow_rows $row] + $flow_height}]
+    set channel_high [lindex $flow_rows [expr {$row + 1}]]
+    set centre [expr {($channel_low + $channel_high) / 2.0}]
+    if {$west_centre eq "" || abs($centre - $die_height / 2.0) < abs($west_centre - $die_height / 2.0)} {
+        set west_centre $centre
+        set west_channel [expr {$channel_high - $channel_low}]
+    }
+}
+if {$desc_pin_span > $west_channel - 2.0 * $macro_halo} {
+    error "floorplan: descriptor pin span $desc_pin_span um does not fit the $west_channel um channel"
+}
+set west_low [expr {$west_centre - $desc_pin_span / 2.0}]
+set west_high [expr {$west_centre + $desc_pin_span / 2.0}]
 set east_low [expr {$core_y0 + $east_pin_clearance}]
 set east_high [expr {$die_height - $keepout_height - $east_pin_clearance}]
 set south_low [expr {$middle_centre - $south_pin_span / 2.0}]

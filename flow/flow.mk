@@ -3,7 +3,7 @@
 KIT_DIR := build/kit
 STAMPS := $(BUILD)/stamps
 LAYOUT_LOGS := $(BUILD)/logs
-LAYOUT_ENV = BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS)
+LAYOUT_ENV = BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) HOOKS=$(PNR_HOOKS)
 LAYOUT_COMMON := flow/settings.tcl flow/views.tcl
 
 .PHONY: kit_views floorplan pdn place place_check place_check_defects place_picture FORCE
@@ -76,3 +76,43 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.def flow/picture.tcl
 	BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 place_picture: $(BUILD)/3_place.png
+
+# Clock trees and timing repair at both corners
+CLOSING_COMMON := flow/closing.tcl flow/corners.tcl flow/settings.tcl
+
+$(STAMPS)/4_cts.stamp: $(STAMPS)/3_place.stamp FORCE
+	@flow/stamp.sh $@ flow/cts.tcl $(CLOSING_COMMON) $(wildcard $(PNR_HOOKS)/cts.tcl) $(STAMPS)/3_place.stamp
+
+$(BUILD)/4_cts.odb: $(STAMPS)/4_cts.stamp $(BUILD)/3_place.odb
+	$(LAYOUT_ENV) $(PNR) flow/cts.tcl 2>&1 | tee $(LAYOUT_LOGS)/4_cts.log
+
+cts: $(BUILD)/4_cts.odb
+
+# Global routing, with antenna and timing repair
+$(STAMPS)/5_grt.stamp: $(STAMPS)/4_cts.stamp FORCE
+	@flow/stamp.sh $@ flow/grt.tcl $(CLOSING_COMMON) $(wildcard $(PNR_HOOKS)/grt.tcl) $(STAMPS)/4_cts.stamp
+
+$(BUILD)/5_grt.odb: $(STAMPS)/5_grt.stamp $(BUILD)/4_cts.odb
+	$(LAYOUT_ENV) $(PNR) flow/grt.tcl 2>&1 | tee $(LAYOUT_LOGS)/5_grt.log
+
+grt: $(BUILD)/5_grt.odb
+
+# Detailed routing
+$(STAMPS)/6_route.stamp: $(STAMPS)/5_grt.stamp FORCE
+	@flow/stamp.sh $@ flow/route.tcl $(CLOSING_COMMON) $(wildcard $(PNR_HOOKS)/route.tcl) $(STAMPS)/5_grt.stamp
+
+$(BUILD)/6_route.odb: $(STAMPS)/6_route.stamp $(BUILD)/5_grt.odb
+	$(LAYOUT_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_LOGS)/6_route.log
+
+route: $(BUILD)/6_route.odb
+
+# Fill, final views and extracted timing
+$(STAMPS)/7_finish.stamp: $(STAMPS)/6_route.stamp FORCE
+	@flow/stamp.sh $@ flow/finish.tcl $(CLOSING_COMMON) $(STAMPS)/6_route.stamp
+
+$(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/7_finish.stamp $(BUILD)/6_route.odb
+	$(LAYOUT_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(LAYOUT_LOGS)/7_finish.log
+
+finish: $(BUILD)/final.def
+
+.PHONY: cts grt route finish

@@ -89,7 +89,7 @@ note "port_registers [dict size $edge_registers]"
 
 # Place globally
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Spread the cells again where bins near macro pins or port registers are too full
 # Each such bin and its neighbours get a density cap, and placement goes on from where the

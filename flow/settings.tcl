@@ -70,7 +70,7 @@ set flow_slots {
 set west_pins {desc_*}
 set east_pins {hdr_* hreq_* credit_*}
 set south_pins {core_clk core_rst_n ring_* scan_* test_*}
-set desc_pin_span 500.0
+set desc_pin_span 240.0
 set south_pin_span 700.0
 set scan_pin_offset 12.0
 set east_pin_clearance 20.0
@@ -83,7 +83,7 @@ set met5_width 3.2
 set met5_pitch 180.0
 
 # Placement
-set place_density 0.55
+set place_density 0.45
 set scan_chain_count 16
 set ring_clock_port ring_clk
 set sync_first_stage_pattern {*first_stage*}

@@ -17,12 +17,15 @@ name = "shift"
 sdc = ["constraints/dbd_shift.sdc"]
 
 # Kit SRAMs with the project's own behavioural models
+# Their LEFs are the run-time copies with a gate area on every input, as the layout used.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/macros/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/macros/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 # SRAM address and mask pins
@@ -60,3 +63,58 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan; scan_out is tied low in the RTL"
+
+# Supply feeds at both ends of every met5 strap, where the chip grid joins the block
+[power]
+sources.VPWR = [
+    ["met5", 1.00, 2125.88],
+    ["met5", 3311.96, 2125.88],
+    ["met5", 1.00, 1945.88],
+    ["met5", 3311.96, 1945.88],
+    ["met5", 1.00, 1765.88],
+    ["met5", 3311.96, 1765.88],
+    ["met5", 1.00, 1585.88],
+    ["met5", 3311.96, 1585.88],
+    ["met5", 1.00, 1405.88],
+    ["met5", 3311.96, 1405.88],
+    ["met5", 1.00, 1225.88],
+    ["met5", 3311.96, 1225.88],
+    ["met5", 1.00, 1045.88],
+    ["met5", 3311.96, 1045.88],
+    ["met5", 1.00, 865.88],
+    ["met5", 3311.96, 865.88],
+    ["met5", 1.00, 685.88],
+    ["met5", 3311.96, 685.88],
+    ["met5", 1.00, 505.88],
+    ["met5", 3311.96, 505.88],
+    ["met5", 1.00, 325.88],
+    ["met5", 3311.96, 325.88],
+    ["met5", 1.00, 145.88],
+    ["met5", 3311.96, 145.88],
+]
+sources.VGND = [
+    ["met5", 1.00, 2035.88],
+    ["met5", 3311.96, 2035.88],
+    ["met5", 1.00, 1855.88],
+    ["met5", 3311.96, 1855.88],
+    ["met5", 1.00, 1675.88],
+    ["met5", 3311.96, 1675.88],
+    ["met5", 1.00, 1495.88],
+    ["met5", 3311.96, 1495.88],
+    ["met5", 1.00, 1315.88],
+    ["met5", 3311.96, 1315.88],
+    ["met5", 1.00, 1135.88],
+    ["met5", 3311.96, 1135.88],
+    ["met5", 1.00, 955.88],
+    ["met5", 3311.96, 955.88],
+    ["met5", 1.00, 775.88],
+    ["met5", 3311.96, 775.88],
+    ["met5", 1.00, 595.88],
+    ["met5", 3311.96, 595.88],
+    ["met5", 1.00, 415.88],
+    ["met5", 3311.96, 415.88],
+    ["met5", 1.00, 235.88],
+    ["met5", 3311.96, 235.88],
+    ["met5", 1.00, 55.88],
+    ["met5", 3311.96, 55.88],
+]

@@ -1,0 +1,31 @@
+# Layout settings from the clock tree on
+
+source flow/settings.tcl
+
+set fast_lib $kit_root/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set rc_rules $platform_dir/rcx_patterns.rules
+set hook_dir [expr {[info exists ::env(HOOKS)] ? $::env(HOOKS) : ""}]
+
+# Clock tree
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_slew 0.25
+set sram_clock_pins {clk0 clk1}
+set sram_clock_levels {sky130_sram_2kbyte_1rw1r_32x512_8 2 sky130_sram_1kbyte_1rw1r_32x256_8 1}
+
+# Timing repair
+set setup_margin 0.05
+set hold_margin 0.05
+
+# Global routing: share of each layer's tracks held back
+set layer_adjustments {met1 0.25 met2 0.20 met3 0.10 met4 0.05}
+
+# Antenna repair
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_margin 30
+
+# Fill
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set decap_cells {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}
