@@ -1404,6 +1404,45 @@ module dbd_tb;
       check_channel(c);
     check_counters();
     check_group_ready("end");
+
+    note("burst of one flow at one descriptor per cycle");
+    check_burst_rate();
+    check_counters();
+  endtask
+
+  // With no register access and a window wider than the spread, nothing is held and the
+  // ingress takes a burst of one flow on consecutive edges
+  task automatic check_burst_rate();
+    logic [31:0] held_before;
+    logic [31:0] held_after;
+    int first;
+    for (int c = 4; c < 8; c++)
+      setup_channel(c, 255, 65535, 4000, 1);
+    write_async(REG_GROUP_MASK + 3, 32'h0000_00F0);
+    setup_flow(300, 3, 16'hFFFF, $urandom);
+    sync();
+
+    // Let the walk measure the rewritten group
+    repeat (640) @(posedge core_clk);
+    reg_get(REG_HELD, held_before);
+    repeat (20) @(posedge ring_clk);
+    first = model.packets.size();
+    repeat (24)
+      send(300, $urandom_range(1500, 64));
+    wait_sent();
+    for (int id = first + 1; id < model.packets.size(); id++)
+      if (accept_cycle_of[id] != accept_cycle_of[id - 1] + 1) begin
+        mismatch($sformatf("burst descriptor %0d taken %0d edges after the one before", id - first,
+                           accept_cycle_of[id] - accept_cycle_of[id - 1]));
+        break;
+      end
+    reg_get(REG_HELD, held_after);
+    if (held_after != held_before)
+      mismatch($sformatf("HELD advanced by %0d in a burst within its window", held_after - held_before));
+    reg_check(REG_WINDOW + 300);
+    drain();
+    for (int c = 4; c < 8; c++)
+      check_channel(c);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1498,6 +1537,91 @@ module dbd_tb;
       check_channel(c);
     check_counters();
     check_group_ready("end");
+
+    // Exact placement again, framers quiet
+    stop_framers();
+    framer_returns = 0;
+    repeat (200) @(posedge core_clk);
+    exact_mode = 1;
+
+    note("credit returns past 255");
+    check_credit_ceiling(channel(1, 12));
+
+    note("every queue filled one level at a time");
+    fill_by_levels();
+    check_counters();
+  endtask
+
+  // Credit returns saturate at 255, and a charge then takes one
+  task automatic check_credit_ceiling(input int c);
+    int flow;
+    flow = 320;
+    setup_channel(c, 250, 65535, 2000, 0);
+    write_async(REG_GROUP_MASK + 16'(c), 32'd1 << (c % 32));
+    setup_flow(flow, c, 16'hFFFF, $urandom);
+    reg_write(REG_CH_CONFIG + 16'(c), 1);
+    credit_fifo.push_back('{c, 15});
+    repeat (20) @(posedge core_clk);
+    reg_expect(REG_CH_CREDIT + 16'(c), 255, "credit after a return past 255");
+    credit_fifo.push_back('{c, 1});
+    repeat (20) @(posedge core_clk);
+    reg_expect(REG_CH_CREDIT + 16'(c), 255, "credit after a return at 255");
+    send(flow, 100);
+    wait_sent();
+    reg_expect(REG_CH_CREDIT + 16'(c), 254, "credit after a charge at 255");
+    drain();
+    check_channel(c);
+  endtask
+
+  // Fill every channel to 16 entries, one level at a time
+  // Each flow has a group of one channel, so each pick has a single live channel, and in every
+  // round the channels before it in the port sit one level deeper.
+  task automatic fill_by_levels();
+    int flow_of [64];
+    for (int c = 0; c < 64; c++) begin
+      if (!model.exists(c))
+        continue;
+      flow_of[c] = 100 + c + (c % 2 ? 512 : 0);
+      setup_channel(c, 16 + model.requests[c], 65535, 4000, 0);
+      write_async(REG_GROUP_MASK + 16'(c), 32'd1 << (c % 32));
+      setup_flow(flow_of[c], c, 16'hFFFF, $urandom);
+    end
+    for (int c = 0; c < 64; c++)
+      if (model.exists(c))
+        write_async(REG_CH_CONFIG + 16'(c), 1);
+    sync();
+
+    // Use up the header requests left from earlier phases
+    for (int c = 0; c < 64; c++)
+      for (int k = 0; k < model.requests[c]; k++)
+        send(flow_of[c], 64);
+    wait_sent();
+    for (int c = 0; c < 64; c++)
+      wait_queue(c, 0, 2000);
+
+    // Send one round per level
+    for (int level = 0; level < 16; level++)
+      for (int c = 0; c < 64; c++)
+        if (model.exists(c))
+          send(flow_of[c], $urandom_range(256, 64));
+    wait_sent();
+    repeat (40) @(posedge core_clk);
+    for (int c = 0; c < 64; c++)
+      if (model.exists(c)) begin
+        if (model.depth[c] != 16)
+          mismatch($sformatf("model holds channel %0d at depth %0d after the fill", c, model.depth[c]));
+        check_async(REG_CH_DEPTH + 16'(c));
+        check_async(REG_CH_CREDIT + 16'(c));
+      end
+    sync();
+    check_group_ready("every queue full");
+
+    // Empty them again
+    drain();
+    for (int c = 0; c < 64; c++)
+      if (model.exists(c))
+        check_async(REG_CH_DEPTH + 16'(c));
+    sync();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1572,6 +1696,75 @@ module dbd_tb;
     reg_check(REG_FLOW_B + 403);
     check_counters();
     check_group_ready("end");
+
+    note("group bounds after a smaller raise");
+    check_group_bounds();
+    check_counters();
+  endtask
+
+  // Every group holds one pair {a, b} of idle channels, with 3,000 bytes on a, so after the walk
+  // each bound is at least a's lag. A 64-byte packet on b then raises the bounds of the pair's
+  // groups by less than that, which must leave them unchanged. A pair of 64-byte packets of a flow
+  // with window 1,000 follows in each group, and its follower is held, because b's lag lies more
+  // than 1,000 bytes below a's.
+  task automatic check_group_bounds();
+    int pairs [2][$];
+    int load_flow [64];
+    logic [31:0] held_before;
+    logic [31:0] held_after;
+    for (int port = 0; port < 2; port++)
+      for (int i = 0; i + 1 < model.port_channels; i += 2) begin
+        int a;
+        a = channel(port, i);
+        if (model.lag[a] == 0 && model.lag[a + 1] == 0 && model.depth[a] == 0 && model.depth[a + 1] == 0)
+          pairs[port].push_back(a);
+      end
+
+    // Configure pairs, groups and flows
+    for (int port = 0; port < 2; port++) begin
+      foreach (pairs[port][k]) begin
+        setup_channel(pairs[port][k], 20, 65535, 4000, 1);
+        setup_channel(pairs[port][k] + 1, 20, 65535, 4000, 1);
+      end
+      for (int g = 32 * port; g < 32 * port + 32; g++) begin
+        int a;
+        a = pairs[port][(g % 32) % pairs[port].size()];
+        write_async(REG_GROUP_MASK + 16'(g), 32'd3 << (a % 32));
+        setup_flow(600 + g, g, 1000, $urandom);
+        if (g % 32 < pairs[port].size()) begin
+          load_flow[a] = 700 + g;
+          setup_flow(700 + g, g, 16'hFFFF, $urandom);
+        end
+      end
+    end
+    sync();
+    for (int port = 0; port < 2; port++)
+      foreach (pairs[port][k])
+        send(load_flow[pairs[port][k]], 3000, 6);
+    wait_sent();
+
+    // Let the walk measure every group
+    repeat (640) @(posedge core_clk);
+    reg_get(REG_HELD, held_before);
+    for (int g = 0; g < 64; g++) begin
+      int a;
+      a = pairs[g / 32][(g % 32) % pairs[g / 32].size()];
+      send(load_flow[a], 64, 6);
+      send(600 + g, 64);
+      send(600 + g, 64, 6);
+    end
+    wait_sent();
+    reg_get(REG_HELD, held_after);
+    if (held_after - held_before != 64)
+      mismatch($sformatf("HELD advanced by %0d for 64 followers after smaller raises, expected 64",
+                         held_after - held_before));
+    for (int port = 0; port < 2; port++)
+      foreach (pairs[port][k]) begin
+        check_async(REG_CH_DEPTH + 16'(pairs[port][k]));
+        check_async(REG_CH_DEPTH + 16'(pairs[port][k] + 1));
+      end
+    sync();
+    drain();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1650,6 +1843,111 @@ module dbd_tb;
     drain();
     check_counters();
     check_group_ready("end");
+
+    note("flow result beside the write-back of another flow");
+    check_horizon_per_flow();
+
+    note("hold rule on every channel");
+    check_hold_each_channel();
+    check_counters();
+  endtask
+
+  // Flow A puts 2,000 bytes on channel 6 alone; flow B (window 100) follows at several gaps
+  // and must take the shallower channel 7, which only A's horizon would mask.
+  task automatic check_horizon_per_flow();
+    int gaps [3] = '{0, 3, 6};
+    setup_channel(6, 20, 65535, 4000, 1);
+    setup_channel(7, 20, 65535, 4000, 1);
+    write_async(REG_GROUP_MASK + 20, 32'h0000_0040);
+    write_async(REG_GROUP_MASK + 21, 32'h0000_00C0);
+    setup_flow(50, 20, 16'hFFFF, $urandom);
+    setup_flow(51, 21, 100, $urandom);
+    sync();
+    foreach (gaps[i]) begin
+      send(50, 2000, gaps[i]);
+      send(51, 100);
+    end
+    wait_sent();
+    repeat (20) @(posedge core_clk);
+    if (model.queue[7].size() != $size(gaps))
+      mismatch($sformatf("model holds %0d packets on channel 7, expected %0d", model.queue[7].size(), $size(gaps)));
+    check_channel(6);
+    check_channel(7);
+    reg_check(REG_WINDOW + 50);
+    reg_check(REG_WINDOW + 51);
+    drain();
+
+    // Hold flow Y (window 100, channel 5 alone) in the flow result behind a stalled pick, while
+    // the write-back register still holds A's horizon
+    setup_channel(10, 0, 65535, 4000, 1);
+    setup_channel(11, 20, 65535, 4000, 1);
+    setup_channel(5, 20, 65535, 4000, 1);
+    write_async(REG_GROUP_MASK + 22, 32'h0000_0400);
+    write_async(REG_GROUP_MASK + 23, 32'h0000_0800);
+    write_async(REG_GROUP_MASK + 24, 32'h0000_0020);
+    setup_flow(52, 22, 16'hFFFF, $urandom);
+    setup_flow(53, 23, 16'hFFFF, $urandom);
+    setup_flow(54, 24, 100, $urandom);
+    sync();
+    send(50, 2000);
+    send(52, 64);
+    send(53, 64);
+    send(54, 64);
+    wait_sent();
+    repeat (40) @(posedge core_clk);
+    if (model.waiting.size() != 3)
+      mismatch($sformatf("model holds %0d descriptors behind the stalled pick, expected 3", model.waiting.size()));
+    credit_fifo.push_back('{10, 1});
+    repeat (60) @(posedge core_clk);
+    check_channel(5);
+    check_channel(10);
+    check_channel(11);
+    reg_check(REG_WINDOW + 54);
+    drain();
+  endtask
+
+  // Four descriptors of one flow on a one-channel group, window 200: 64, 64, 1500, 64 bytes
+  // With time frozen the group bound equals the channel's lag, so only the last follower has a
+  // predecessor longer than the window plus its own length, and exactly one is held.
+  task automatic check_hold_each_channel();
+    logic [31:0] held_before;
+    logic [31:0] held_after;
+    int lengths [4] = '{64, 64, 1500, 64};
+    for (int c = 0; c < 64; c++) begin
+      if (!model.exists(c))
+        continue;
+      setup_channel(c, 8, 65535, 4000, 0);
+      write_async(REG_GROUP_MASK + 16'(c), 32'd1 << (c % 32));
+      setup_flow(600 + c, c, 200, $urandom);
+    end
+    for (int c = 0; c < 64; c++)
+      if (model.exists(c))
+        write_async(REG_CH_CONFIG + 16'(c), 1);
+    sync();
+
+    // Let the walk measure every rewritten group
+    repeat (640) @(posedge core_clk);
+
+    reg_get(REG_HELD, held_before);
+    for (int c = 0; c < 64; c++) begin
+      if (!model.exists(c))
+        continue;
+      foreach (lengths[i])
+        send(600 + c, lengths[i]);
+      wait_sent();
+      reg_get(REG_HELD, held_after);
+      if (held_after - held_before != 1)
+        mismatch($sformatf("HELD advanced by %0d for the followers on channel %0d, expected 1",
+                           held_after - held_before, c));
+      held_before = held_after;
+      if (model.queue[c].size() != 4)
+        mismatch($sformatf("model holds %0d packets on channel %0d, expected 4", model.queue[c].size(), c));
+    end
+    for (int c = 0; c < 64; c++)
+      if (model.exists(c))
+        check_async(REG_CH_DEPTH + 16'(c));
+    sync();
+    drain();
   endtask
 
   // Flow F over channels {a, b} behind 8,000 bytes on a, with no credit on b until a set edge.
@@ -1859,6 +2157,45 @@ module dbd_tb;
       mismatch($sformatf("CHANNEL_TIME reads %h after the wrap", now));
     drain();
     check_counters();
+
+    note("expired horizons in the pick, skid and flow result stages");
+    check_expired_stages();
+    check_counters();
+  endtask
+
+  // Three flows queue up behind channel 4, which has no credit: the first waits in the pick, the
+  // second in the skid and the third in the flow result. Every horizon is expired, so a credit
+  // return must release all three, whatever stage formed the mask.
+  task automatic check_expired_stages();
+    logic [31:0] base;
+    logic [31:0] leads [5] = '{32'h0008_0001, 32'h0080_03E8, 32'h00C0_1234, 32'h4000_0000, 32'h7FFF_FFFF};
+    base = 32'h0100_0000;
+    freeze_time(base);
+    setup_channel(4, 0, 65535, 4000, 1);
+    write_async(REG_GROUP_MASK + 9, 32'h0000_0010);
+    for (int k = 0; k < 3; k++)
+      setup_flow(520 + k, 9, 1000, $urandom);
+    sync();
+    foreach (leads[i]) begin
+      for (int k = 0; k < 3; k++)
+        write_async(REG_WINDOW + 16'(520 + k), base + leads[(i + k) % 5]);
+      sync();
+      for (int k = 0; k < 3; k++)
+        send(520 + k, $urandom_range(1500, 64));
+      wait_sent();
+      repeat (40) @(posedge core_clk);
+      if (model.waiting.size() != 3)
+        mismatch($sformatf("model placed %0d descriptors on a channel without credit", 3 - model.waiting.size()));
+      reg_check(REG_CH_DEPTH + 4);
+      credit_fifo.push_back('{4, 3});
+      repeat (60) @(posedge core_clk);
+      if (model.waiting.size() != 0)
+        mismatch("model left a descriptor with an expired horizon waiting");
+      reg_check(REG_CH_DEPTH + 4);
+      for (int k = 0; k < 3; k++)
+        reg_check(REG_WINDOW + 16'(520 + k));
+    end
+    drain();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2003,6 +2340,11 @@ module dbd_tb;
         mismatch($sformatf("only %0d arrival offsets overlapped a response", overlaps));
     end
 
+    // Requests cut short, as by a reset of the node before this one
+    note("request frames cut short");
+    for (int words = 1; words < 4; words++)
+      cut_request(words, REG_GROUP_MASK + 16'(20 + words));
+
     // Queue contents of delivered packets
     note("queue entries");
     small_traffic(0);
@@ -2015,6 +2357,32 @@ module dbd_tb;
       end
     note($sformatf("%0d frames forwarded, %0d returned requests", frames_forwarded, bounces));
     check_counters();
+  endtask
+
+  // A write request that stops after some words is dropped: no response, no write, and the
+  // node takes the next request as usual
+  task automatic cut_request(input int words, input logic [15:0] address);
+    frame_t request;
+    ring_word_t word;
+    sync();
+    repeat (8) @(posedge ring_clk);
+    request = request_frame(1, address, ~model.group_mask[address[5:0]], RING_NODE);
+    for (int i = 0; i < words; i++) begin
+      word.valid = 1;
+      word.first = 0;
+      word.data = request[i];
+      word.kind = KIND_OWN;
+      ring_tx.push_back(word);
+    end
+    word.valid = 0;
+    repeat (2)
+      ring_tx.push_back(word);
+    repeat (30) @(posedge ring_clk);
+    if (ring_responses.size() != 0) begin
+      mismatch($sformatf("response %s to a request cut after %0d words", frame_text(ring_responses[0]), words));
+      ring_responses.delete();
+    end
+    reg_check(address);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2099,6 +2467,97 @@ module dbd_tb;
     small_traffic(0);
     drain();
     check_counters();
+
+    note("register access during the sweep");
+    check_access_in_sweep();
+
+    note("ring reset while the core waits for the sweep");
+    check_ring_reset_in_sweep();
+
+    note("reset synchronizers bypassed by test_mode");
+    check_reset_bypass();
+  endtask
+
+  // A flow memory read taken during the sweep is answered after it with the swept value
+  task automatic check_access_in_sweep();
+    logic [31:0] info;
+    longint waited;
+    core_reset(RESET_NS);
+    reg_get(REG_INFO, info);
+    if (cycle - core_release_cycle >= SWEEP_CYCLES)
+      mismatch("INFO read outlasted the sweep, so the FLOW_A read below does not wait for it");
+    reg_check(REG_FLOW_A + 10);
+    waited = cycle - core_release_cycle;
+    if (waited < SWEEP_CYCLES)
+      mismatch($sformatf("FLOW_A read answered %0d cycles after core reset, before the sweep was done", waited));
+    reg_check(REG_FLOW_B + 10);
+    reg_check(REG_STATUS);
+  endtask
+
+  // Ring reset during a WINDOW read that waits for the sweep
+  // The core still completes the dropped read, but with no acknowledge, so the next request
+  // waits for it and gets only its own response.
+  task automatic check_ring_reset_in_sweep();
+    core_reset(RESET_NS);
+    own_start = -1;
+    background_done = 0;
+    fork
+      begin
+        logic [31:0] data;
+        bit ok;
+        reg_read(REG_WINDOW + 10, data, ok);
+        if (ok)
+          mismatch($sformatf("WINDOW read cut by a ring reset was answered with %h", data));
+        background_done = 1;
+      end
+    join_none
+    wait (own_start >= 0);
+    repeat (10) @(posedge ring_clk);
+    if (cycle - core_release_cycle >= SWEEP_CYCLES - 64)
+      mismatch("ring reset comes too late to find the core waiting for the sweep");
+    ring_reset(RESET_NS);
+    wait (background_done);
+    reg_check(REG_INFO);
+    if (cycle - core_release_cycle < SWEEP_CYCLES)
+      mismatch("access after the ring reset was answered before the sweep was done");
+    reg_check(REG_FLOW_B + 10);
+    repeat (40) @(posedge ring_clk);
+    if (ring_responses.size() != 0)
+      mismatch($sformatf("%0d stray responses after the ring reset", ring_responses.size()));
+  endtask
+
+  // Release the core reset 1 ns after an edge and count edges until hreq_ready
+  task automatic release_to_hreq_ready(input bit bypass, output int cycles);
+    longint released;
+    @(posedge core_clk);
+    #2;
+    test_mode = bypass;
+    core_rst_n = 0;
+    clear_core_side();
+    #(RESET_NS);
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1;
+    core_release_cycle = cycle;
+    released = cycle;
+    while (hreq_ready !== 1'b1 && cycle - released < SWEEP_CYCLES + 64)
+      @(posedge core_clk);
+    cycles = cycle - released;
+    test_mode = 0;
+  endtask
+
+  // The bypass removes the two stages of the reset synchronizer, so hreq_ready rises two edges sooner
+  task automatic check_reset_bypass();
+    int normal;
+    int bypassed;
+    release_to_hreq_ready(0, normal);
+    release_to_hreq_ready(1, bypassed);
+    note($sformatf("hreq_ready rises %0d edges after release, %0d with test_mode high", normal, bypassed));
+    if (normal > SWEEP_CYCLES + 63 || normal - bypassed != 2)
+      mismatch($sformatf("hreq_ready rises %0d edges after release with test_mode high, %0d without",
+                         bypassed, normal));
+    wait_sweep();
+    reg_check(REG_INFO);
   endtask
 
   // ---------------------------------------------------------------------------
