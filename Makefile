@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
+export PYTHON_EXE ?= /opt/eda/bin/python
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
@@ -25,7 +26,7 @@ include flow/flow.mk
 
 .PHONY: all lint sim model ci clean
 
-all: place
+all: finish
 
 # Lint the RTL
 lint:
@@ -77,9 +78,46 @@ signoff-function:
 signoff-early: $(BUILD)/3_place.def
 	$(SIGNOFF) --early $(BUILD)/3_place.def -j $(THREADS) --out build/signoff/early
 
+# Code coverage from the bench runs
+.PHONY: signoff-coverage
+signoff-coverage:
+	$(SIGNOFF) --only coverage -j $(THREADS) --out build/signoff/coverage
+
+# Hold the routed design to no router violation, antenna or slack miss that signoff/pending does not list
+.PHONY: routed_check routed_check_defect
+routed_check: $(BUILD)/final.def
+	python3 flow/checks/routed.py --reports $(BUILD)/reports --pending signoff/pending
+
+# Show that the routed check fails on reports with violations
+routed_check_defect:
+	if python3 flow/checks/routed.py --reports tests/cases/routed_defects \
+	    --pending tests/cases/routed_defects/pending > build/routed_check_defect.log 2>&1; then \
+	    cat build/routed_check_defect.log; echo "routed_check_defect: the check passed bad reports"; exit 1; \
+	fi
+	cat build/routed_check_defect.log
+	test $$(grep -c '^routed: FAIL' build/routed_check_defect.log) -eq 4
+
+# Prove the routed netlist, scan included, equal to the RTL
+.PHONY: equiv-routed
+equiv-routed: $(BUILD)/final.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/final.v
+
 # Continuous integration: every check in turn, then one closing line
 .PHONY: ci
-CI_STEPS := lint sim signoff-function place place_check place_check_defects signoff-early equiv-placed
+CI_STEPS := lint sim signoff-function signoff-coverage finish routed_check routed_check_defect \
+    place_check place_check_defects signoff-early gds gds_defect clock_report clock_report_defect \
+    scan_flush scan_flush_defect xreset xreset_defect equiv-routed
+
+# Every level from the sources to GDS, the project's own checks on the layout, then the whole sign-off
+.PHONY: signoff
+SIGNOFF_OWN := routed_check place_check clock_report scan_flush xreset equiv-routed
+
+signoff: gds
+	failed=""; \
+	for step in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	$(SIGNOFF) -j $(THREADS) || failed="$$failed signoff"; \
+	echo "signoff: own checks and sign-off done, failed:$${failed:- none}"; \
+	test -z "$$failed"
 
 ci:
 	mkdir -p build/ci

@@ -13,8 +13,12 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_max_slew 0.25
 set sram_clock_pins {clk0 clk1}
 set sram_clock_levels {sky130_sram_2kbyte_1rw1r_32x512_8 2 sky130_sram_1kbyte_1rw1r_32x256_8 1}
+set sram_early_allowance 0.5
 
 # Timing repair
+# Slew and load repair keeps a margin, because extraction at sign-off reads more wire than the estimates.
+set slew_margin 10
+set cap_margin 25
 set setup_margin 0.05
 set hold_margin 0.05
 

@@ -3,7 +3,7 @@
 source flow/closing.tcl
 source flow/corners.tcl
 
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_eco.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $platform_dir/setRC.tcl
@@ -31,8 +31,9 @@ write_def $build_dir/final.def
 write_verilog -remove_cells [concat $fill_cells $tap_master] $build_dir/final.v
 
 # Time the extracted layout at both corners
-set_extraction_rules_file $rc_rules
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
 foreach corner {slow fast} {
     note "${corner}_wns_ns [format %.3f [worst_slack -max -corner $corner]]"
     note "${corner}_hold_wns_ns [format %.3f [worst_slack -min -corner $corner]]"

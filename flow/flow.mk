@@ -106,13 +106,87 @@ $(BUILD)/6_route.odb: $(STAMPS)/6_route.stamp $(BUILD)/5_grt.odb
 
 route: $(BUILD)/6_route.odb
 
-# Fill, final views and extracted timing
-$(STAMPS)/7_finish.stamp: $(STAMPS)/6_route.stamp FORCE
-	@flow/stamp.sh $@ flow/finish.tcl $(CLOSING_COMMON) $(STAMPS)/6_route.stamp
+# Timing ECO on the extracted routes
+$(STAMPS)/6_eco.stamp: $(STAMPS)/6_route.stamp FORCE
+	@flow/stamp.sh $@ flow/eco.tcl $(CLOSING_COMMON) $(wildcard $(PNR_HOOKS)/eco.tcl) $(STAMPS)/6_route.stamp
 
-$(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/7_finish.stamp $(BUILD)/6_route.odb
+$(BUILD)/6_eco.odb: $(STAMPS)/6_eco.stamp $(BUILD)/6_route.odb
+	$(LAYOUT_ENV) $(PNR) flow/eco.tcl 2>&1 | tee $(LAYOUT_LOGS)/6_eco.log
+
+eco: $(BUILD)/6_eco.odb
+
+# Fill, final views and extracted timing
+$(STAMPS)/7_finish.stamp: $(STAMPS)/6_eco.stamp FORCE
+	@flow/stamp.sh $@ flow/finish.tcl $(CLOSING_COMMON) $(STAMPS)/6_eco.stamp
+
+$(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/7_finish.stamp $(BUILD)/6_eco.odb
 	$(LAYOUT_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(LAYOUT_LOGS)/7_finish.log
 
 finish: $(BUILD)/final.def
 
-.PHONY: cts grt route finish
+.PHONY: cts grt route eco finish
+
+.PHONY: gds gds_defect picture clock_report clock_report_defect
+
+# GDS of the routed layout
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py $(KIT_DIR)/views.done
+	mkdir -p $(LAYOUT_LOGS)
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --out $@ --kit $(KIT_DIR) 2>&1 | tee $(LAYOUT_LOGS)/gds.log
+
+gds: $(BUILD)/final.gds
+
+# Show that the merge fails on a missing SRAM layout and on lost vias
+gds_defect: $(BUILD)/3_place.def $(KIT_DIR)/views.done
+	mkdir -p $(LAYOUT_LOGS)
+	tests/cases/gds_defects.sh $(BUILD)/3_place.def $(BUILD)/gds_defects 2>&1 | tee $(LAYOUT_LOGS)/gds_defect.log
+
+# Picture of the routed layout
+$(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/final.def BUILD=$(BUILD) KIT_DIR=$(KIT_DIR) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl
+
+picture: $(BUILD)/final.png
+
+# Clock latency and skew of the routed trees
+CLOCK_LAYOUT ?= $(BUILD)/final.def
+
+# A failing item passes only as a miss listed in signoff/pending (clock_report:ITEM).
+CLOCK_LOG = $(LAYOUT_LOGS)/clock_report_$(basename $(notdir $(CLOCK_LAYOUT))).log
+
+clock_report: $(CLOCK_LAYOUT)
+	mkdir -p $(LAYOUT_LOGS)
+	if CLOCK_LAYOUT=$(CLOCK_LAYOUT) $(LAYOUT_ENV) $(PNR) flow/checks/clocks.tcl > $(CLOCK_LOG) 2>&1; then \
+	    grep -E '^(PASS|FAIL)|^clocks:' $(CLOCK_LOG); exit 0; \
+	fi; \
+	grep -E '^(PASS|FAIL)|^clocks:' $(CLOCK_LOG); \
+	grep -q '^clocks: [0-9]* passed, [0-9]* failed' $(CLOCK_LOG) \
+	    || { echo "clock_report: the report did not finish"; tail -n 20 $(CLOCK_LOG); exit 1; }; \
+	unlisted=0; \
+	for item in $$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(CLOCK_LOG) | sort -u); do \
+	    if grep -q "^clock_report:$$item " signoff/pending; then echo "clock_report: $$item is a listed miss"; \
+	    else echo "clock_report: $$item failed and is not listed in signoff/pending"; unlisted=1; fi; \
+	done; \
+	test $$unlisted -eq 0
+
+# Show that the report fails on the placed design and on open clock pins
+clock_report_defect: $(BUILD)/3_place.odb $(BUILD)/4_cts.odb
+	mkdir -p $(LAYOUT_LOGS)
+	if CLOCK_LAYOUT=$(BUILD)/3_place.odb $(LAYOUT_ENV) $(PNR) flow/checks/clocks.tcl \
+	    > $(LAYOUT_LOGS)/clock_report_no_tree.log 2>&1; then \
+	    echo "clock_report_defect: the report passed the placed design"; exit 1; \
+	fi
+	grep '^FAIL' $(LAYOUT_LOGS)/clock_report_no_tree.log
+	for item in clock_tree register_skew sram_latency; do \
+	    grep -q "^FAIL $$item:" $(LAYOUT_LOGS)/clock_report_no_tree.log \
+	        || { echo "clock_report_defect: $$item was not caught on the placed design"; exit 1; }; \
+	done
+	if CHECK_CASE=tests/cases/clock_defects.tcl CLOCK_LAYOUT=$(BUILD)/4_cts.odb $(LAYOUT_ENV) $(PNR) \
+	    flow/checks/clocks.tcl > $(LAYOUT_LOGS)/clock_report_open_pins.log 2>&1; then \
+	    echo "clock_report_defect: the report passed open clock pins"; exit 1; \
+	fi
+	grep '^FAIL' $(LAYOUT_LOGS)/clock_report_open_pins.log
+	for item in clocked_registers arrivals; do \
+	    grep -q "^FAIL $$item:" $(LAYOUT_LOGS)/clock_report_open_pins.log \
+	        || { echo "clock_report_defect: $$item was not caught on open clock pins"; exit 1; }; \
+	done
+	echo "clock_report_defect: every defect was caught"

@@ -33,8 +33,9 @@ estimate_parasitics -global_routing
 note "grt_wns_ns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]]"
 note "grt_hold_wns_ns [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]]"
 
-# Repair timing on the global routes
+# Repair slew, load and timing on the global routes
 global_route -start_incremental
+repair_design -case_ports -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -130,10 +130,12 @@ set lengths [stitch_scan_chains $scan_chain_count core_clk $ring_clock_port \
     $sync_first_stage_pattern $build_dir/scan_chains.txt]
 note "scan_chain_lengths $lengths"
 
-# Buffer the scan enable and other wide nets, then legalize
+# Buffer the ports, the scan enable and other wide nets, then legalize
+# Each switching port gets a buffer beside its pin, which also keeps long wires off the pins.
 # The scan enable is held by case analysis in the functional constraints, so its net
 # needs -case_ports to get a buffer tree.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design -case_ports
 detailed_placement
 

@@ -64,6 +64,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan; scan_out is tied low in the RTL"
 
+# Fixed header fields
+[[allow]]
+what = "constant_output"
+names = ["hdr_data[127]", "hdr_data[126]", "hdr_data[125]", "hdr_data[124]", "hdr_data[123]", "hdr_data[122]", "hdr_data[121]", "hdr_data[120]", "hdr_data[119]", "hdr_data[118]", "hdr_data[117]", "hdr_data[116]", "hdr_data[115]", "hdr_data[114]", "hdr_data[113]", "hdr_data[112]", "hdr_data[111]", "hdr_data[95]", "hdr_data[94]", "hdr_data[93]", "hdr_data[92]", "hdr_data[91]", "hdr_data[90]", "hdr_data[89]", "hdr_data[88]", "hdr_data[31]", "hdr_data[30]", "hdr_data[29]", "hdr_data[28]", "hdr_data[27]", "hdr_data[26]", "hdr_data[25]", "hdr_data[24]"]
+reason = "fixed fields of the header (FC 0x01, MAC_PARM 0x06, EH_TYPE and EH_LEN 0x85, byte 12 zero) and the top bit of LEN, which a 14-bit length plus 6 never sets (Interface, Header layout)"
+
 # Supply feeds at both ends of every met5 strap, where the chip grid joins the block
 [power]
 sources.VPWR = [

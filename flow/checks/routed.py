@@ -5,8 +5,8 @@ import re
 import sys
 
 FIGURES = {
-    "router_violations": ("6_route.rpt", "routing"),
-    "antenna_nets": ("6_route.rpt", "antenna"),
+    "router_violations": ("6_eco.rpt", "routing"),
+    "antenna_nets": ("6_eco.rpt", "antenna"),
     "slow_wns_ns": ("7_finish.rpt", "slack"),
     "slow_hold_wns_ns": ("7_finish.rpt", "slack"),
     "fast_wns_ns": ("7_finish.rpt", "slack"),

@@ -1,0 +1,74 @@
+# Timing ECO on the routed design
+
+source flow/closing.tcl
+source flow/corners.tcl
+
+read_db $build_dir/6_route.odb
+set block [ord::get_db_block]
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+file mkdir $build_dir/reports
+set report [open $build_dir/reports/6_eco.rpt w]
+proc note {text} {
+    global report
+    puts $text
+    puts $report $text
+}
+
+if {$hook_dir ne "" && [file exists $hook_dir/eco.tcl]} {
+    source $hook_dir/eco.tcl
+}
+
+# Time the routed design from its extracted wires
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/6_eco_routed.spef
+read_spef $build_dir/6_eco_routed.spef
+note "routed_wns_ns [format %.3f [worst_slack -max]]"
+note "routed_hold_wns_ns [format %.3f [worst_slack -min]]"
+
+# Repair the misses, then route the changed nets again
+# Slew and load were repaired on the global routes. Buffers added here for them alone
+# went in without regard to timing and made the SRAM read paths slower.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt \
+    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+
+# Repair the antennas that the new wires left
+set antennas [check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt]
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+    note "antenna_round_$round $antennas"
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+    detailed_placement
+    global_connect
+    detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt \
+        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    set antennas [check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt]
+}
+note "antenna_nets $antennas"
+
+# Count the router's violations
+set violations 0
+if {[file exists $build_dir/reports/6_eco_drc.rpt]} {
+    set stream [open $build_dir/reports/6_eco_drc.rpt]
+    foreach line [split [read $stream] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr violations
+        }
+    }
+    close $stream
+}
+note "router_violations $violations"
+close $report
+
+write_db $build_dir/6_eco.odb
