@@ -26,7 +26,7 @@ if {$hook_dir ne "" && [file exists $hook_dir/cts.tcl]} {
 
 # Build the trees
 set_max_transition $clock_max_slew -clock_path [all_clocks]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
     {*}$clock_tree_options
 set_propagated_clock [all_clocks]

@@ -11,6 +11,7 @@ source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+set_placement_padding -masters $padded_masters -left 1 -right 1
 
 file mkdir $build_dir/reports
 set report [open $build_dir/reports/6_eco.rpt w]

@@ -27,7 +27,7 @@ if {$hook_dir ne "" && [file exists $hook_dir/grt.tcl]} {
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 global_route -congestion_report_file $build_dir/reports/5_congestion.rpt -verbose
 estimate_parasitics -global_routing
 note "grt_wns_ns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]]"

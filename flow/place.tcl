@@ -88,7 +88,7 @@ dict for {inst bterm} $edge_registers {
 note "port_registers [dict size $edge_registers]"
 
 # Place globally
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_masters -left 1 -right 1
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Spread the cells again where bins near macro pins or port registers are too full

@@ -84,6 +84,8 @@ set met5_pitch 180.0
 
 # Placement
 set place_density 0.45
+# Cells that break the implant spacing (npc.2) when they abut some neighbours
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set scan_chain_count 16
 set ring_clock_port ring_clk
 set sync_first_stage_pattern {*first_stage*}
