@@ -10,7 +10,7 @@ set hook_dir [expr {[info exists ::env(HOOKS)] ? $::env(HOOKS) : ""}]
 # Clock tree
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_max_slew 0.25
+set clock_max_slew 0.18
 set sram_clock_pins {clk0 clk1}
 set sram_clock_levels {sky130_sram_2kbyte_1rw1r_32x512_8 2 sky130_sram_1kbyte_1rw1r_32x256_8 1}
 set sram_early_allowance 0.5

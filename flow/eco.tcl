@@ -33,9 +33,10 @@ note "routed_wns_ns [format %.3f [worst_slack -max]]"
 note "routed_hold_wns_ns [format %.3f [worst_slack -min]]"
 
 # Repair the misses, then route the changed nets again
-# Slew and load were repaired on the global routes. Buffers added here for them alone
-# went in without regard to timing and made the SRAM read paths slower.
+# Slew keeps its margin here, load does not: with a load margin, buffers on the SRAM outputs
+# went in without regard to timing and made the read paths slower.
 global_route -start_incremental
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -45,11 +46,20 @@ global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt \
     -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 
-# Repair the antennas that the new wires left
+# Repair the antennas that the detailed wires left, and route again
+# The repair runs even when the check finds nothing, because the sign-off's antenna check reads
+# some nets above their ratio that the router's own check passes; the margin takes those in.
 set antennas [check_antennas -report_file $build_dir/reports/6_eco_antenna.rpt]
-for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
-    note "antenna_round_$round $antennas"
-    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+set placed 0
+for {set round 1} {$round <= 3} {incr round} {
+    set added [repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin]
+    set total [expr {[string is integer -strict $added] ? $added : [llength $added]}]
+    set diodes [expr {$total - $placed}]
+    set placed $total
+    note "antenna_round_$round nets $antennas diodes $diodes"
+    if {$diodes == 0} {
+        break
+    }
     detailed_placement
     global_connect
     detailed_route -output_drc $build_dir/reports/6_eco_drc.rpt \
