@@ -142,9 +142,11 @@ and the power run have not been run, so every cover that needs them is open.
      - Unrotated queue macros with row channels of about 100 um, using the
        height below the keep-out, with every top edge on the 6.9 um grid.
      - global route overflow at the first routed run
-     - open. The rows are on the grid with three channels of 106.2 um and
-       11.8 um below the keep-out (placed run, commit 14680d6). Global
-       routing has not been run.
+     - closed. The rows are on the grid with three channels of 106.2 um and
+       11.8 um below the keep-out. The congestion report of the global route
+       has no entry east of x = 2100 um (its crowded places are at the flow
+       columns), and detailed routing ended with no violation (route-4,
+       commit 986da92).
    * - R11
      - Bank mux, group decode and a 64 to 1 mask selection after the half-cycle
        SRAM read need 3.86 ns against 3.7 ns.

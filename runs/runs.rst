@@ -74,3 +74,58 @@ it has no routing, so those columns are empty for it. Area includes the 14 SRAM 
      -
      -
      -
+   * - route-1
+     - 2026-12-23
+     - a0e7383
+     - detailed routing
+     - -0.358
+     - -
+     - 0.043
+     - 0 edges short
+     - 0
+     - -
+     - -
+   * - signoff-1
+     - 2026-12-23
+     - a0e7383 (route-1)
+     - whole sign-off
+     - -0.391
+     - -3.758
+     - 0.045
+     - -
+     - 4 (npc.2)
+     - 937,480 cells only
+     - 81,106 synthesized
+   * - route-4
+     - 2026-12-23
+     - 986da92
+     - detailed routing
+     - -0.734
+     - -174.4
+     - 0.052
+     - 0 edges short
+     - 0
+     - -
+     - -
+   * - signoff-2
+     - 2026-12-23
+     - 986da92 (route-4)
+     - whole sign-off
+     - -0.822
+     - -153.9
+     - 0.067
+     - -
+     - 0
+     - 966,306 cells only
+     - 111,242 placed
+   * - route-5
+     - 2026-12-23
+     - bf3d8e9, route-4 placement
+     - detailed routing, --only sign-off
+     - -0.665
+     - -88.5
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -64,6 +64,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan; scan_out is tied low in the RTL"
 
+# Outline at RTL freeze, as the floorplan measures it (3312.96 x 2208.64 um die, 55.04% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 7317140
+
+[[goal]]
+figure = "core_area_um2"
+max = 7200700
+
 # Fixed header fields
 [[allow]]
 what = "constant_output"
