@@ -129,10 +129,11 @@ simulation, crossings, power (228.99 mW) and IR drop (1.36%). Its misses:
    * - goals
      - bench_desc_accept_pct 99.9 against 100
 
-route-5: tree slew, ECO slew repair and antenna rounds (commit bf3d8e9, route-4 placement)
----------------------------------------------------------------------------------------
+route-5: tree slew, ECO slew repair and antenna rounds (route-4 placement)
+--------------------------------------------------------------------------
 
-The tree now aims at 0.18 ns of slew at ss, the ECO repairs slew again (with its margin, but no load
+This is the flow of commit bf3d8e9 as it stood before its antenna loop counted only new diodes,
+run from the route-4 placement. The tree now aims at 0.18 ns of slew at ss, the ECO repairs slew again (with its margin, but no load
 margin), and repair_antennas runs with its margin after every route. Checked with ``signoff run
 --only antenna,electrical,clocks,slack`` on a copy of the configuration that points at this layout:
 
@@ -155,12 +156,51 @@ margin), and repair_antennas runs with its margin after every route. Checked wit
      - 57 nets
      - 53 nets
 
-The antenna repair with a 30% margin added 320 diodes in the ECO and none after the first route,
-and the sign-off check still reads 53 nets over their ratio. The router's antenna model and the
+route-5's ECO logged the same 320 from repair_antennas in each of three rounds. Its value is
+what the call returns for the session so far, and the flow of commit bf3d8e9, which counts only
+the change from one round to the next, logged none and gave the same timing to the picosecond
+(route-6), so no round added diodes. The sign-off check still reads 53 nets over their ratio. The router's antenna model and the
 sign-off's differ on these nets, so the next step is an antenna ECO driven by a check that reads the
 ratios as the sign-off does.
+
+route-6 is the flow of commit bf3d8e9 run in full from synthesis (10.4 minutes). It gave the same
+figures as route-5: slow WNS -0.576 ns at the layout's own extraction, TNS -85.1 ns, hold +0.436 ns
+at ss and +0.102 ns at ff, no router violations.
+
+signoff-3: whole sign-off with --record (route-6 layout)
+--------------------------------------------------------
+
+``signoff run signoff/dbd.toml -j 10 --record`` on the route-6 layout, from a checkout of commit
+83180ca, took 72 minutes and ended SIGNOFF OPEN: 25 groups passed and every miss was on the pending
+list. ``runs/signoff.csv`` is its record, and ``runs/signoff_report.txt`` has excerpts of the
+report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - signoff-2 (route-4)
+     - signoff-3 (route-6)
+   * - setup at ss
+     - -0.822 ns, 681 endpoints
+     - -0.665 ns, 376 endpoints, TNS -88.5 ns
+   * - hold at ff
+     - +0.067 ns
+     - +0.073 ns
+   * - clocks
+     - fail (37 pins over 150 ps at tt)
+     - pass (122.5 ps)
+   * - electrical
+     - 1 pin over 1.5 ns
+     - 3 pins at 1.556 ns
+   * - antenna
+     - 57 nets
+     - 53 nets
+   * - power, IR drop
+     - 228.99 mW, 1.36%
+     - 234.03 mW, 1.39%
 
 Not run
 -------
 
-No whole sign-off run on the route-5 flow; no RTL change for the bound paths.
+No RTL change for the bound paths.

@@ -129,3 +129,25 @@ it has no routing, so those columns are empty for it. Area includes the 14 SRAM 
      - -
      - -
      - -
+   * - route-6
+     - 2026-12-23
+     - bf3d8e9
+     - GDS
+     - -0.576
+     - -85.1
+     - 0.102
+     - 0 edges short
+     - 0
+     - -
+     - -
+   * - signoff-3
+     - 2026-12-23
+     - 83180ca (route-6)
+     - whole sign-off
+     - -0.665
+     - -88.5
+     - 0.073
+     - -
+     - 0
+     - 1,033,056 cells only
+     - 110,885 placed

@@ -9,36 +9,37 @@ fourteen SRAM macros, built from SystemVerilog RTL by the project's own Tcl flow
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed design of route-4 (commit 986da92): the six flow macros (yellow) in the
-west, the distribution logic in the middle region, the eight queue macros (green) in the east, met2
-to met5 wiring and the power grid, and the empty eFuse keep-out in the northeast corner.
+The picture shows the routed design of route-6 (the flow of commit bf3d8e9): the six flow macros
+(yellow) in the west, the distribution logic in the middle region, the eight queue macros (green) in
+the east, met2 to met5 wiring and the power grid, and the empty eFuse keep-out in the northeast
+corner.
 
 ## Targets and results
 
-Figures come from the runs named beside them; runs/ has the record of each. signoff-2 is the whole
-sign-off run (`signoff run signoff/dbd.toml --record`) on the route-4 layout of commit 986da92, in
-both modes at ss, tt and ff with extracted parasitics. route-5 is the flow of commit bf3d8e9 on the
-same placement, run through the sign-off groups that its changes touch (`--only
-antenna,electrical,clocks,slack`).
+Figures come from signoff-3 unless another run is named; runs/ has the record of each.
+signoff-3 is the whole sign-off run (`signoff run signoff/dbd.toml --record`, verdict SIGNOFF OPEN)
+on the route-6 layout, made by the flow of commit bf3d8e9 from a checkout of commit 83180ca, in both
+modes at ss, tt and ff with extracted parasitics. runs/signoff_report.txt has excerpts of its
+report.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock | 9.615 ns (104 MHz) | setup -0.665 ns at ss, 376 of 21,447 endpoints; +1.56 ns at tt, +2.41 ns at ff | route-5 (ss), signoff-2 (tt, ff) |
-| Hold | met at every corner | +0.067 ns at ff, +0.153 ns at tt, +0.419 ns at ss | signoff-2 |
-| Size | about 80,000 cells | 81,106 cells synthesized, 111,242 placed with tree, repair and taps | signoff-2 |
-| Outline | 3:2 at 55% starting utilization | 3312.96 x 2208.64 um die, 55.04% at the floorplan, 59.2% routed | signoff-2 |
-| Layers | signals on met1 to met4, met5 power | no signal above met4; 0 router violations, 0 DRC, LVS clean | signoff-2 |
-| Power and IR drop | drop at most 3% | 228.99 mW on the sustained workload, drop 1.36% (24.6 mV) | signoff-2 |
-| Clocks | tree, slew 150 ps at tt, port skew | pass; register skew of core_clk 0.75 ns at ss (own report) | route-5, route-4 |
-| Antenna | none | 53 nets over their ratio | route-5 |
-| Transition | 1.5 ns | 3 pins at 1.556 ns at ss | route-5 |
-| Descriptor acceptance | 100 per 100 cycles | 99.9 (814 of 815) | signoff-2 |
-| Channel rate | at least 55.0 Mbps | 55.47 Mbps on the slowest channel | signoff-2 |
-| Coverage | 90% of lines and branches | 99.63% of lines, 98.78% of branches | signoff-2 |
-| Mutants | 85% of 30 and 70% of 20 caught | 93.3% (28 of 30) and 90% (18 of 20) | signoff-2 |
-| Equivalence | netlist equal to the RTL | the routed netlist with scan is proved equal | signoff-2, `make equiv-routed` |
-| Scan | 16 chains, flushed | 16 of 16 chains flush at 40 ns on the routed netlist | `make scan_flush`, route-4 |
-| Reset | control outputs known after each reset | 4 of 4 reset sequences pass from X on the routed netlist | `make xreset`, route-4 |
+| Core clock | 9.615 ns (104 MHz) | setup -0.665 ns at ss, 376 of 21,447 endpoints; +1.579 ns at tt, +2.452 ns at ff | signoff-3 |
+| Hold | met at every corner | +0.073 ns at ff, +0.177 ns at tt, +0.429 ns at ss | signoff-3 |
+| Size | about 80,000 cells | 81,106 cells synthesized, 110,885 placed with tree, repair and taps | signoff-3 |
+| Outline | 3:2 at 55% starting utilization | 3312.96 x 2208.64 um die, 55.04% at the floorplan, 60.1% routed | signoff-3 |
+| Layers | signals on met1 to met4, met5 power | no signal above met4; 0 router violations, 0 DRC, LVS clean | signoff-3 |
+| Power and IR drop | drop at most 3% | 234.0 mW on the sustained workload, drop 1.39% (25.1 mV) | signoff-3 |
+| Clocks | tree, slew 150 ps at tt, port skew | pass (122.5 ps, port skew 0.303 ns); register skew of core_clk 0.79 ns at ss in the own report | signoff-3, route-6 |
+| Antenna | none | 53 nets over their ratio | signoff-3 |
+| Transition | 1.5 ns | 3 pins at 1.556 ns at ss | signoff-3 |
+| Descriptor acceptance | 100 per 100 cycles | 99.9 (814 of 815) | signoff-3 |
+| Channel rate | at least 55.0 Mbps | 55.47 Mbps on the slowest channel | signoff-3 |
+| Coverage | 90% of lines and branches | 99.63% of lines, 98.78% of branches | signoff-3 |
+| Mutants | 85% of 30 and 70% of 20 caught | 93.3% (28 of 30) and 90% (18 of 20) | signoff-3 |
+| Equivalence | netlist equal to the RTL | the routed netlist with scan is proved equal | signoff-3, `make equiv-routed` in CI |
+| Scan | 16 chains, flushed | 16 of 16 chains flush at 40 ns on the routed netlist | `make scan_flush` in CI, route-6 |
+| Reset | control outputs known after each reset | 4 of 4 reset sequences pass from X on the routed netlist | `make xreset` in CI, route-6 |
 
 ## What is closed and what is open
 
@@ -52,9 +53,9 @@ Closed: the specification, the interface and the review table (doc/), the two pr
 full RTL at 32 channels, the reference model and the twelve-run testbench with 99.6% line coverage,
 both constraint files, synthesis, the floorplan and power grid, placement with 16 location-stitched
 scan chains, clock trees with the SRAM clock pins on the register tree, global and detailed routing
-on met1 to met4, the timing ECO, fill and the GDS. In signoff-2, 24 groups passed, among them
-equivalence, gate simulation, crossings, DRC, LVS, routing, grid, power, IR drop, placement and
-mutants. The project's own scan flush, reset check, GDS check and clock report run on the routed
+on met1 to met4, the timing ECO, fill and the GDS. In signoff-3, 25 groups passed, among them
+equivalence, gate simulation, crossings, DRC, LVS, routing, grid, clocks, power, IR drop, placement,
+coverage and mutants, and the rest are open. The project's own scan flush, reset check, GDS check and clock report run on the routed
 layout.
 
 Open, each in signoff/pending with its figure:
@@ -66,7 +67,7 @@ Open, each in signoff/pending with its figure:
 - 3 pins are 56 ps over the 1.5 ns transition limit at ss.
 - The acceptance goal is 99.9 of 100: one same-flow follower is held one cycle by the conservative
   group bound.
-- The register skew of core_clk is 0.75 ns at ss after routing (own clock report, limit 0.30 ns); the
+- The register skew of core_clk is 0.79 ns at ss after routing (own clock report, limit 0.30 ns); the
   sign-off's port-register skew passes.
 
 The design is not signed off.
@@ -84,8 +85,8 @@ through detailed routing, the timing ECO and fill, the routed-design gate (route
 antennas and slack not listed as pending), the placed-design check, the early sign-off on the placed
 DEF, the GDS merge, the clock report, the scan flush and the reset check on the routed netlist, the
 failure of each of these checks on known defects, and the equivalence proof of the routed netlist,
-and ends with one line of passed and failed steps. A clean-clone run took 31 minutes on 8 threads
-and rebuilt the route-4 layout bit for bit. The stages (`make synth floorplan pdn place cts grt
+and ends with one line of passed and failed steps. A clean-clone run of commit 83180ca took 30
+minutes on 8 threads and rebuilt the route-6 layout bit for bit. The stages (`make synth floorplan pdn place cts grt
 route eco finish gds`) redo themselves when the content of their inputs changes. `make signoff`
 rebuilds every level from the sources to GDS, runs the project's own checks on the layout and then
 the whole sign-off, which takes about 75 minutes.
