@@ -11,6 +11,11 @@ VIEW_MODES := func shift
 VIEW_CORNERS := ss tt ff
 HANDOFF_COMMON := flow/settings.tcl flow/closing.tcl
 
+# Extraction of the routed build at each corner
+VIEW_SPEF_ss := final_slow.spef
+VIEW_SPEF_tt := final.spef
+VIEW_SPEF_ff := final_fast.spef
+
 .PHONY: views views_check views_check_defect $(addprefix views_,$(VIEW_REVISIONS)) \
     $(addprefix views_check_,$(VIEW_REVISIONS))
 
@@ -27,15 +32,16 @@ $(VIEWS_DIR)/$(1)/odb/$(TOP).odb: FORCE
 $(VIEWS_DIR)/$(1)/def/$(TOP).def: FORCE
 	@$$(call handoff_copy,$(2)/final.def,$$@)
 
-$(VIEWS_DIR)/$(1)/spef/$(TOP).spef: FORCE
-	@$$(call handoff_copy,$(2)/final.spef,$$@)
+$(VIEWS_DIR)/$(1)/spef/$(TOP)_%.spef: FORCE
+	@$$(call handoff_copy,$(2)/$$(VIEW_SPEF_$$*),$$@)
 
 $(VIEWS_DIR)/$(1)/gds/$(TOP).gds: $(VIEWS_DIR)/$(1)/def/$(TOP).def flow/gds.py
 	@$$(call handoff_kit)
 	mkdir -p $(VIEWS_DIR)/$(1)/logs
 	$(PYTHON_EXE) flow/gds.py --def $$< --out $$@ --kit $(KIT_DIR) 2>&1 | tee $(VIEWS_DIR)/$(1)/logs/gds.log
 
-$(VIEWS_DIR)/$(1)/sdc/$(TOP)_%.sdc: $(3)/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(1)/odb/$(TOP).odb $(VIEWS_DIR)/$(1)/spef/$(TOP).spef \
+$(VIEWS_DIR)/$(1)/sdc/$(TOP)_%.sdc: $(3)/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(1)/odb/$(TOP).odb \
+        $(VIEWS_DIR)/$(1)/spef/$(TOP)_ss.spef $(VIEWS_DIR)/$(1)/spef/$(TOP)_ff.spef \
         flow/handoff/sdc.tcl $(HANDOFF_COMMON) flow/corners.tcl
 	@$$(call handoff_kit)
 	mkdir -p $(VIEWS_DIR)/$(1)/logs
@@ -53,24 +59,17 @@ $(VIEWS_DIR)/$(1)/verilog/$(TOP).v $(VIEWS_DIR)/$(1)/verilog/$(TOP)_power.v &: $
 	$$($(1)_ENV) $(PNR) flow/handoff/verilog.tcl 2>&1 | tee $(VIEWS_DIR)/$(1)/logs/verilog.log
 
 $(VIEWS_DIR)/$(1)/lib/$(TOP)_%.lib: $(VIEWS_DIR)/$(1)/sdc/$(TOP)_func.sdc $(VIEWS_DIR)/$(1)/odb/$(TOP).odb \
-        $(VIEWS_DIR)/$(1)/spef/$(TOP).spef flow/handoff/liberty.tcl flow/handoff/corner.tcl $(HANDOFF_COMMON)
+        $(VIEWS_DIR)/$(1)/spef/$(TOP)_%.spef flow/handoff/liberty.tcl flow/handoff/corner.tcl $(HANDOFF_COMMON)
 	@$$(call handoff_kit)
 	mkdir -p $(VIEWS_DIR)/$(1)/logs
 	$$($(1)_ENV) CORNER=$$* $(PNR) flow/handoff/liberty.tcl 2>&1 | tee $(VIEWS_DIR)/$(1)/logs/liberty_$$*.log
 
 $(1)_REPORTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/reports/$(mode)_$(corner).rpt))
 
-$$($(1)_REPORTS): $(VIEWS_DIR)/$(1)/reports/%.rpt: $(VIEWS_DIR)/$(1)/odb/$(TOP).odb $(VIEWS_DIR)/$(1)/spef/$(TOP).spef \
-        $(addprefix $(VIEWS_DIR)/$(1)/sdc/$(TOP)_,$(addsuffix .sdc,$(VIEW_MODES))) flow/handoff/reports.tcl \
-        flow/handoff/corner.tcl $(HANDOFF_COMMON)
-	@$$(call handoff_kit)
-	mkdir -p $(VIEWS_DIR)/$(1)/logs
-	$$($(1)_ENV) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
-	    $(PNR) flow/handoff/reports.tcl 2>&1 | tee $(VIEWS_DIR)/$(1)/logs/reports_$$*.log
-
 $(1)_VIEW_FILES := $(VIEWS_DIR)/$(1)/odb/$(TOP).odb $(VIEWS_DIR)/$(1)/def/$(TOP).def $(VIEWS_DIR)/$(1)/gds/$(TOP).gds \
     $(VIEWS_DIR)/$(1)/lef/$(TOP).lef $(VIEWS_DIR)/$(1)/verilog/$(TOP).v $(VIEWS_DIR)/$(1)/verilog/$(TOP)_power.v \
-    $(VIEWS_DIR)/$(1)/spef/$(TOP).spef $(addprefix $(VIEWS_DIR)/$(1)/sdc/$(TOP)_,$(addsuffix .sdc,$(VIEW_MODES))) \
+    $(addprefix $(VIEWS_DIR)/$(1)/spef/$(TOP)_,$(addsuffix .spef,$(VIEW_CORNERS))) \
+    $(addprefix $(VIEWS_DIR)/$(1)/sdc/$(TOP)_,$(addsuffix .sdc,$(VIEW_MODES))) \
     $(addprefix $(VIEWS_DIR)/$(1)/lib/$(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS))) $$($(1)_REPORTS)
 
 $(VIEWS_DIR)/$(1)/MANIFEST: $$($(1)_VIEW_FILES) flow/handoff/manifest.py
@@ -90,6 +89,17 @@ views_check_$(1): $(VIEWS_DIR)/$(1)/MANIFEST $(VIEWS_DIR)/$(1)/work/odb_ports.tx
 	    | tee $(VIEWS_DIR)/$(1)/logs/views_check.log
 endef
 
+# Timing reports of one mode at each corner
+# $(1) is the revision and $(2) the mode.
+define handoff_reports
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/reports/$(2)_$(corner).rpt): $(VIEWS_DIR)/$(1)/reports/$(2)_%.rpt: \
+        $(VIEWS_DIR)/$(1)/odb/$(TOP).odb $(VIEWS_DIR)/$(1)/spef/$(TOP)_%.spef $(VIEWS_DIR)/$(1)/sdc/$(TOP)_$(2).sdc \
+        flow/handoff/reports.tcl flow/handoff/corner.tcl $(HANDOFF_COMMON)
+	@$$(call handoff_kit)
+	mkdir -p $(VIEWS_DIR)/$(1)/logs
+	$$($(1)_ENV) MODE=$(2) CORNER=$$* $(PNR) flow/handoff/reports.tcl 2>&1 | tee $(VIEWS_DIR)/$(1)/logs/reports_$(2)_$$*.log
+endef
+
 # Copy a file of the routed build when its content differs
 define handoff_copy
 test -f $(1) || { echo "views: $(1) is missing" >&2; exit 1; }; \
@@ -104,6 +114,7 @@ endef
 
 $(eval $(call handoff_views,a0,$(A0_BUILD),$(A0_CONSTRAINTS)))
 $(eval $(call handoff_views,b0,$(B0_BUILD),$(B0_CONSTRAINTS)))
+$(foreach revision,$(VIEW_REVISIONS),$(foreach mode,$(VIEW_MODES),$(eval $(call handoff_reports,$(revision),$(mode)))))
 
 views: $(addprefix views_,$(VIEW_REVISIONS))
 

@@ -2,6 +2,7 @@
 # Hand-off view check
 import argparse
 import fnmatch
+import hashlib
 import os
 import re
 import sys
@@ -406,8 +407,35 @@ def clock_tree_delay(text, clock):
     return sum(values) / len(values)
 
 
+def largest_output_delay(text, top, pins):
+    cell = re.search(rf'cell\s*\(\s*"?{re.escape(top)}"?\s*\)', text)
+    worst, worst_pin = None, None
+    for found in re.finditer(r'(?<![a-z_])pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text[cell.end():]):
+        if pins.get(found.group(1)) != "output":
+            continue
+        start = cell.end() + found.end()
+        depth, index = 1, start
+        while depth and index < len(text):
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            index += 1
+        for table in re.findall(r"\bcell_(?:rise|fall)\s*\([^)]*\)\s*\{\s*values\(([^;]*)\)\s*;", text[start:index]):
+            for value in re.findall(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", table):
+                if worst is None or float(value) > worst:
+                    worst, worst_pin = float(value), found.group(1)
+    return worst, worst_pin
+
+
+def spef_read_by(log, prefix):
+    """Names of the SPEF files that a session's log says it read."""
+    if not os.path.isfile(log):
+        return None
+    found = re.findall(rf"^{prefix}: reading (\S+\.spef)$", open(log).read(), re.M)
+    return [os.path.basename(name) for name in found]
+
+
 def check_liberty(ctx, clocks_expected):
     delays = {}
+    outputs = {}
     for corner, (voltage, temperature) in CORNERS.items():
         view = f"lib_{corner}"
         path = ctx.path("lib", f"{ctx.top}_{corner}.lib")
@@ -432,6 +460,11 @@ def check_liberty(ctx, clocks_expected):
                 f"clock pins {listed(clocks)}, the SDC's clock ports {listed(clocks_expected)}")
         verdict(f"{view}/supply_pins", pg_pins == set(SUPPLIES), f"supply pins {listed(pg_pins)}")
         delays[corner] = {clock: clock_tree_delay(text, clock) for clock in sorted(clocks_expected)}
+        outputs[corner] = largest_output_delay(text, ctx.top, pins)
+        wanted = f"{ctx.top}_{corner}.spef"
+        read = spef_read_by(ctx.path("logs", f"liberty_{corner}.log"), "liberty")
+        verdict(f"{view}/parasitics", read == [wanted],
+                f"SPEF read by the model's session {read if read is not None else 'unknown, no log'}, {wanted} expected")
     if len(delays) == len(CORNERS):
         for clock in sorted(clocks_expected):
             row = [delays[corner][clock] for corner in CORNERS]
@@ -439,24 +472,36 @@ def check_liberty(ctx, clocks_expected):
             shown = ", ".join(f"{corner} {value:.3f}" if value is not None else f"{corner} none"
                               for corner, value in zip(CORNERS, row))
             verdict(f"lib/{clock}_latency_order", ordered, f"late clock tree delay, ns: {shown}")
+        row = [outputs[corner][0] for corner in CORNERS]
+        ordered = None not in row and row[0] > row[1] > row[2]
+        shown = ", ".join(f"{corner} {value:.3f} ({pin})" if value is not None else f"{corner} none"
+                          for corner, (value, pin) in outputs.items())
+        verdict("lib/output_delay_order", ordered, f"largest clock-to-output delay, ns: {shown}")
 
 
 # SPEF
-def check_spef(ctx):
-    path = ctx.path("spef", f"{ctx.top}.spef")
-    if not os.path.isfile(path):
-        verdict("spef/file", False, f"missing {path}")
-        return
-    design, names, ports, section = None, {}, {}, None
-    with open(path) as stream:
-        for line in stream:
+def read_spef(path):
+    design, names, ports, section, total, nets = None, {}, {}, None, 0.0, 0
+    hasher = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for raw in stream:
+            hasher.update(raw)
+            if raw.startswith(b"*D_NET "):
+                fields = raw.split()
+                if len(fields) != 3:
+                    raise ValueError(f"{path}: unreadable net line: {raw.decode().strip()}")
+                total += float(fields[2])
+                nets += 1
+                section = None
+                continue
+            if nets:
+                continue
+            line = raw.decode()
             keyword = re.match(r"^\*([A-Z_]+)", line)
             if keyword:
                 section = {"NAME_MAP": "map", "PORTS": "ports"}.get(keyword.group(1))
                 if keyword.group(1) == "DESIGN":
                     design = line.split(None, 1)[1].strip().strip('"')
-                if keyword.group(1) in ("D_NET", "R_NET"):
-                    break
                 continue
             fields = line.split()
             if section == "map" and len(fields) == 2:
@@ -464,13 +509,40 @@ def check_spef(ctx):
             elif section == "ports" and len(fields) >= 2:
                 name = names.get(fields[0], fields[0]).replace("\\", "")
                 ports[name] = {"I": "input", "O": "output", "B": "inout"}.get(fields[1], fields[1])
-    verdict("spef/design", design == ctx.top, f"design {design}")
-    names_found = set(ports) - set(SUPPLIES)
-    expected = set(ctx.ports)
-    verdict("spef/ports", names_found == expected,
-            f"{len(names_found)} ports, missing {listed(expected - names_found)}, extra {listed(names_found - expected)}")
-    wrong = [name for name in names_found & expected if ports[name] != ctx.ports[name]]
-    verdict("spef/directions", not wrong, f"ports of another direction {listed(wrong)}")
+    return design, ports, total, nets, hasher.hexdigest()
+
+
+def check_spef(ctx):
+    expected_files = {f"{ctx.top}_{corner}.spef" for corner in CORNERS}
+    present = set(os.listdir(ctx.path("spef"))) if os.path.isdir(ctx.path("spef")) else set()
+    verdict("spef/files", not present - expected_files, f"files of no corner {listed(present - expected_files)}")
+    corners = {}
+    for corner in CORNERS:
+        view = f"spef_{corner}"
+        path = ctx.path("spef", f"{ctx.top}_{corner}.spef")
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            verdict(f"{view}/file", False, f"{'empty' if os.path.isfile(path) else 'missing'} {path}")
+            continue
+        design, ports, total, nets, digest = read_spef(path)
+        verdict(f"{view}/file", nets > 0, f"{os.path.getsize(path)} bytes, {nets} nets, {total:.3f} pF in all")
+        verdict(f"{view}/design", design == ctx.top, f"design {design}")
+        names_found = set(ports) - set(SUPPLIES)
+        expected = set(ctx.ports)
+        verdict(f"{view}/ports", names_found == expected,
+                f"{len(names_found)} ports, missing {listed(expected - names_found)}, extra {listed(names_found - expected)}")
+        wrong = [name for name in names_found & expected if ports[name] != ctx.ports[name]]
+        verdict(f"{view}/directions", not wrong, f"ports of another direction {listed(wrong)}")
+        corners[corner] = (total, digest)
+    if len(corners) == len(CORNERS):
+        names = list(CORNERS)
+        digests = [corners[corner][1] for corner in names]
+        same = [f"{a}={b}" for index, a in enumerate(names) for b in names[index + 1:]
+                if corners[a][1] == corners[b][1]]
+        verdict("spef/corners_differ", len(set(digests)) == len(CORNERS), f"corners with the same file {listed(same)}")
+        totals = [corners[corner][0] for corner in CORNERS]
+        shown = ", ".join(f"{corner} {corners[corner][0]:.3f}" for corner in CORNERS)
+        verdict("spef/capacitance_order", totals[0] > totals[1] > totals[2],
+                f"total net capacitance, pF: {shown}")
 
 
 # Stand-alone constraints
@@ -534,7 +606,7 @@ def check_sdc(ctx):
 
 # Timing reports
 def check_reports(ctx):
-    figures = ("corner_library", "setup_wns_ns", "setup_tns_ns", "setup_failing_endpoints",
+    figures = ("corner_library", "corner_parasitics", "setup_wns_ns", "setup_tns_ns", "setup_failing_endpoints",
                "hold_wns_ns", "hold_tns_ns", "hold_failing_endpoints")
     rows = []
     for mode in MODES:
@@ -549,12 +621,19 @@ def check_reports(ctx):
                 fields = line.split()
                 if len(fields) != 2:
                     raise ValueError(f"{summary}: unreadable line: {line.strip()}")
-                if fields[0] == "corner_library":
+                if fields[0] in ("corner_library", "corner_parasitics"):
                     values[fields[0]] = fields[1]
                     continue
                 values[fields[0]] = float(fields[1])
             missing = [name for name in figures if name not in values]
             verdict(f"{view}/summary", not missing, f"figures missing {listed(missing)}")
+            library = values.get("corner_library", "none")
+            verdict(f"{view}/library", library.startswith(f"sky130_fd_sc_hd__{corner}_"), f"cells from {library}")
+            wanted = f"{ctx.top}_{corner}.spef"
+            read = spef_read_by(ctx.path("logs", f"reports_{mode}_{corner}.log"), "reports")
+            verdict(f"{view}/parasitics", values.get("corner_parasitics") == wanted and read == [wanted],
+                    f"SPEF {values.get('corner_parasitics')} in the summary, {read if read is not None else 'no log'} "
+                    f"in the session's log, {wanted} expected")
             for check in ("setup", "hold"):
                 paths = ctx.path("reports", f"{mode}_{corner}_{check}.rpt")
                 if not os.path.isfile(paths):

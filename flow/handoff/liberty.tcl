@@ -32,9 +32,11 @@ if {$dropped == 0} {
 }
 puts "liberty: $dropped driving cells dropped into $model_constraints"
 
-# Read the constraints ahead of the wires
+# Read the constraints ahead of the corner's wires
 read_sdc $model_constraints
-read_spef $views_dir/spef/$design_top.spef
+set parasitics $views_dir/spef/${design_top}_$view_corner.spef
+puts "liberty: reading $parasitics"
+read_spef $parasitics
 
 # Write the model
 write_timing_model -library_name ${design_top}_$view_corner -cell_name $design_top $written

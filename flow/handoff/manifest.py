@@ -10,6 +10,7 @@ import sys
 FOLDERS = ("odb", "def", "gds", "lef", "lib", "verilog", "spef", "sdc", "reports")
 MODES = ("func", "shift")
 CORNERS = ("ss", "tt", "ff")
+RC_RULES = {"ss": "maximum", "tt": "nominal", "ff": "minimum"}
 
 parser = argparse.ArgumentParser(description="Write the manifest of one revision's hand-off views.")
 parser.add_argument("--views", required=True)
@@ -42,12 +43,15 @@ def contents(name):
         return f"{parts[0]} mode at {parts[1]}: {parts[2]} paths, the worst {len(re.findall('slack [(]', open(path(name)).read()))}"
     if kind == "lib":
         return f"timing model at {file.rsplit('_', 1)[1][:-4]}, functional mode"
+    if kind == "spef":
+        corner = file.rsplit("_", 1)[1][:-5]
+        return f"extracted wires at {corner}, the PDK's {RC_RULES.get(corner, 'unknown')} RC rules"
     if kind == "sdc":
         return f"{file.rsplit('_', 1)[1][:-4]} mode constraints, stand-alone"
     if kind == "verilog":
         return "netlist with VPWR and VGND" if file.endswith("_power.v") else "netlist without supplies"
     return {"odb": "routed database", "def": "routed DEF", "gds": "layout merged with the SRAM layouts",
-            "lef": "abstract", "spef": "extracted wires, at every corner"}[kind]
+            "lef": "abstract"}[kind]
 
 
 # Collect the views
@@ -71,6 +75,7 @@ for mode in MODES:
         summary = path("reports", f"{mode}_{corner}.rpt")
         summaries[(mode, corner)] = dict(line.split() for line in open(summary) if len(line.split()) == 2)
 libraries = {corner: summaries[("func", corner)]["corner_library"] for corner in CORNERS}
+parasitics = {corner: summaries[("func", corner)]["corner_parasitics"] for corner in CORNERS}
 commit = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True).stdout.strip()
 
 # Write the manifest
@@ -87,11 +92,13 @@ for name in files:
     lines.append(f"| {name} | {os.path.getsize(path(name))} | {digest(path(name))} | {contents(name)} |")
 lines += [
     "",
-    "Corners: " + ", ".join(f"{corner} is {library}" for corner, library in libraries.items()) + ".",
+    "Corners: " + ", ".join(f"{corner} is {library} with spef/{parasitics[corner]}"
+                            for corner, library in libraries.items()) + ".",
     "The SRAMs have a typical Liberty view only (TT, 1.8 V, 25 C). The ss and ff models and reports use it",
     "with the SDC's derate on the SRAM cells (" + ", ".join(f"{side} {float(value):.2f}" for side, value in derates) + ").",
-    f"One extraction serves all three corners, because the flow's extraction rules hold a single model",
-    f"(spef/{args.top}.spef).",
+    "Each corner has its own extraction, with the PDK's maximum RC rules at ss, nominal at tt and minimum",
+    "at ff. The timing model and reports of a corner read only its own SPEF, and the SDC's session read",
+    "the ss and ff ones.",
     "",
     "Each SDC was written from the routed design with propagated clocks and sources no other file. Every port",
     "budget counts from a fixed register clock pin that was nearest the mean clock arrival of this layout:",

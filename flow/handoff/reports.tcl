@@ -12,12 +12,14 @@ file mkdir $views_dir/reports
 puts "reports: reading $views_dir/odb/$design_top.odb"
 read_db $views_dir/odb/$design_top.odb
 
-# Read the stand-alone constraints ahead of the wires
+# Read the stand-alone constraints ahead of the corner's wires
 # The SPEF comes last, because a load set after it is timed wrongly until the wires are read again.
 puts "reports: reading $constraints"
 read_sdc $constraints
 puts "reports: read $constraints"
-read_spef $views_dir/spef/$design_top.spef
+set parasitics $views_dir/spef/${design_top}_$view_corner.spef
+puts "reports: reading $parasitics"
+read_spef $parasitics
 
 # Count the failing endpoints of one side
 proc failing_endpoints {side} {
@@ -29,7 +31,8 @@ proc failing_endpoints {side} {
 }
 
 # Write the summary
-set figures [list "corner_library [file rootname [file tail [dict get $corner_libs $view_corner]]]"]
+set figures [list "corner_library [file rootname [file tail [dict get $corner_libs $view_corner]]]" \
+    "corner_parasitics [file tail $parasitics]"]
 foreach side {max min} check {setup hold} {
     lappend figures "${check}_wns_ns [format %.3f [worst_slack -$side]]"
     lappend figures "${check}_tns_ns [format %.3f [total_negative_slack -$side]]"
@@ -38,7 +41,7 @@ foreach side {max min} check {setup hold} {
 set summary [open $views_dir/reports/$name.rpt w]
 puts $summary [join $figures \n]
 close $summary
-puts "reports: $name [join [lrange $figures 1 end] {, }]"
+puts "reports: $name [join [lrange $figures 2 end] {, }]"
 
 # Write the worst paths
 foreach side {max min} check {setup hold} {

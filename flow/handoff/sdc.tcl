@@ -11,10 +11,11 @@ set mode $::env(MODE)
 set written $views_dir/sdc/${design_top}_$mode.sdc
 file mkdir $views_dir/sdc
 
-# Read the routed design and its wires from their views
+# Read the routed design and each corner's wires from their views
 puts "sdc: reading $views_dir/odb/$design_top.odb"
 read_db $views_dir/odb/$design_top.odb
-read_spef $views_dir/spef/$design_top.spef
+read_spef -corner slow $views_dir/spef/${design_top}_ss.spef
+read_spef -corner fast $views_dir/spef/${design_top}_ff.spef
 
 # Read the constraints with the tree in place
 puts "sdc: reading $sdc_file"

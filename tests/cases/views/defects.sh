@@ -90,10 +90,43 @@ make_case missing_port
 edit_view missing_port verilog/$top.v $cases/verilog_missing_port.sed
 expect_failure missing_port verilog "verilog/ports"
 
-# Add a port to the SPEF
+# Add a port to the slow SPEF
 make_case extra_port
-edit_view extra_port spef/$top.spef $cases/spef_extra_port.sed
-expect_failure extra_port spef "spef/ports"
+edit_view extra_port spef/${top}_ss.spef $cases/spef_extra_port.sed
+expect_failure extra_port spef "spef_ss/ports"
+
+# Leave out the fast SPEF
+make_case missing_spef
+rm -f "$work/missing_spef/spef/${top}_ff.spef"
+expect_failure missing_spef spef "spef_ff/file"
+
+# Give the fast corner an empty SPEF
+make_case empty_spef
+rm -f "$work/empty_spef/spef/${top}_ff.spef"
+: > "$work/empty_spef/spef/${top}_ff.spef"
+expect_failure empty_spef spef "spef_ff/file"
+
+# Give the fast corner the nominal SPEF
+make_case copied_spef
+rm -f "$work/copied_spef/spef/${top}_ff.spef"
+ln -s "$(realpath "$good/spef/${top}_tt.spef")" "$work/copied_spef/spef/${top}_ff.spef"
+expect_failure copied_spef spef "spef/corners_differ spef/capacitance_order"
+
+# Leave an older hand-off's single SPEF beside the corners' own
+make_case stale_spef
+ln -s "$(realpath "$good/spef/${top}_tt.spef")" "$work/stale_spef/spef/$top.spef"
+expect_failure stale_spef spef "spef/files"
+
+# Time the fast reports with the nominal SPEF
+make_case report_nominal_spef
+edit_view report_nominal_spef reports/func_ff.rpt $cases/report_nominal_spef.sed
+edit_view report_nominal_spef logs/reports_func_ff.log $cases/log_nominal_spef.sed
+expect_failure report_nominal_spef reports "reports_func_ff/parasitics"
+
+# Write the fast model with the nominal SPEF
+make_case lib_nominal_spef
+edit_view lib_nominal_spef logs/liberty_ff.log $cases/log_nominal_spef.sed
+expect_failure lib_nominal_spef lib "lib_ff/parasitics"
 
 # Move a west pin from met3 to met4
 make_case wrong_layer
@@ -124,7 +157,7 @@ expect_failure sdc_source sdc "sdc_func/stand_alone sdc_func/script_names"
 make_case slow_as_fast
 rm -f "$work/slow_as_fast/lib/${top}_ff.lib"
 sed -f $cases/lib_slow_as_fast.sed "$good/lib/${top}_ss.lib" > "$work/slow_as_fast/lib/${top}_ff.lib"
-expect_failure slow_as_fast lib "lib/core_clk_latency_order lib/ring_clk_latency_order"
+expect_failure slow_as_fast lib "lib/core_clk_latency_order lib/ring_clk_latency_order lib/output_delay_order"
 
 # Give the supply netlist no supplies
 make_case no_supplies
