@@ -97,7 +97,7 @@ routed_check_defect:
 	    cat build/routed_check_defect.log; echo "routed_check_defect: the check passed bad reports"; exit 1; \
 	fi
 	cat build/routed_check_defect.log
-	test $$(grep -c '^routed: FAIL' build/routed_check_defect.log) -eq 4
+	test $$(grep -c '^routed: FAIL' build/routed_check_defect.log) -eq 6
 
 # Prove the routed netlist, scan included, equal to the RTL
 .PHONY: equiv-routed

@@ -50,9 +50,11 @@ $(B0_BUILD)/6_eco.odb: $(B0_REPORTS)/b0_size.txt $(B0_START)/7_final.odb flow/b0
     $(wildcard $(PNR_HOOKS)/b0.tcl)
 	SDC=$(call B0_SDC,func) $(B0_ENV) $(PNR) flow/b0.tcl 2>&1 | tee $(B0_LOGS)/6_eco.log
 
-# Fill and write the final views
-$(B0_BUILD)/final.def $(B0_BUILD)/final.v &: $(B0_BUILD)/6_eco.odb flow/finish.tcl $(B0_INPUTS)
-	SDC=$(call B0_SDC,func) $(B0_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(B0_LOGS)/7_finish.log
+# Fill, write the final views and repair in rounds on the sign-off's extraction
+$(B0_BUILD)/final.def $(B0_BUILD)/final.v &: $(B0_BUILD)/6_eco.odb flow/finish.tcl flow/tune.tcl flow/tune.sh \
+    signoff/dbd_b0.toml $(B0_INPUTS)
+	SDC=$(call B0_SDC,func) TUNE_KEEP_PLACES=1 $(B0_ENV) PNR="$(PNR)" flow/tune.sh $(B0_BUILD) signoff/dbd_b0.toml 6_eco 2>&1 \
+	    | tee $(B0_LOGS)/7_finish.log
 
 # Time the final layout in each mode
 $(B0_REPORTS)/b0_final_%.rpt: $(B0_BUILD)/final.def flow/b0_figures.tcl $(B0_INPUTS)

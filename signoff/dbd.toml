@@ -2,9 +2,13 @@
 include = "signoff/dbd.limits.toml"
 design = "design.json"
 
+# Layout to judge, without its extension; the repair rounds judge each of theirs
+[vars]
+layout = "build/dbd/final"
+
 [files]
 synth = "build/dbd/synth.v"
-def = "build/dbd/final.def"
+def = "$layout.def"
 gds = "build/dbd/final.gds"
 
 # Modes, the main one first

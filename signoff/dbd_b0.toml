@@ -3,9 +3,12 @@ include = "signoff/dbd.limits.toml"
 design = "design.json"
 
 # B0 layout, and the A0 netlist it was made from
+[vars]
+layout = "build/dbd_b0/final"
+
 [files]
 synth = "build/dbd_b0/a0/synth.v"
-def = "build/dbd_b0/final.def"
+def = "$layout.def"
 gds = "build/dbd_b0/final.gds"
 
 # Modes, the main one first

@@ -5,8 +5,12 @@ import re
 import sys
 
 FIGURES = {
-    "router_violations": ("6_eco.rpt", "routing"),
-    "antenna_nets": ("6_eco.rpt", "antenna"),
+    "router_violations": ("6_tune.rpt", "routing"),
+    "antenna_nets": ("6_tune.rpt", "antenna"),
+    "signoff_rc_wns_ns": ("6_tune.rpt", "slack"),
+    "signoff_rc_hold_ns": ("6_tune.rpt", "slack"),
+    "slew_misses": ("6_tune.rpt", "electrical"),
+    "load_misses": ("6_tune.rpt", "electrical"),
     "slow_wns_ns": ("7_finish.rpt", "slack"),
     "slow_hold_wns_ns": ("7_finish.rpt", "slack"),
     "fast_wns_ns": ("7_finish.rpt", "slack"),

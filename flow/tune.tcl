@@ -1,0 +1,160 @@
+# Timing ECO on the sign-off's extraction
+
+source flow/closing.tcl
+source flow/corners.tcl
+
+set tune_from $::env(TUNE_FROM)
+set tune_to $::env(TUNE_TO)
+set tune_parasitics $::env(TUNE_PARASITICS)
+set tune_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : $sdc_file}]
+set tune_report $::env(TUNE_REPORT)
+
+# The router's timer reads the sign-off's parasitics within 5 ps of the sign-off (-0.021 against
+# -0.017 ns on route-9), so the repair keeps a small margin on setup, slew and load.
+set tune_setup_margin 0.03
+set tune_hold_margin 0.02
+set tune_slew_margin 3
+set tune_cap_margin 3
+
+read_db $build_dir/$tune_from.odb
+set block [ord::get_db_block]
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $tune_sdc
+set_propagated_clock [all_clocks]
+set_placement_padding -masters $padded_masters -left 1 -right 1
+
+set report [open $tune_report w]
+proc note {text} {
+    global report
+    puts $text
+    puts $report $text
+}
+
+# Read the sign-off's extraction of this layout
+foreach {corner file} {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} {
+    if {![file exists $tune_parasitics/$file]} {
+        error "tune: $tune_parasitics/$file is missing"
+    }
+    read_spef -corner $corner $tune_parasitics/$file
+}
+
+# Judge the layout as the sign-off times it
+proc judge {} {
+    set wns [worst_slack -max -corner slow]
+    set hold [worst_slack -min -corner fast]
+    set slews [sta::max_slew_violation_count]
+    set loads [sta::max_capacitance_violation_count]
+    note "wns_ns [format %.3f $wns] hold_ns [format %.3f $hold] slew_misses $slews load_misses $loads"
+    return [expr {$wns >= 0.01 && $hold >= 0.0 && $slews == 0 && $loads == 0}]
+}
+if {[judge]} {
+    note "clean 1"
+    close $report
+    exit 0
+}
+note "clean 0"
+if {!$::env(TUNE_REPAIR)} {
+    close $report
+    exit 0
+}
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout}
+
+# Note each cell's master and placement, to hold unchanged cells in place
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+
+# Hold every start cell to its size and place where the placement is frozen
+# The repairs then only add buffers, and only new cells move in legalization.
+set keep_places [expr {[info exists ::env(TUNE_KEEP_PLACES)] && $::env(TUNE_KEEP_PLACES)}]
+if {$keep_places} {
+    foreach inst [$block getInsts] {
+        $inst setDoNotTouch 1
+    }
+}
+
+# Repair on the sign-off's parasitics
+remove_fillers
+global_route -start_incremental
+repair_design -case_ports -slew_margin $tune_slew_margin -cap_margin $tune_cap_margin
+repair_timing -setup -setup_margin $tune_setup_margin
+repair_timing -hold -hold_margin $tune_hold_margin
+
+# Legalize new and resized cells only
+set added 0
+set resized 0
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $before $name] master status
+    if {[[$inst getMaster] getName] ne $master} {
+        incr resized
+        continue
+    }
+    if {$status in {PLACED LOCKED}} {
+        $inst setPlacementStatus LOCKED
+        lappend held [list $inst $status]
+    }
+}
+note "cells_added $added cells_resized $resized"
+detailed_placement
+foreach pair $held {
+    lassign $pair inst status
+    $inst setPlacementStatus $status
+}
+if {$keep_places} {
+    foreach inst [$block getInsts] {
+        $inst setDoNotTouch 0
+    }
+}
+check_placement -verbose
+global_connect
+global_route -end_incremental
+
+# Route the changed nets, then repair the antennas that the wires leave
+detailed_route -output_drc $build_dir/reports/${tune_to}_drc.rpt \
+    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+set antennas [check_antennas -report_file $build_dir/reports/${tune_to}_antenna.rpt]
+set placed 0
+for {set round 1} {$round <= 3} {incr round} {
+    set cells [llength [$block getInsts]]
+    set diodes [repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin]
+    set total [expr {[string is integer -strict $diodes] ? $diodes : [llength $diodes]}]
+    set inserted [expr {[llength [$block getInsts]] - $cells}]
+    note "antenna_round_$round nets $antennas diodes [expr {$total - $placed}] cells $inserted"
+    set placed $total
+    if {$inserted == 0} {
+        break
+    }
+    detailed_placement
+    global_connect
+    detailed_route -output_drc $build_dir/reports/${tune_to}_drc.rpt \
+        -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    set antennas [check_antennas -report_file $build_dir/reports/${tune_to}_antenna.rpt]
+}
+note "antenna_nets $antennas"
+
+# Count the router's violations
+set violations 0
+if {[file exists $build_dir/reports/${tune_to}_drc.rpt]} {
+    set stream [open $build_dir/reports/${tune_to}_drc.rpt]
+    foreach line [split [read $stream] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr violations
+        }
+    }
+    close $stream
+}
+note "router_violations $violations"
+close $report
+
+write_db $build_dir/$tune_to.odb
