@@ -2,8 +2,9 @@
 # Timing ECO rounds on the sign-off's extraction
 # Usage: flow/tune.sh BUILD CONFIG FROM
 # Each round fills and writes the layout, has the sign-off extract it, and repairs what that
-# extraction shows. The first layout that the extraction finds clean becomes final; after the last
-# repair the layout becomes final as it is. PNR holds the layout command.
+# extraction shows. The first layout that the extraction finds clean becomes final. When none is
+# clean, the round with the fewest misses, then the best setup, becomes final, because a reroute
+# can make a round worse than the one before it. PNR holds the layout command.
 set -euo pipefail
 build=$1
 config=$2
@@ -38,6 +39,16 @@ for round in $(seq 0 "$rounds"); do
         clean=1
         break
     fi
+    read -r _ wns _ hold _ slews _ loads < <(grep '^wns_ns ' "$reports/$name.rpt")
+    misses=$(awk -v w="$wns" -v h="$hold" -v s="$slews" -v l="$loads" \
+        'BEGIN { print s + l + (w < 0.01) + (h < 0) }')
+    if [ -z "${best:-}" ] || awk -v m="$misses" -v w="$wns" -v bm="$best_misses" -v bw="$best_wns" \
+        'BEGIN { exit !(m < bm || (m == bm && w > bw)) }'; then
+        best=$name
+        best_misses=$misses
+        best_wns=$wns
+        best_repair=${repaired:-6_eco}
+    fi
     if [ "$round" -lt "$rounds" ]; then
         repaired=$name
         from=6_${name}_eco
@@ -45,6 +56,12 @@ for round in $(seq 0 "$rounds"); do
 done
 
 # Keep the judged layout as the final one, with the sign-off's extraction of it
+if [ "$clean" -eq 0 ]; then
+    echo "tune: no round is clean, $best has the fewest misses"
+    name=$best
+    repaired=$best_repair
+    [ "$repaired" = 6_eco ] && repaired=""
+fi
 cp "$build/$name.def" "$build/final.def"
 cp "$build/$name.v" "$build/final.v"
 cp "$build/${name}_rc/parasitics/ss_100C_1v60.spef" "$build/final_slow.spef"
@@ -56,14 +73,16 @@ cp "$reports/7_$name.rpt" "$reports/7_finish.rpt"
 # Summarize the rounds for the routed-design check
 # The wires of the final layout come from the last repair, or from the ECO when no round repaired.
 {
-    grep -E '^(router_violations|antenna_nets) ' "$reports/${repaired:-6_eco}.rpt" 2>/dev/null \
-        || grep -E '^(router_violations|antenna_nets) ' "$reports/6_eco.rpt"
+    for key in router_violations antenna_nets; do
+        grep "^$key " "$reports/${repaired:-6_eco}.rpt" | tail -n 1 | grep . \
+            || { echo "tune: no $key in $reports/${repaired:-6_eco}.rpt" >&2; exit 1; }
+    done
     read -r _ wns _ hold _ slews _ loads < <(grep '^wns_ns ' "$reports/$name.rpt")
     echo "signoff_rc_wns_ns $wns"
     echo "signoff_rc_hold_ns $hold"
     echo "slew_misses $slews"
     echo "load_misses $loads"
-    echo "tune_rounds $round"
+    echo "tune_rounds ${name#tune}"
     echo "tune_clean $clean"
 } > "$reports/6_tune.rpt"
 cat "$reports/6_tune.rpt" | sed 's/^/tune: /'

@@ -56,12 +56,12 @@ if {[judge]} {
     exit 0
 }
 note "clean 0"
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout}
 if {!$::env(TUNE_REPAIR)} {
     close $report
     exit 0
 }
-report_check_types -max_slew -max_capacitance -violators
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout}
 
 # Note each cell's master and placement, to hold unchanged cells in place
 set before [dict create]
