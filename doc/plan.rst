@@ -1355,6 +1355,39 @@ register, so the tree must reach the edge registers early, and on inputs with
 zero minimum delay the same insertion delay must be matched by a little hold
 buffering at ff.
 
+Repair margins
+--------------
+
+Slack moved by up to 0.5 ns between placements that differed in small ways,
+and the B0 ECO adds hold and transition fixes on top of A0, so each stage
+aims above the limit by what the next stage is known to lose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Stage
+     - Setup aim at ss
+     - Reason
+   * - Placement, tree and global route
+     - +0.15 ns
+     - The routed layout read up to 0.09 ns less than the placed estimate
+       (route-1, route-4, route-6).
+   * - Routed ECO, on the router's extraction with the kit's maximum rules
+     - +0.05 ns
+     - That extraction read 0.1 ns below the sign-off on one layout and
+       0.06 ns above it on another (route-9), so it only brings the layout
+       close.
+   * - Repair rounds, on the sign-off's extraction
+     - +0.03 ns, final layout at least +0.01 ns
+     - The router's timer reads the sign-off's parasitics within 5 ps of the
+       sign-off (route-10).
+
+Slew and load repair keeps 10% and 25% margins before routing, none in the
+routed ECO, and 3% in the repair rounds, because only the rounds see the
+sign-off's wire values. Hold repair aims at +0.05 ns before the final rounds
+and +0.02 ns in them.
+
 Cells
 -----
 
