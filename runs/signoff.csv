@@ -1,7 +1,7 @@
 name,figure,value
 dbd,bench_channel_mbps,55.47
 dbd,bench_desc_accept_pct,100
-dbd,cell_area_um2,963904
+dbd,cell_area_um2,964008
 dbd,core_area_um2,7.2007e+06
 dbd,die_area_um2,7.31714e+06
 dbd,excepted_endpoints,17512
@@ -9,8 +9,8 @@ dbd,exceptions,28
 dbd,hold_slack_ns,0.119152
 dbd,max_delays_ns,49.615
 dbd,period_ns,9.615
-dbd,power_mw,233.559
-dbd,setup_slack_ns,-0.016579
+dbd,power_mw,233.56
+dbd,setup_slack_ns,0.054557
 dbd,synth_cells,83180
 dbd,timed_endpoints,61384
-dbd,wire_length_um,8.15959e+06
+dbd,wire_length_um,8.15467e+06
