@@ -16,7 +16,6 @@ $(STAMPS)/kit_views.stamp: FORCE
 
 $(KIT_DIR)/views.done: $(STAMPS)/kit_views.stamp
 	flow/kit_views.sh $(KIT_DIR)
-	touch $@
 
 kit_views: $(KIT_DIR)/views.done
 

@@ -283,3 +283,58 @@ it has no routing, so those columns are empty for it. Area includes the 14 SRAM 
      - 0
      - 963,900 cells only
      - 83,180 synthesized
+   * - route-10
+     - 2026-12-24
+     - 6b514bf
+     - GDS, repair round on the sign-off's extraction
+     - 0.055
+     - 0.0
+     - 0.119
+     - -
+     - 0
+     - -
+     - -
+   * - signoff-5
+     - 2026-12-24
+     - 6b514bf (route-10)
+     - whole sign-off
+     - 0.055
+     - 0.0
+     - 0.119
+     - -
+     - 0
+     - 964,010 cells only
+     - 83,180 synthesized
+   * - place-blk
+     - 2026-12-24
+     - ebf22ae with partial blockages kept
+     - global route
+     - -4.203
+     - -136.6
+     - -
+     - 3,127
+     - -
+     - -
+     - -
+   * - place-blk2
+     - 2026-12-24
+     - ebf22ae with partial blockages before legalization
+     - global route
+     - -3.135
+     - -53.2
+     - -
+     - 2,691
+     - -
+     - -
+     - -
+   * - route-pad
+     - 2026-12-24
+     - 6b514bf with port-register padding
+     - GDS, repair rounds
+     - -0.569
+     - -
+     - 0.129
+     - 3,926
+     - 0
+     - -
+     - -
