@@ -10,40 +10,40 @@ on the routed A0 layout for the tighter hold and transition limits of the B0 ste
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed A0 design of route-9 (the flow of commit 66df977): the six flow macros
-(yellow) in the west, the distribution logic in the middle region, the eight queue macros (green) in
-the east, met2 to met5 wiring and the power grid, and the empty eFuse keep-out in the northeast
-corner.
+The picture shows the routed A0 design of route-10 (the flow of commit 6b514bf): the six flow
+macros (yellow) in the west, the distribution logic in the middle region, the eight queue macros
+(green) in the east, met2 to met5 wiring and the power grid, and the empty eFuse keep-out in the
+northeast corner.
 
 ## Targets and results
 
-A0 figures come from signoff-4 unless another run is named, B0 figures from b0-2. signoff-4 is the
-whole sign-off (`signoff run signoff/dbd.toml --record`, verdict SIGNOFF FAIL) of the route-9 layout, made
-by the flow of commit 66df977 from a checkout of commit 298bc74 (the later commits change documents,
-run records and pending rows), in both modes at ss, tt and ff with extracted parasitics.
-runs/signoff_report.txt has excerpts of its report, and runs/ a record of each run.
+A0 figures come from signoff-6 unless another run is named. signoff-6 is the whole sign-off
+(`signoff run signoff/dbd.toml --record`, verdict SIGNOFF PASS) of the route-10 layout, made by the
+flow of commit 6b514bf, from a checkout of commit 129e079, in both modes at ss, tt and ff with the
+sign-off's extracted parasitics. runs/signoff_report.txt has excerpts of its report, and runs/ a
+record of each run. B0 figures are from the runs named in the table.
 
 | Target | Specification | A0 | B0 |
 |---|---|---|---|
-| Core clock | 9.615 ns (104 MHz), setup at ss | -0.017 ns at ss on 1 of 21,909 endpoints (listed); +1.924 ns at tt, +2.678 ns at ff | not measured on route-9; b0-1 on route-6 kept its start (-0.662 against -0.665 ns) |
-| Hold | 40 ps uncertainty (B0 60 ps) | +0.119 ns at ff, +0.222 ns at tt, +0.469 ns at ss | b0-1 on route-6: +0.051 ns at ff with 60 ps |
-| Transition | 1.5 ns on core nets (B0 1.0 ns) | 13 pins over 1.5 ns at ss, worst 1.623 ns, and 1 output over its capacitance (listed) | b0-1 on route-6: 0 pins over 1.0 ns (worst 0.943 ns) |
-| B0 ECO size | at most 2,500 instances added or resized, hold buffers under 2% of cell area | - | b0-1 on route-6: 862 added or resized, hold buffers 1.408% of cell area; route-9 starts with 805 pins over 1.0 ns |
-| Size | about 80,000 cells | 83,180 cells synthesized, 82,336 cells in the routed netlist without buffers and ties | same netlist, sizes and buffers only |
+| Core clock | 9.615 ns (104 MHz), setup at ss | +0.055 ns at ss, +1.924 ns at tt, +2.678 ns at ff | not built on route-10 (see below) |
+| Hold | 40 ps uncertainty (B0 60 ps) | +0.119 ns at ff, +0.222 ns at tt, +0.469 ns at ss | not built on route-10 |
+| Transition | 1.5 ns on core nets (B0 1.0 ns) | 0 pins over 1.5 ns at ss, worst 1.263 ns (an SRAM address pin) | route-10 has 778 pins over 1.0 ns at ss (own extraction) |
+| B0 ECO size | at most 2,500 instances added or resized, hold buffers under 2% of cell area | - | b0-1 on route-6: 862 added or resized, hold buffers 1.408% of cell area |
+| Size | about 80,000 cells | 83,180 cells synthesized | same netlist, sizes and buffers only |
 | Outline | 3:2 at 55% starting utilization, die at most 7,317,140 um2 | 3312.96 x 2208.64 um die (7,317,136 um2), 55.25% at the floorplan | unchanged (frozen) |
-| Layers | signals on met1 to met4, met5 power | no signal above met4; 0 router violations, DRC and LVS pass | see b0-2 |
-| Antenna | none | 0 nets over their ratio | b0-1 on route-6: 0 nets |
+| Layers | signals on met1 to met4, met5 power | no signal above met4; 0 router violations, DRC and LVS pass | - |
+| Antenna | none | 0 nets over their ratio | - |
 | Power and IR drop | drop at most 3% | 233.6 mW on the sustained workload, drop 1.42% (25.5 mV) on VPWR and 1.31% on VGND | not run |
-| Clocks | tree, clock slew, port skew | pass: clock slew 109.7 ps at tt, port skew 0.271 ns at ss | not run |
-| Descriptor acceptance | 100 per 100 cycles | 100.0 (signoff-4 bench) | same netlist |
+| Clocks | tree, clock slew, port skew | pass: clock slew 109.7 ps at tt, port skew 0.272 ns at ss | not run |
+| Descriptor acceptance | 100 per 100 cycles | 100.0 (signoff-6 bench) | same netlist |
 | Channel rate | at least 55.0 Mbps | 55.47 Mbps on the slowest channel | same netlist |
 | Coverage | 90% of lines and branches | 99.47% of lines, 98.41% of branches | same RTL |
 | Mutants | 85% of 30 and 70% of 20 caught | 93.3% (28 of 30) and 95% (19 of 20) | same RTL |
-| Equivalence | netlist equal to the RTL | the routed netlist with scan is proved equal (signoff-4, and `make equiv-routed` on route-9) | b0-1 on route-6: proved equal (`make equiv-b0`) |
-| Scan | 16 chains, flushed | 16 of 16 chains flush at 40 ns on the routed netlist (`make scan_flush`, route-9) | not run |
-| Reset | control outputs known after each reset | 4 of 4 reset sequences pass from X (`make xreset`, route-9) | not run |
-| Own clock report | register skew at most 0.30 ns | 0.763 ns at ss, 0.334 ns at ff (route-9), listed | not run |
-| Own placed check | every bin near port registers and macro pins below 70% | 3 of 874 bins at 0.70 or more, worst 0.795 (route-9), listed | - |
+| Equivalence | netlist equal to the RTL | the routed netlist with scan is proved equal (signoff-6, and `make equiv-routed` on route-10) | b0-1 on route-6: proved equal |
+| Scan | 16 chains, flushed | 16 of 16 chains flush on the routed netlist (`make scan_flush`, route-10) | not run |
+| Reset | control outputs known after each reset | 4 of 4 reset sequences pass from X (`make xreset`, route-10) | not run |
+| Own clock report | register skew at most 0.30 ns | 0.763 ns at ss, 0.334 ns at ff (route-10), listed | not run |
+| Own placed check | every bin near port registers and macro pins below 70% | 3 of 874 bins at 0.70 or more, worst 0.795 (route-10), listed | - |
 
 ## What is closed and what is open
 
@@ -51,35 +51,27 @@ RTL freeze was declared at commit 8bc808d. The register stage in the distributor
 (commit 9d34400) is the one change since, made on the slack report of signoff-3 and reviewed again
 (doc/design_review.rst, rows H1 to H7). The floorplan keeps the outline of RTL freeze.
 
-Closed since signoff-3: the group-bound paths (the register stage), the antenna nets (the router had
-counted the diode as gate area), descriptor acceptance (100.0), the ECO on the routed design, which
-now repeats on the sign-off's extraction rules until its aim is met, the exception accounting in the
-plan, the B0 ECO with its configuration and checks, the hand-off views (`make views`) and the
-integration notes (doc/integration.rst). signoff-4 passed 27 groups, among them DRC, LVS, routing,
-antenna, equivalence, gate simulation, crossings, clocks, power, IR drop, coverage, mutants and the
-goals (acceptance, channel rate, die and core area). runs/closure_a0.rst records the closure runs.
+A0 is signed off: signoff-6 ends SIGNOFF PASS with 29 groups passed and none open. The last stage of
+the flow repairs the routed layout on the sign-off's own extraction (runs/tune_a0.rst), which cleared
+the setup and transition misses of signoff-4. The project's own routed check, scan flush, reset
+check and equivalence proof pass on route-10. Two of the project's own checks still miss, and are
+listed in signoff/pending with their attempts:
 
-Open, each in signoff/pending with its figure and the attempts made:
-
-- Setup at ss misses by 0.017 ns on one path into an SRAM's port-1 chip select, whose clock is taken
-  two levels up the tree for the half-period read paths (signoff-4). The layout's own extraction on
-  the same rules read +0.047 ns.
-- 13 pins are up to 0.123 ns over the 1.5 ns transition limit at ss, and one output is 3% over its
-  capacitance, on long buffered nets and antenna repair cells, where the sign-off's timer reads more
-  slew than the router's (signoff-4).
 - The core clock tree is not the trunk of the plan: 5.70 ns of latency at ss against 3.1 ns, and
-  0.763 ns of register skew against the own clock report's 0.30 ns (route-9). The sign-off's clock
+  0.763 ns of register skew against the own clock report's 0.30 ns (route-10). The sign-off's clock
   checks pass.
-- 3 of 874 placement bins near port registers are at 0.70 or more (own placed check, route-9), so
-  the room kept for the B0 ECO there is short.
-- A same-flow burst into a group whose backlogs spread about one window runs at 32 descriptors in
-  54 cycles, not one a cycle (bench run `burst`); the sustained workload takes 100 per 100 cycles.
-- B0 was built and signed off by groups on the route-6 layout only (b0-1). `make b0` on route-9
-  needs 805 slew repairs and its reroute left shorts that stopped the extraction; the step that routes
-  such nets again was added and had not finished its first run at the end of the session. The whole
-  B0 sign-off and the hand-off views of route-9 were not run (`make views` ran on route-6).
+- 3 of 874 placement bins near port registers are at 0.70 or more (own placed check, route-10).
+  Partial blockages did not hold them, and padding held them but crowded the middle region so that
+  the repair rounds could not close (runs/eco_density.rst).
 
-The design is not signed off: neither A0 nor B0 has a SIGNOFF PASS.
+Also open: a same-flow burst into a group whose backlogs spread about one window runs at 32
+descriptors in 54 cycles, not one a cycle (bench run `burst`, listed); the sustained workload takes
+100 per 100 cycles.
+
+B0 is not signed off. On route-10 the B0 ECO (`make b0`) buffers 741 pins over 1.0 ns in its first
+round, which costs about 1.1 ns of setup at ss, and the second round's repairs leave shorts in a
+crowded spot near (1450, 1570) um that stop the extraction. B0 was built and signed off by groups on
+the route-6 layout only (b0-1).
 
 There is one level, so no flat timing across a hierarchy is needed.
 
@@ -90,7 +82,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs lint, the testbench, the function and coverage sign-off groups, the flow from synthesis
-through detailed routing, the timing ECO and fill, the routed-design gate (router violations,
+through detailed routing, the timing ECO, fill and the repair rounds on the sign-off's extraction,
+the routed-design gate (router violations,
 antennas and slack not listed as pending), the placed-design check, the early sign-off on the placed
 DEF, the GDS merge, the clock report, the scan flush and the reset check on the routed netlist, the
 failure of each of these checks on known defects, and the equivalence proof of the routed netlist,
@@ -104,7 +97,7 @@ budget and hold-buffer share, equivalence) and the B0 sign-off (`signoff run sig
 B0 is built there and not in CI, because the ECO and its proof would take CI well past 30 minutes.
 `make views` writes the hand-off views of both revisions into build/views/a0 and build/views/b0
 (database, DEF, GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF, stand-alone SDC per mode and
-timing reports, with a manifest), and `make views_check` holds them to the RTL's ports.
+timing reports, with SPEF and Liberty per corner and a manifest), and `make views_check` holds them to the RTL's ports.
 
 Sign-off is the machine's `signoff` command (`signoff run signoff/dbd.toml`); the project needs it
 installed, and only its SIGNOFF PASS counts as signed off. The tools that run synthesis, layout,
