@@ -9,7 +9,7 @@ layout = "build/dbd/final"
 [files]
 synth = "build/dbd/synth.v"
 def = "$layout.def"
-gds = "build/dbd/final.gds"
+gds = "$layout.gds"
 
 # Modes, the main one first
 [[mode]]

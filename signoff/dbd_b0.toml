@@ -9,7 +9,7 @@ layout = "build/dbd_b0/final"
 [files]
 synth = "build/dbd_b0/a0/synth.v"
 def = "$layout.def"
-gds = "build/dbd_b0/final.gds"
+gds = "$layout.gds"
 
 # Modes, the main one first
 # Each B0 file reads the A0 constraints of its mode and tightens hold uncertainty to 0.06 ns and
