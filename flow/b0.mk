@@ -20,7 +20,7 @@ B0_INPUTS := $(CLOSING_COMMON) constraints/dbd_func.sdc constraints/dbd_shift.sd
 $(B0_START)/7_final.odb: $(A0_BUILD)/7_final.odb
 	rm -rf $(B0_START)
 	mkdir -p $(B0_START) $(B0_LOGS)
-	cp -r $(A0_BUILD)/final.def $(A0_BUILD)/synth.v $(A0_BUILD)/synth_stages $(B0_START)/
+	cp -r $(A0_BUILD)/final.def $(A0_BUILD)/synth.v $(A0_BUILD)/synth_stages $(A0_BUILD)/reports/6_tune.rpt $(B0_START)/
 	git archive HEAD rtl tb | tar -x -C $(B0_START)
 	cp $(A0_BUILD)/7_final.odb $@
 
@@ -45,16 +45,13 @@ $(B0_REPORTS)/b0_size.txt: $(foreach mode,$(B0_MODES),$(B0_REPORTS)/b0_start_$(m
 
 b0_size: $(B0_REPORTS)/b0_size.txt
 
-# Repair the copy
-$(B0_BUILD)/6_eco.odb: $(B0_REPORTS)/b0_size.txt $(B0_START)/7_final.odb flow/b0.tcl $(B0_INPUTS) \
-    $(wildcard $(PNR_HOOKS)/b0.tcl)
-	SDC=$(call B0_SDC,func) $(B0_ENV) $(PNR) flow/b0.tcl 2>&1 | tee $(B0_LOGS)/6_eco.log
-
-# Fill, write the final views and repair in rounds on the sign-off's extraction
-$(B0_BUILD)/final.def $(B0_BUILD)/final.v &: $(B0_BUILD)/6_eco.odb flow/finish.tcl flow/tune.tcl flow/tune.sh \
-    signoff/dbd_b0.toml $(B0_INPUTS)
-	SDC=$(call B0_SDC,func) TUNE_KEEP_PLACES=1 $(B0_ENV) PNR="$(PNR)" flow/tune.sh $(B0_BUILD) signoff/dbd_b0.toml 6_eco 2>&1 \
-	    | tee $(B0_LOGS)/7_finish.log
+# Repair in rounds on the sign-off's extraction of the copy
+# Every start cell keeps its size and place, so the rounds only add buffers, which alone move in
+# legalization. The first round judges the copy itself.
+$(B0_BUILD)/final.def $(B0_BUILD)/final.v &: $(B0_REPORTS)/b0_size.txt $(B0_START)/7_final.odb flow/finish.tcl \
+    flow/tune.tcl flow/tune.sh signoff/dbd_b0.toml $(B0_INPUTS)
+	SDC=$(call B0_SDC,func) TUNE_KEEP_PLACES=1 $(B0_ENV) PNR="$(PNR)" flow/tune.sh $(B0_BUILD) signoff/dbd_b0.toml \
+	    a0/7_final $(B0_START)/6_tune.rpt 2>&1 | tee $(B0_LOGS)/7_finish.log
 
 # Time the final layout in each mode
 $(B0_REPORTS)/b0_final_%.rpt: $(B0_BUILD)/final.def flow/b0_figures.tcl $(B0_INPUTS)

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Timing ECO rounds on the sign-off's extraction
-# Usage: flow/tune.sh BUILD CONFIG FROM
+# Usage: flow/tune.sh BUILD CONFIG FROM [START_REPORT]
 # Each round fills and writes the layout, has the sign-off extract it, and repairs what that
 # extraction shows. The first layout that the extraction finds clean becomes final. When none is
 # clean, the round with the fewest misses, then the best setup, becomes final, because a reroute
@@ -9,6 +9,7 @@ set -euo pipefail
 build=$1
 config=$2
 from=$3
+start_report=${4:-$build/reports/$from.rpt}
 rounds=2
 reports=$build/reports
 logs=$build/logs
@@ -47,7 +48,7 @@ for round in $(seq 0 "$rounds"); do
         best=$name
         best_misses=$misses
         best_wns=$wns
-        best_repair=${repaired:-6_eco}
+        best_repair=$repaired
     fi
     if [ "$round" -lt "$rounds" ]; then
         repaired=$name
@@ -60,7 +61,6 @@ if [ "$clean" -eq 0 ]; then
     echo "tune: no round is clean, $best has the fewest misses"
     name=$best
     repaired=$best_repair
-    [ "$repaired" = 6_eco ] && repaired=""
 fi
 cp "$build/$name.def" "$build/final.def"
 cp "$build/$name.v" "$build/final.v"
@@ -71,16 +71,20 @@ cp "$build/7_$name.odb" "$build/7_final.odb"
 cp "$reports/7_$name.rpt" "$reports/7_finish.rpt"
 
 # Summarize the rounds for the routed-design check
-# The wires of the final layout come from the last repair, or from the ECO when no round repaired.
+# The wires of the final layout come from the last repair, or from the start when no round repaired.
+wires_report=${repaired:+$reports/$repaired.rpt}
+wires_report=${wires_report:-$start_report}
 {
     for key in router_violations antenna_nets; do
-        grep "^$key " "$reports/${repaired:-6_eco}.rpt" | tail -n 1 | grep . \
-            || { echo "tune: no $key in $reports/${repaired:-6_eco}.rpt" >&2; exit 1; }
+        grep "^$key " "$wires_report" | tail -n 1 | grep . \
+            || { echo "tune: no $key in $wires_report" >&2; exit 1; }
     done
     read -r _ wns _ hold _ slews _ loads < <(grep '^wns_ns ' "$reports/$name.rpt")
     echo "signoff_rc_wns_ns $wns"
     echo "signoff_rc_hold_ns $hold"
-    echo "slew_misses $slews"
+    echo "target_slew_misses $slews"
+    grep '^limit_slew_misses ' "$reports/$name.rpt" | sed 's/^limit_//' | grep . \
+        || { echo "tune: no limit_slew_misses in $reports/$name.rpt" >&2; exit 1; }
     echo "load_misses $loads"
     echo "tune_rounds ${name#tune}"
     echo "tune_clean $clean"

@@ -23,7 +23,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $tune_sdc
-set_max_transition $repair_max_transition [current_design]
 set_propagated_clock [all_clocks]
 set_placement_padding -masters $padded_masters -left 1 -right 1
 
@@ -41,6 +40,10 @@ foreach {corner file} {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} {
     }
     read_spef -corner $corner $tune_parasitics/$file
 }
+
+# Count the pins over the constraints' own transition limit, then aim at the repair's
+note "limit_slew_misses [sta::max_slew_violation_count]"
+set_max_transition $repair_max_transition [current_design]
 
 # Judge the layout as the sign-off times it
 proc judge {} {
