@@ -41,7 +41,8 @@ for round in $(seq 0 "$rounds"); do
         break
     fi
     read -r _ wns _ hold _ slews _ loads < <(grep '^wns_ns ' "$reports/$name.rpt")
-    misses=$(awk -v w="$wns" -v h="$hold" -v s="$slews" -v l="$loads" \
+    limit=$(sed -n 's/^limit_slew_misses //p' "$reports/$name.rpt")
+    misses=$(awk -v w="$wns" -v h="$hold" -v s="$limit" -v l="$loads" \
         'BEGIN { print s + l + (w < 0.01) + (h < 0) }')
     if [ -z "${best:-}" ] || awk -v m="$misses" -v w="$wns" -v bm="$best_misses" -v bw="$best_wns" \
         'BEGIN { exit !(m < bm || (m == bm && w > bw)) }'; then

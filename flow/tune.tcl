@@ -41,18 +41,44 @@ foreach {corner file} {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} {
     read_spef -corner $corner $tune_parasitics/$file
 }
 
+# Lift or restore the case analysis of the test controls
+# With TUNE_TEST_NETS, the nets of scan_en and test_mode, which switch only in test, are judged and
+# repaired for transition too, because B0's 1.0 ns limit holds in the shift mode as well.
+set test_nets [expr {[info exists ::env(TUNE_TEST_NETS)] && $::env(TUNE_TEST_NETS)}]
+proc test_controls {live} {
+    global test_nets tune_sdc repair_max_transition
+    if {!$test_nets} {
+        return
+    }
+    if {$live} {
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    } else {
+        read_sdc $tune_sdc
+        set_propagated_clock [all_clocks]
+        set_max_transition $repair_max_transition [current_design]
+    }
+}
+
 # Count the pins over the constraints' own transition limit, then aim at the repair's
-note "limit_slew_misses [sta::max_slew_violation_count]"
+test_controls 1
+set limit_slews [sta::max_slew_violation_count]
+note "limit_slew_misses $limit_slews"
+test_controls 0
 set_max_transition $repair_max_transition [current_design]
 
 # Judge the layout as the sign-off times it
+# A layout is clean when it meets its constraints, since a round that only chases the repair's
+# aim can lose more on its reroutes than it gains (route-11: +0.025 ns, then -0.269 ns).
 proc judge {} {
+    global limit_slews
     set wns [worst_slack -max -corner slow]
     set hold [worst_slack -min -corner fast]
+    test_controls 1
     set slews [sta::max_slew_violation_count]
     set loads [sta::max_capacitance_violation_count]
+    test_controls 0
     note "wns_ns [format %.3f $wns] hold_ns [format %.3f $hold] slew_misses $slews load_misses $loads"
-    return [expr {$wns >= 0.01 && $hold >= 0.0 && $slews == 0 && $loads == 0}]
+    return [expr {$wns >= 0.01 && $hold >= 0.0 && $limit_slews == 0 && $loads == 0}]
 }
 if {[judge]} {
     note "clean 1"
@@ -85,7 +111,9 @@ if {$keep_places} {
 # Repair on the sign-off's parasitics
 remove_fillers
 global_route -start_incremental
+test_controls 1
 repair_design -case_ports -slew_margin $tune_slew_margin -cap_margin $tune_cap_margin
+test_controls 0
 repair_timing -setup -setup_margin $tune_setup_margin
 repair_timing -hold -hold_margin $tune_hold_margin
 
