@@ -22,8 +22,6 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
-read_sdc $tune_sdc
-set_propagated_clock [all_clocks]
 set_placement_padding -masters $padded_masters -left 1 -right 1
 
 set report [open $tune_report w]
@@ -40,6 +38,13 @@ foreach {corner file} {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} {
     }
     read_spef -corner $corner $tune_parasitics/$file
 }
+
+# Read the constraints on those wires
+# The port budgets count from the mean clock arrival, which the constraints measure as they are
+# read, so the wires come first, as in the sign-off. Read before them, the budgets of route-11 came
+# out 0.05 ns easier than the sign-off's.
+read_sdc $tune_sdc
+set_propagated_clock [all_clocks]
 
 # Lift or restore the case analysis of the test controls
 # With TUNE_TEST_NETS, the nets of scan_en and test_mode, which switch only in test, are judged and
