@@ -21,10 +21,6 @@ set sram_clock_levels {sky130_sram_2kbyte_1rw1r_32x512_8 2 sky130_sram_1kbyte_1r
 set sram_early_allowance 0.5
 
 # Timing repair
-# Transition is repaired to B0's 1.0 ns rather than A0's 1.5 ns, because the B0 ECO must bring every
-# core pin to 1.0 ns within its instance budget and without losing setup at ss: on route-10, 778
-# pins lay between the two limits, and buffering them in the ECO cost about 1.1 ns of setup.
-set repair_max_transition 1.0
 # Slew and load repair keeps a margin, because extraction at sign-off reads more wire than the estimates.
 set slew_margin 10
 set cap_margin 25

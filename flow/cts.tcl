@@ -11,7 +11,6 @@ source $platform_dir/setRC.tcl
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met4
 read_sdc $sdc_file
-set_max_transition $repair_max_transition [current_design]
 
 file mkdir $build_dir/reports
 set report [open $build_dir/reports/4_cts.rpt w]
@@ -79,7 +78,6 @@ detailed_placement
 # Read the constraints again, so that port budgets follow the mean clock arrival
 set ::clock_tree_built 1
 read_sdc $sdc_file
-set_max_transition $repair_max_transition [current_design]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 note "cts_wns_ns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]]"

@@ -10,7 +10,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_file
-set_max_transition $repair_max_transition [current_design]
 set_propagated_clock [all_clocks]
 set_placement_padding -masters $padded_masters -left 1 -right 1
 

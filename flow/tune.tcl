@@ -51,7 +51,7 @@ set_propagated_clock [all_clocks]
 # repaired for transition too, because B0's 1.0 ns limit holds in the shift mode as well.
 set test_nets [expr {[info exists ::env(TUNE_TEST_NETS)] && $::env(TUNE_TEST_NETS)}]
 proc test_controls {live} {
-    global test_nets tune_sdc repair_max_transition
+    global test_nets tune_sdc
     if {!$test_nets} {
         return
     }
@@ -60,20 +60,16 @@ proc test_controls {live} {
     } else {
         read_sdc $tune_sdc
         set_propagated_clock [all_clocks]
-        set_max_transition $repair_max_transition [current_design]
     }
 }
 
-# Count the pins over the constraints' own transition limit, then aim at the repair's
+# Count the pins over the transition limit
 test_controls 1
 set limit_slews [sta::max_slew_violation_count]
 note "limit_slew_misses $limit_slews"
 test_controls 0
-set_max_transition $repair_max_transition [current_design]
 
 # Judge the layout as the sign-off times it
-# A layout is clean when it meets its constraints, since a round that only chases the repair's
-# aim can lose more on its reroutes than it gains (route-11: +0.025 ns, then -0.269 ns).
 proc judge {} {
     global limit_slews
     set wns [worst_slack -max -corner slow]

@@ -87,3 +87,19 @@ Result
 Figures are those of the router's timer on the sign-off's extraction (build/dbd/reports/tune0.rpt
 and tune1.rpt). The stage took 16 minutes alone and 22 minutes beside two other runs, most of it in
 the two extractions of about 5.5 minutes each. The whole sign-off of this layout is signoff-5.
+
+Transition aimed at 1.0 ns (route-11, signoff-7)
+------------------------------------------------
+
+On route-10 the B0 ECO had 778 pins between B0's 1.0 ns and A0's 1.5 ns limits, and buffering them
+cost about 1.1 ns of setup at ss. route-11 (the flow of commit d517d48) repairs transition to 1.0 ns
+from the clock tree on. Its routed ECO ended at -0.031 ns on the router's extraction, and its repair
+rounds read +0.025, +0.025 and -0.269 ns on the sign-off's extraction, with 2, 6 and 4 pins over
+1.0 ns and none over 1.5 ns, so the first round's layout was kept.
+
+signoff-7 (``signoff run signoff/dbd.toml -D layout=build/r11/final --record``, a copy of route-11,
+checkout d517d48) then failed setup at ss by 0.024 ns on 3 endpoints, from ``hdr_ready`` to
+``u_header_builder.header_out[8]``. The rounds had read the constraints before the sign-off's SPEF.
+The port budgets count from the mean clock arrival, which the constraints measure as they are read,
+so the rounds' input budgets were 0.05 ns easier than the sign-off's. The rounds now read the SPEF
+first (commit ace2777). signoff-7 was stopped after that verdict, with DRC and mutants not run.
