@@ -11,9 +11,9 @@ are two revisions. A0 is built from the RTL, and B0 is an ECO on the routed A0
 layout, so both have the same outline and pins.
 
 Every figure here names the run that made it. The runs are listed in *Runs*.
-The outline and pin tables are from route-6, whose floorplan route-10 keeps,
-the other layout figures from route-10, the routed layout of the current flow,
-and the sign-off figures from signoff-6, the whole sign-off of that layout,
+The outline and pin tables are from route-6, whose floorplan route-12 keeps,
+the other layout figures from route-12, the routed layout of the current flow,
+and the sign-off figures from signoff-8, the whole sign-off of that layout,
 which ends SIGNOFF PASS.
 
 Outline and pins
@@ -87,12 +87,12 @@ Clocks
      - 9.615 ns
      - south
      - everything but the ring node, 10,318 register clock pins and 28 SRAM
-       clock pins (route-10)
+       clock pins (route-12)
    * - ``ring_clk``
      - 40 ns
      - south
      - ring node and the ring side of the register crossing, 215 register
-       clock pins (route-10)
+       clock pins (route-12)
 
 The two clocks are asynchronous. The only paths between them are in the
 register crossing, which uses two-flop synchronizers and held words.
@@ -119,32 +119,32 @@ Latency and skew
      - 5.696 ns (5.387 to 6.151)
      - 2.187 ns (2.053 to 2.387)
      -
-     - route-10, clock report
+     - route-12, clock report
    * - ``core_clk`` register skew
      - 0.763 ns
      - 0.334 ns
      -
-     - route-10, clock report
+     - route-12, clock report
    * - ``core_clk`` SRAM clock latency, mean
      - 5.227 ns
      - 2.007 ns
      -
-     - route-10, clock report
+     - route-12, clock report
    * - ``ring_clk`` register latency, mean (skew)
      - 2.019 ns (0.037 ns)
      - 0.794 ns (0.015 ns)
      -
-     - route-10, clock report
+     - route-12, clock report
    * - Port register skew, worst of the three corners
      - 0.272 ns
      -
      -
-     - signoff-6
+     - signoff-8
    * - Worst register clock pin slew
      -
      -
      - 109.7 ps
-     - signoff-6
+     - signoff-8
 
 The clock report takes each pin's latency midway between its early and late
 arrival, and reports the slow and fast corners only. The register skew of
@@ -248,7 +248,7 @@ Every flop is a scan flop. There are 16 chains, and none mixes clocks.
 
    * - Chains
      - Clock
-     - Flops per chain (route-10)
+     - Flops per chain (route-12)
    * - 0 to 14
      - ``core_clk``
      - 687 or 688
@@ -299,10 +299,10 @@ Power and IR drop
      - Run
    * - Power on the sustained workload
      - 233.6 mW
-     - signoff-6
+     - signoff-8
    * - Worst IR drop, fed at both ends of every strap
      - 1.42% (25.5 mV) on VPWR, 1.31% on VGND
-     - signoff-6
+     - signoff-8
 
 SRAM timing
 ===========
@@ -371,17 +371,18 @@ open.
      - Run
    * - ``core_clk`` register skew
      - 0.763 ns at ss and 0.334 ns at ff, against the project's 0.30 ns
-     - route-10, clock report
+     - route-12, clock report
    * - Placement room for the B0 ECO
      - 3 of 874 bins near port registers at 0.70 or more, worst 0.795
-     - route-10, placed check
+     - route-12, placed check
    * - B0
-     - not yet built on route-10; 778 pins lie between B0's 1.0 ns and
-       A0's 1.5 ns transition limits at ss
-     - b0_size on route-10
+     - not built to its limits: the buffers for its 778 pins between
+       1.0 ns and 1.5 ns cost more than 1 ns of setup at ss, so only A0
+       is handed off
+     - b0-2, b0-3, b0-4
 
 Setup is met at every corner, by +0.055 ns at ss, and hold by +0.119 ns at
-ff (signoff-6). The worst transition at ss is 1.263 ns, on an SRAM address
+ff (signoff-8). The worst transition at ss is 1.263 ns, on an SRAM address
 pin.
 
 Rebuilding

@@ -1383,13 +1383,13 @@ aims above the limit by what the next stage is known to lose.
      - The router's timer reads the sign-off's parasitics within 5 ps of the
        sign-off (route-10).
 
-Transition is repaired to B0's 1.0 ns limit, not A0's 1.5 ns, from the clock
-tree on. On route-10, repaired to 1.5 ns, 778 pins lay between the two
-limits, and buffering them in the B0 ECO cost about 1.1 ns of setup at ss,
-because the new nets were routed round a crowded spot. Slew and load repair
-keeps 10% and 25% margins before routing, none in the routed ECO, and 3% in
-the repair rounds, because only the rounds see the sign-off's wire values.
-Hold repair aims at +0.05 ns before the final rounds and +0.02 ns in them.
+Transition is repaired to the limit of the constraints in use, 1.5 ns for A0
+and 1.0 ns in the B0 ECO. Slew and load repair keeps 10% and 25% margins
+before routing, none in the routed ECO, and 3% in the repair rounds, because
+only the rounds see the sign-off's wire values. Hold repair aims at +0.05 ns
+before the final rounds and +0.02 ns in them. Repairing A0 to 1.0 ns, so that
+B0 would start within its limit (route-11), made the input paths from
+``hdr_ready`` miss setup by 0.026 ns, so A0 keeps its own limit.
 
 Cells
 -----

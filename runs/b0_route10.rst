@@ -33,7 +33,10 @@ b0-3: repair rounds on the sign-off's extraction
 ------------------------------------------------
 
 B0 was then built by the repair rounds that close A0 (flow/tune.sh), with B0's constraints and
-every start cell held to its size and place, so that only buffers are added.
+every start cell held to its size and place, so that only buffers are added. These rounds still
+read the constraints before the sign-off's SPEF (changed in commit ace2777), which makes input paths
+about 0.05 ns easier than the sign-off finds them, so the setup figures below are about that much
+optimistic on port paths.
 
 .. list-table::
    :header-rows: 1

@@ -338,3 +338,69 @@ it has no routing, so those columns are empty for it. Area includes the 14 SRAM 
      - 0
      - -
      - -
+   * - route-11
+     - 2026-12-24
+     - d517d48 (transition repaired to 1.0 ns)
+     - GDS, repair rounds
+     - 0.025
+     - -
+     - 0.095
+     - -
+     - 0
+     - -
+     - -
+   * - signoff-7
+     - 2026-12-24
+     - d517d48 (route-11), stopped after slack
+     - whole sign-off, partial
+     - -0.024
+     - -0.050
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - b0-2
+     - 2026-12-24
+     - b0 stage of ebf22ae with wire and setup changes, on route-10
+     - ECO round 2, stopped by shorts
+     - -1.059
+     - -
+     - 0.103
+     - -
+     - 7 nets
+     - -
+     - -
+   * - b0-3
+     - 2026-12-24
+     - repair rounds of 575e7e9, on route-10
+     - ECO round 1, stopped
+     - -1.147
+     - -
+     - 0.099
+     - -
+     - 0
+     - -
+     - -
+   * - route-12
+     - 2026-12-24
+     - f4da4de
+     - GDS, repair round on the sign-off's extraction
+     - 0.055
+     - 0.0
+     - 0.119
+     - -
+     - 0
+     - -
+     - -
+   * - signoff-8
+     - 2026-12-24
+     - 392198f (route-12)
+     - whole sign-off
+     - @WNS8@
+     - @TNS8@
+     - @HOLD8@
+     - -
+     - 0
+     - @AREA8@
+     - 83,180 synthesized

@@ -10,40 +10,41 @@ on the routed A0 layout for the tighter hold and transition limits of the B0 ste
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed A0 design of route-10 (the flow of commit 6b514bf): the six flow
-macros (yellow) in the west, the distribution logic in the middle region, the eight queue macros
-(green) in the east, met2 to met5 wiring and the power grid, and the empty eFuse keep-out in the
-northeast corner.
+The picture shows the routed A0 design of route-12 (the flow of commit f4da4de): the six flow
+macros (yellow) in the west, the distribution logic in the middle region,
+the eight queue macros (green) in the east, met2 to met5 wiring and the power grid, and the empty
+eFuse keep-out in the northeast corner.
 
 ## Targets and results
 
-A0 figures come from signoff-6 unless another run is named. signoff-6 is the whole sign-off
-(`signoff run signoff/dbd.toml --record`, verdict SIGNOFF PASS) of the route-10 layout, made by the
-flow of commit 6b514bf, from a checkout of commit 129e079, in both modes at ss, tt and ff with the
-sign-off's extracted parasitics. runs/signoff_report.txt has excerpts of its report, and runs/ a
-record of each run. B0 figures are from the runs named in the table.
+A0 figures come from signoff-8 unless another run is named. signoff-8 is the whole sign-off
+(`signoff run signoff/dbd.toml --record`, verdict SIGNOFF PASS) of the route-12 layout, made by the
+flow of commit f4da4de from the sources, and run from a checkout of commit 392198f, in both modes at
+ss, tt and ff with the sign-off's extracted parasitics. runs/signoff_report.txt has excerpts of its
+report, and runs/ a record of each run. B0 is not built to its limits, so its column gives the
+figures of the B0 attempts (runs/b0_route10.rst).
 
 | Target | Specification | A0 | B0 |
 |---|---|---|---|
-| Core clock | 9.615 ns (104 MHz), setup at ss | +0.055 ns at ss, +1.924 ns at tt, +2.678 ns at ff | not built on route-10 (see below) |
-| Hold | 40 ps uncertainty (B0 60 ps) | +0.119 ns at ff, +0.222 ns at tt, +0.469 ns at ss | not built on route-10 |
-| Transition | 1.5 ns on core nets (B0 1.0 ns) | 0 pins over 1.5 ns at ss, worst 1.263 ns (an SRAM address pin) | route-10 has 778 pins over 1.0 ns at ss (own extraction) |
-| B0 ECO size | at most 2,500 instances added or resized, hold buffers under 2% of cell area | - | b0-1 on route-6: 862 added or resized, hold buffers 1.408% of cell area |
-| Size | about 80,000 cells | 83,180 cells synthesized | same netlist, sizes and buffers only |
+| Core clock | 9.615 ns (104 MHz), setup at ss | +0.055 ns at ss, +1.924 ns at tt, +2.678 ns at ff | not met: -1.147 ns at ss after the first repair round (b0-3) |
+| Hold | 40 ps uncertainty (B0 60 ps) | +0.119 ns at ff, +0.222 ns at tt, +0.469 ns at ss | +0.099 ns at ff with 60 ps (b0-3) |
+| Transition | 1.5 ns on core nets (B0 1.0 ns) | 0 pins over 1.5 ns at ss, worst 1.263 ns (an SRAM address pin) | not met: 67 pins over 1.0 ns after the first round (b0-3); 778 on the A0 start (b0_size) |
+| B0 ECO size | at most 2,500 instances added or resized, hold buffers under 2% of cell area | - | 454 added, none resized, in two rounds (b0-3) |
+| Size | about 80,000 cells | 83,180 cells synthesized | same netlist, buffers only |
 | Outline | 3:2 at 55% starting utilization, die at most 7,317,140 um2 | 3312.96 x 2208.64 um die (7,317,136 um2), 55.25% at the floorplan | unchanged (frozen) |
 | Layers | signals on met1 to met4, met5 power | no signal above met4; 0 router violations, DRC and LVS pass | - |
-| Antenna | none | 0 nets over their ratio | - |
+| Antenna | none | 0 nets over their ratio | 0 nets after the first round (b0-3) |
 | Power and IR drop | drop at most 3% | 233.6 mW on the sustained workload, drop 1.42% (25.5 mV) on VPWR and 1.31% on VGND | not run |
 | Clocks | tree, clock slew, port skew | pass: clock slew 109.7 ps at tt, port skew 0.272 ns at ss | not run |
-| Descriptor acceptance | 100 per 100 cycles | 100.0 (signoff-6 bench) | same netlist |
+| Descriptor acceptance | 100 per 100 cycles | 100.0 (signoff-8 bench) | same netlist |
 | Channel rate | at least 55.0 Mbps | 55.47 Mbps on the slowest channel | same netlist |
 | Coverage | 90% of lines and branches | 99.47% of lines, 98.41% of branches | same RTL |
 | Mutants | 85% of 30 and 70% of 20 caught | 93.3% (28 of 30) and 95% (19 of 20) | same RTL |
-| Equivalence | netlist equal to the RTL | the routed netlist with scan is proved equal (signoff-6, and `make equiv-routed` on route-10) | b0-1 on route-6: proved equal |
-| Scan | 16 chains, flushed | 16 of 16 chains flush on the routed netlist (`make scan_flush`, route-10) | not run |
-| Reset | control outputs known after each reset | 4 of 4 reset sequences pass from X (`make xreset`, route-10) | not run |
-| Own clock report | register skew at most 0.30 ns | 0.763 ns at ss, 0.334 ns at ff (route-10), listed | not run |
-| Own placed check | every bin near port registers and macro pins below 70% | 3 of 874 bins at 0.70 or more, worst 0.795 (route-10), listed | - |
+| Equivalence | netlist equal to the RTL | the routed netlist with scan is proved equal (signoff-8, and `make equiv-routed` on route-12) | not run |
+| Scan | 16 chains, flushed | 16 of 16 chains flush on the routed netlist (`make scan_flush`, route-12) | not run |
+| Reset | control outputs known after each reset | 4 of 4 reset sequences pass from X (`make xreset`, route-12) | not run |
+| Own clock report | register skew at most 0.30 ns | 0.763 ns at ss, 0.334 ns at ff (route-12), listed | not run |
+| Own placed check | every bin near port registers and macro pins below 70% | 3 of 874 bins at 0.70 or more, worst 0.795 (route-12), listed | - |
 
 ## What is closed and what is open
 
@@ -51,27 +52,30 @@ RTL freeze was declared at commit 8bc808d. The register stage in the distributor
 (commit 9d34400) is the one change since, made on the slack report of signoff-3 and reviewed again
 (doc/design_review.rst, rows H1 to H7). The floorplan keeps the outline of RTL freeze.
 
-A0 is signed off: signoff-6 ends SIGNOFF PASS with 29 groups passed and none open. The last stage of
-the flow repairs the routed layout on the sign-off's own extraction (runs/tune_a0.rst), which cleared
-the setup and transition misses of signoff-4. The project's own routed check, scan flush, reset
-check and equivalence proof pass on route-10. Two of the project's own checks still miss, and are
-listed in signoff/pending with their attempts:
+A0 is signed off: signoff-8 ends SIGNOFF PASS with 29 groups passed and none open, as signoff-6 did
+on route-10. The last stage of the flow repairs the routed layout in rounds on the sign-off's own
+extraction (runs/tune_a0.rst), which cleared the setup and transition misses of signoff-4. The
+project's own routed check, scan flush, reset check and equivalence proof pass on route-12. Two of
+the project's own checks still miss, and are listed in signoff/pending with their attempts:
 
 - The core clock tree is not the trunk of the plan: 5.70 ns of latency at ss against 3.1 ns, and
-  0.763 ns of register skew against the own clock report's 0.30 ns (route-10). The sign-off's clock
+  0.763 ns of register skew against the own clock report's 0.30 ns (route-12). The sign-off's clock
   checks pass.
-- 3 of 874 placement bins near port registers are at 0.70 or more (own placed check, route-10).
+- 3 of 874 placement bins near port registers are at 0.70 or more (own placed check, route-12).
   Partial blockages did not hold them, and padding held them but crowded the middle region so that
   the repair rounds could not close (runs/eco_density.rst).
+
+B0 is not signed off, and has no sign-off run. Its 778 pins between 1.0 and 1.5 ns fit the
+instance budget, but their buffers are routed round the crowded middle region and cost more than a
+nanosecond of setup at ss. The ECO's own rounds, repair rounds with every start cell held, and A0
+repaired towards 1.0 ns were tried (runs/b0_route10.rst, signoff/pending row `b0.build`). The B0
+stage, its checks and configuration stand, and `make b0` runs, but does not reach B0's limits.
 
 Also open: a same-flow burst into a group whose backlogs spread about one window runs at 32
 descriptors in 54 cycles, not one a cycle (bench run `burst`, listed); the sustained workload takes
 100 per 100 cycles.
 
-B0 is not signed off. On route-10 the B0 ECO (`make b0`) buffers 741 pins over 1.0 ns in its first
-round, which costs about 1.1 ns of setup at ss, and the second round's repairs leave shorts in a
-crowded spot near (1450, 1570) um that stop the extraction. B0 was built and signed off by groups on
-the route-6 layout only (b0-1).
+Release 1.0 (runs/release_1.0.rst) goes out from the route-12 layout of A0, with these misses.
 
 There is one level, so no flat timing across a hierarchy is needed.
 
