@@ -411,5 +411,7 @@ To write the hand-off views of both revisions into ``build/views/a0`` and
 
    make views
 
+B0 is not built yet, so only ``make views_a0`` gives views today.
+
 The layout stages redo themselves only when the content of their inputs
 changes, and a run repeats exactly at a fixed thread count.

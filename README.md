@@ -99,9 +99,12 @@ for bit at a fixed thread count (8 by default).
 whole sign-off, then builds B0 (`make b0`) on A0's routed database, runs its own checks (instance
 budget and hold-buffer share, equivalence) and the B0 sign-off (`signoff run signoff/dbd_b0.toml`).
 B0 is built there and not in CI, because the ECO and its proof would take CI well past 30 minutes.
-`make views` writes the hand-off views of both revisions into build/views/a0 and build/views/b0
-(database, DEF, GDS, LEF, Liberty at ss, tt and ff, netlists, SPEF, stand-alone SDC per mode and
-timing reports, with SPEF and Liberty per corner and a manifest), and `make views_check` holds them to the RTL's ports.
+With B0 open, `make signoff` ends with B0's steps failed. `make views` writes the hand-off views of
+both revisions into build/views/a0 and build/views/b0 (database, DEF, GDS, LEF, Liberty at ss, tt
+and ff, netlists with and without supply pins, SPEF per corner, stand-alone SDC per mode and timing
+reports, with a manifest), and `make views_check` holds them to the RTL's ports. Until B0 is built,
+use `make views_a0 views_check_a0`, which passed on route-12 (117 items), and `make
+views_check_defect` (20 of 20 defects caught).
 
 Sign-off is the machine's `signoff` command (`signoff run signoff/dbd.toml`); the project needs it
 installed, and only its SIGNOFF PASS counts as signed off. The tools that run synthesis, layout,
