@@ -397,10 +397,10 @@ it has no routing, so those columns are empty for it. Area includes the 14 SRAM 
      - 2026-12-24
      - 392198f (route-12)
      - whole sign-off
-     - @WNS8@
-     - @TNS8@
-     - @HOLD8@
+     - 0.055
+     - 0.0
+     - 0.119
      - -
      - 0
-     - @AREA8@
+     - 964,005 cells only
      - 83,180 synthesized

@@ -1,7 +1,7 @@
 name,figure,value
 dbd,bench_channel_mbps,55.47
 dbd,bench_desc_accept_pct,100
-dbd,cell_area_um2,964008
+dbd,cell_area_um2,964005
 dbd,core_area_um2,7.2007e+06
 dbd,die_area_um2,7.31714e+06
 dbd,excepted_endpoints,17512
@@ -13,4 +13,4 @@ dbd,power_mw,233.56
 dbd,setup_slack_ns,0.054557
 dbd,synth_cells,83180
 dbd,timed_endpoints,61384
-dbd,wire_length_um,8.15467e+06
+dbd,wire_length_um,8.15462e+06
