@@ -75,7 +75,8 @@ Also open: a same-flow burst into a group whose backlogs spread about one window
 descriptors in 54 cycles, not one a cycle (bench run `burst`, listed); the sustained workload takes
 100 per 100 cycles.
 
-Release 1.0 (runs/release_1.0.rst) goes out from the route-12 layout of A0, with these misses.
+Release 1.0 is commit 487386c (tag v1.0, record in runs/release_1.0.rst). It goes out from the
+route-12 layout of A0, with these misses.
 
 There is one level, so no flat timing across a hierarchy is needed.
 
