@@ -128,7 +128,7 @@ eco: $(BUILD)/6_eco.odb
 
 # Fill, final views, and repair rounds on the sign-off's extraction
 $(STAMPS)/7_finish.stamp: $(STAMPS)/6_eco.stamp FORCE
-	@flow/stamp.sh $@ flow/finish.tcl flow/tune.tcl flow/tune.sh $(CLOSING_COMMON) $(STAMPS)/6_eco.stamp
+	@flow/stamp.sh $@ flow/finish.tcl flow/tune.tcl flow/resize.tcl flow/tune.sh $(CLOSING_COMMON) $(STAMPS)/6_eco.stamp
 
 $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/7_finish.stamp $(BUILD)/6_eco.odb
 	$(LAYOUT_ENV) PNR="$(PNR)" flow/tune.sh $(BUILD) signoff/$(DESIGN).toml 6_eco 2>&1 | tee $(LAYOUT_LOGS)/7_finish.log

@@ -2,6 +2,7 @@
 
 source flow/closing.tcl
 source flow/corners.tcl
+source flow/resize.tcl
 
 set tune_from $::env(TUNE_FROM)
 set tune_to $::env(TUNE_TO)
@@ -15,6 +16,12 @@ set tune_setup_margin 0.03
 set tune_hold_margin 0.02
 set tune_slew_margin 3
 set tune_cap_margin 3
+# Swaps in place aim below the limit less the repair's own slew margin
+set tune_resize_target 0.95
+# A buf_16 beside a driver is taken to give 0.35 ns on its own: the kit gives it 0.37 ns of rise
+# transition into 0.23 pF at ss, about the load of the nets that it drives here
+set tune_drive_buffer sky130_fd_sc_hd__buf_16
+set tune_drive_slew 0.35
 
 read_db $build_dir/$tune_from.odb
 set block [ord::get_db_block]
@@ -110,10 +117,54 @@ if {$keep_places} {
 }
 
 # Repair on the sign-off's parasitics
+# With TUNE_RESIZE_IN_PLACE, drivers are first swapped for stronger cells that fit where they
+# stand, slow loads of tie nets get their own tie cells, nets whose slew is mostly their driver's
+# get a strong buffer beside it, and the rest are split by a buffer on their own global route, so
+# that the repair's own buffering, whose new nets the router may lead round crowded regions, is
+# left only what these cannot mend.
+set resize_in_place [expr {[info exists ::env(TUNE_RESIZE_IN_PLACE)] && $::env(TUNE_RESIZE_IN_PLACE)}]
+set swapped {}
 remove_fillers
 global_route -start_incremental
 test_controls 1
+proc restore_constraints {} {
+    test_controls 0
+    test_controls 1
+}
+if {$resize_in_place} {
+    if {!$test_nets} {
+        error "tune: TUNE_RESIZE_IN_PLACE needs TUNE_TEST_NETS, which restores the constraints"
+    }
+    set swapped [resize_in_place $block $tune_resize_target 3 restore_constraints]
+    clone_ties $block $tune_resize_target restore_constraints
+    lassign [buffer_at_drivers $block $tune_resize_target restore_constraints $tune_drive_buffer \
+        $tune_drive_slew] \
+        drive_buffers held_nets
+    lassign [repeat_on_routes $block $tune_resize_target restore_constraints $tune_drive_buffer \
+        $held_nets] route_buffers route_nets
+    lappend held_nets {*}$route_nets
+    note "swapped_in_place [llength $swapped] drive_buffers [llength $drive_buffers]\
+        route_buffers [llength $route_buffers]"
+    # the nets just mended were judged on the sign-off's wires; buffering leaves them to the next round
+    foreach name $swapped {
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend held_nets [$iterm getNet]
+            }
+        }
+    }
+    set held_nets [lsort -unique $held_nets]
+    set held_nets [lmap net $held_nets {expr {[$net isDoNotTouch] ? [continue] : $net}}]
+    foreach net $held_nets {
+        $net setDoNotTouch 1
+    }
+}
 repair_design -case_ports -slew_margin $tune_slew_margin -cap_margin $tune_cap_margin
+if {$resize_in_place} {
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+}
 test_controls 0
 repair_timing -setup -setup_margin $tune_setup_margin
 repair_timing -hold -hold_margin $tune_hold_margin
@@ -131,7 +182,10 @@ foreach inst [$block getInsts] {
     lassign [dict get $before $name] master status
     if {[[$inst getMaster] getName] ne $master} {
         incr resized
-        continue
+        # a cell swapped where it stands is legal there and keeps its place
+        if {$name ni $swapped} {
+            continue
+        }
     }
     if {$status in {PLACED LOCKED}} {
         $inst setPlacementStatus LOCKED
