@@ -22,18 +22,19 @@ A0 figures come from signoff-8 unless another run is named. signoff-8 is the who
 flow of commit f4da4de from the sources, and run from a checkout of commit 392198f, in both modes at
 ss, tt and ff with the sign-off's extracted parasitics. runs/signoff_report.txt has excerpts of its
 report, and runs/ a record of each run. B0 is not built to its limits, so its column gives the
-figures of the B0 attempts (runs/b0_route10.rst).
+figures of the B0 attempts (runs/b0_route10.rst, runs/b0_route12.rst), from the router's timer on the
+sign-off's extraction of each round.
 
 | Target | Specification | A0 | B0 |
 |---|---|---|---|
-| Core clock | 9.615 ns (104 MHz), setup at ss | +0.055 ns at ss, +1.924 ns at tt, +2.678 ns at ff | not met: -1.147 ns at ss after the first repair round (b0-3) |
-| Hold | 40 ps uncertainty (B0 60 ps) | +0.119 ns at ff, +0.222 ns at tt, +0.469 ns at ss | +0.099 ns at ff with 60 ps (b0-3) |
-| Transition | 1.5 ns on core nets (B0 1.0 ns) | 0 pins over 1.5 ns at ss, worst 1.263 ns (an SRAM address pin) | not met: 67 pins over 1.0 ns after the first round (b0-3); 778 on the A0 start (b0_size) |
-| B0 ECO size | at most 2,500 instances added or resized, hold buffers under 2% of cell area | - | 454 added, none resized, in two rounds (b0-3) |
+| Core clock | 9.615 ns (104 MHz), setup at ss | +0.055 ns at ss, +1.924 ns at tt, +2.678 ns at ff | not met: -0.140 ns at ss after the first repair round (b0-6, route-12 start) |
+| Hold | 40 ps uncertainty (B0 60 ps) | +0.119 ns at ff, +0.222 ns at tt, +0.469 ns at ss | +0.099 ns at ff with 60 ps (b0-3, b0-5 to b0-8) |
+| Transition | 1.5 ns on core nets (B0 1.0 ns) | 0 pins over 1.5 ns at ss, worst 1.263 ns (an SRAM address pin) | not met: 39 pins over 1.0 ns after the first round (b0-6), 12 after the second (b0-5, at -0.199 ns); 567 on the A0 start |
+| B0 ECO size | at most 2,500 instances added or resized, hold buffers under 2% of cell area | - | first round of b0-6: 150 added, 200 resized, 0 moved; `--only frozen` passes 9 of 9 |
 | Size | about 80,000 cells | 83,180 cells synthesized | same netlist, buffers only |
 | Outline | 3:2 at 55% starting utilization, die at most 7,317,140 um2 | 3312.96 x 2208.64 um die (7,317,136 um2), 55.25% at the floorplan | unchanged (frozen) |
 | Layers | signals on met1 to met4, met5 power | no signal above met4; 0 router violations, DRC and LVS pass | - |
-| Antenna | none | 0 nets over their ratio | 0 nets after the first round (b0-3) |
+| Antenna | none | 0 nets over their ratio | 0 nets in every round (b0-3, b0-5 to b0-8) |
 | Power and IR drop | drop at most 3% | 233.6 mW on the sustained workload, drop 1.42% (25.5 mV) on VPWR and 1.31% on VGND | not run |
 | Clocks | tree, clock slew, port skew | pass: clock slew 109.7 ps at tt, port skew 0.272 ns at ss | not run |
 | Descriptor acceptance | 100 per 100 cycles | 100.0 (signoff-8 bench) | same netlist |
@@ -65,11 +66,15 @@ the project's own checks still miss, and are listed in signoff/pending with thei
   Partial blockages did not hold them, and padding held them but crowded the middle region so that
   the repair rounds could not close (runs/eco_density.rst).
 
-B0 is not signed off, and has no sign-off run. Its 778 pins between 1.0 and 1.5 ns fit the
-instance budget, but their buffers are routed round the crowded middle region and cost more than a
-nanosecond of setup at ss. The ECO's own rounds, repair rounds with every start cell held, and A0
-repaired towards 1.0 ns were tried (runs/b0_route10.rst, signoff/pending row `b0.build`). The B0
-stage, its checks and configuration stand, and `make b0` runs, but does not reach B0's limits.
+B0 is not signed off, and has no whole sign-off run. Its 567 pins over 1.0 ns at ss fit the
+instance budget, but buffers on the estimated tree are routed round the crowded middle region and
+cost up to a nanosecond of setup at ss (runs/b0_route10.rst). The repair rounds of B0 now first swap
+drivers for stronger cells where they fit in place (189 of 290 nets mended with no new net), give
+slow tie loads their own tie cells, buffer beside drivers, and split the rest on their own routed
+wires (flow/resize.tcl). The best rounds reached -0.140 ns with 39 pins over 1.0 ns (b0-6) and
+-0.199 ns with 12 (b0-5); the worst paths run through nets that A0 already routes round the middle
+region (runs/b0_route12.rst, signoff/pending row `b0.build`). The run of the committed stage with
+the split on routed wires (b0-9) was not finished.
 
 Also open: a same-flow burst into a group whose backlogs spread about one window runs at 32
 descriptors in 54 cycles, not one a cycle (bench run `burst`, listed); the sustained workload takes
