@@ -50,7 +50,7 @@ b0_size: $(B0_REPORTS)/b0_size.txt
 # legalization. The first round judges the copy itself.
 $(B0_BUILD)/final.def $(B0_BUILD)/final.v &: $(B0_REPORTS)/b0_size.txt $(B0_START)/7_final.odb flow/finish.tcl \
     flow/tune.tcl flow/resize.tcl flow/tune.sh signoff/dbd_b0.toml $(B0_INPUTS)
-	SDC=$(call B0_SDC,func) TUNE_KEEP_PLACES=1 TUNE_TEST_NETS=1 TUNE_RESIZE_IN_PLACE=1 $(B0_ENV) PNR="$(PNR)" flow/tune.sh $(B0_BUILD) signoff/dbd_b0.toml \
+	SDC=$(call B0_SDC,func) TUNE_ROUNDS=3 TUNE_KEEP_PLACES=1 TUNE_TEST_NETS=1 TUNE_RESIZE_IN_PLACE=1 $(B0_ENV) PNR="$(PNR)" flow/tune.sh $(B0_BUILD) signoff/dbd_b0.toml \
 	    a0/7_final $(B0_START)/6_tune.rpt 2>&1 | tee $(B0_LOGS)/7_finish.log
 
 # Time the final layout in each mode

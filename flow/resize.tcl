@@ -279,6 +279,34 @@ proc clone_ties {block target restore} {
     return $added
 }
 
+# Weaker cells of a buffer's kind, strongest first: same name but for the drive, same pins
+proc buffer_sizes {master} {
+    global dont_use
+    if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family drive]} {
+        return {}
+    }
+    set found {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            set other_name [$other getName]
+            if {![regexp "^[string map {. \\.} $family]_(\[0-9\]+)\$" $other_name -> other_drive]
+                || $other_drive >= $drive || [get_lib_cells -quiet */$other_name] eq ""} {
+                continue
+            }
+            set barred 0
+            foreach pattern $dont_use {
+                if {[string match $pattern $other_name]} {
+                    set barred 1
+                }
+            }
+            if {!$barred} {
+                lappend found [list $other_drive $other]
+            }
+        }
+    }
+    return [lmap pair [lsort -integer -decreasing -index 0 $found] {lindex $pair 1}]
+}
+
 # Buffer the nets still over the target next to their drivers
 # A strong buffer beside the driver takes over the net's wire as it is routed, so the net keeps its
 # path and only a short net is added; buffers along the wire would add nets that the router may have
@@ -290,6 +318,7 @@ proc buffer_at_drivers {block target restore buffer_cell buffer_slew} {
     set added {}
     set held {}
     set failed 0
+    set smaller 0
     set nets [slew_violators $block $target $restore]
     foreach {net slew} [lsort -real -decreasing -stride 2 -index 1 $nets] {
         if {[$net getSigType] ne "SIGNAL"} {
@@ -338,6 +367,22 @@ proc buffer_at_drivers {block target restore buffer_cell buffer_slew} {
         if {$inst eq "NULL"} {
             set inst [$block findInst $result]
         }
+        # A weak driver may be too slow into the buffer's own input: of the buffers of the kind, the
+        # one with the lowest worst slew over both nets stays
+        set driver_net [$driver getNet]
+        set best ""
+        foreach master [concat [list [$inst getMaster]] [buffer_sizes [$inst getMaster]]] {
+            $inst swapMaster $master
+            set both [expr {max([net_worst_slew $driver_net], [net_worst_slew $net])}]
+            if {$best eq "" || $both < $best_slew - 0.005} {
+                set best $master
+                set best_slew $both
+            }
+        }
+        $inst swapMaster $best
+        if {[$best getName] ne $buffer_cell} {
+            incr smaller
+        }
         lappend added $inst
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
@@ -345,8 +390,8 @@ proc buffer_at_drivers {block target restore buffer_cell buffer_slew} {
             }
         }
     }
-    puts "resize: [llength $added] nets buffered next to their drivers, $failed could not be,\
-        $wired left to buffering along the wire"
+    puts "resize: [llength $added] nets buffered next to their drivers ($smaller with a smaller buffer),\
+        $failed could not be, $wired left to buffering along the wire"
     if {$failed} {
         error "resize: $failed nets could not be buffered next to their drivers"
     }
@@ -564,4 +609,30 @@ proc repeat_on_routes {block target restore buffer_cell skip} {
     }
     puts "resize: [llength $added] nets split on their routes, $bare without a place on them"
     return [list $added $held]
+}
+
+# Nets that the router led round: routed wire more than reach um outside the box of their pins
+# The repairs' buffers on such a net take over parts of its wire, so a buffer that the timing repair
+# places by the straight line between the pins drives the whole detour; these nets are split only
+# on their own wires (repeat_on_routes).
+proc detoured_nets {block reach} {
+    set found {}
+    set limit [expr {round($reach * [$block getDbUnitsPerMicron])}]
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set box [$net getTermBBox]
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape xMin] < [$box xMin] - $limit || [$shape xMax] > [$box xMax] + $limit
+                || [$shape yMin] < [$box yMin] - $limit || [$shape yMax] > [$box yMax] + $limit} {
+                lappend found $net
+                break
+            }
+        }
+    }
+    return $found
 }

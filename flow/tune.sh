@@ -10,7 +10,8 @@ build=$1
 config=$2
 from=$3
 start_report=${4:-$build/reports/$from.rpt}
-rounds=2
+# TUNE_ROUNDS sets the number of repair rounds
+rounds=${TUNE_ROUNDS:-2}
 reports=$build/reports
 logs=$build/logs
 mkdir -p "$reports" "$logs"

@@ -22,6 +22,9 @@ set tune_resize_target 0.95
 # transition into 0.23 pF at ss, about the load of the nets that it drives here
 set tune_drive_buffer sky130_fd_sc_hd__buf_16
 set tune_drive_slew 0.35
+# A net whose wires run more than this many um outside the box of its pins was led round crowded
+# regions (257 nets of route-12, among them every net on B0's worst paths in b0-8 and b0-9)
+set tune_detour_reach 100
 
 read_db $build_dir/$tune_from.odb
 set block [ord::get_db_block]
@@ -153,6 +156,10 @@ if {$resize_in_place} {
             }
         }
     }
+    # nets led round by the router are left to the splits on their own wires in every round
+    set detours [detoured_nets $block $tune_detour_reach]
+    note "detoured_nets [llength $detours]"
+    lappend held_nets {*}$detours
     set held_nets [lsort -unique $held_nets]
     set held_nets [lmap net $held_nets {expr {[$net isDoNotTouch] ? [continue] : $net}}]
     foreach net $held_nets {
@@ -160,14 +167,14 @@ if {$resize_in_place} {
     }
 }
 repair_design -case_ports -slew_margin $tune_slew_margin -cap_margin $tune_cap_margin
+test_controls 0
+repair_timing -setup -setup_margin $tune_setup_margin
+repair_timing -hold -hold_margin $tune_hold_margin
 if {$resize_in_place} {
     foreach net $held_nets {
         $net setDoNotTouch 0
     }
 }
-test_controls 0
-repair_timing -setup -setup_margin $tune_setup_margin
-repair_timing -hold -hold_margin $tune_hold_margin
 
 # Legalize new and resized cells only
 set added 0
