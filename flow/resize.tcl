@@ -312,8 +312,8 @@ proc buffer_sizes {master} {
 # path and only a short net is added; buffers along the wire would add nets that the router may have
 # to lead round the crowded channels between the SRAMs. Returns the new buffers and the nets that
 # they split, which the later buffering leaves alone in this round. buffer_slew is the slew that
-# the buffer itself is taken to give, in ns.
-proc buffer_at_drivers {block target restore buffer_cell buffer_slew} {
+# the buffer itself is taken to give, in ns, and max_cap the most load that it takes, in pF.
+proc buffer_at_drivers {block target restore buffer_cell buffer_slew max_cap} {
     set wired 0
     set added {}
     set held {}
@@ -340,6 +340,12 @@ proc buffer_at_drivers {block target restore buffer_cell buffer_slew} {
         set worst [net_worst_slew $net]
         set wire [expr {sqrt(max(0.0, $worst * $worst - $driver_slew * $driver_slew))}]
         if {hypot($wire, $buffer_slew) > $target} {
+            incr wired
+            continue
+        }
+        # nor a net whose load is more than the buffer alone can drive within the target, in pF
+        set load [expr {[[sta::db_net_to_sta $net] capacitance [sta::find_corner slow] max] * 1e12}]
+        if {$load > $max_cap} {
             incr wired
             continue
         }

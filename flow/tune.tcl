@@ -22,6 +22,9 @@ set tune_resize_target 0.95
 # transition into 0.23 pF at ss, about the load of the nets that it drives here
 set tune_drive_buffer sky130_fd_sc_hd__buf_16
 set tune_drive_slew 0.35
+# Beside the driver a buf_16 kept all 87 nets of up to 0.35 pF at ss under 0.95 ns, and 8 of the 15
+# above it over (first round of b0-10), so heavier nets are split on their wires instead
+set tune_drive_cap 0.35
 # A net whose wires run more than this many um outside the box of its pins was led round crowded
 # regions (257 nets of route-12, among them every net on B0's worst paths in b0-8 and b0-9)
 set tune_detour_reach 100
@@ -141,8 +144,7 @@ if {$resize_in_place} {
     set swapped [resize_in_place $block $tune_resize_target 3 restore_constraints]
     clone_ties $block $tune_resize_target restore_constraints
     lassign [buffer_at_drivers $block $tune_resize_target restore_constraints $tune_drive_buffer \
-        $tune_drive_slew] \
-        drive_buffers held_nets
+        $tune_drive_slew $tune_drive_cap] drive_buffers held_nets
     lassign [repeat_on_routes $block $tune_resize_target restore_constraints $tune_drive_buffer \
         $held_nets] route_buffers route_nets
     lappend held_nets {*}$route_nets
