@@ -642,3 +642,71 @@ proc detoured_nets {block reach} {
     }
     return $found
 }
+
+# Give each load of a heavy constant net that a buffer drives a tie cell of its own
+# The router's timer gives no transition to a net whose value is constant, but the sign-off times
+# through the constant: route-12's load_slew92565, a buf_6 that carries a tie-low value over
+# 0.43 pF, read 1.32 ns at its output and 1.449 ns at its 32 loads in the sign-off of b0-11, and 0
+# in the repair rounds. So a constant net of more than max_cap pF whose driver is not a tie cell
+# has its loads moved to new tie cells beside them; the buffer stays, without loads. tie_master is
+# the tie cell, with pins HI and LO.
+proc tie_constant_loads {block max_cap tie_master} {
+    set master [[ord::get_db] findMaster $tie_master]
+    if {$master eq "NULL"} {
+        error "resize: no cell $tie_master"
+    }
+    set corner [sta::find_corner slow]
+    set added {}
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] getName] eq $tie_master} {
+            continue
+        }
+        set value [sta::pin_sim_logic_value [sta::db_to_sta_pin $driver]]
+        if {$value ni {0 1}} {
+            continue
+        }
+        if {[[sta::db_net_to_sta $net] capacitance $corner max] * 1e12 <= $max_cap} {
+            continue
+        }
+        set output [expr {$value ? "HI" : "LO"}]
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver || ![$iterm isInputSignal]} {
+                continue
+            }
+            incr count
+            set name tie_const_$count
+            while {[$block findInst $name] ne "NULL"} {
+                incr count
+                set name tie_const_$count
+            }
+            set copy [odb::dbInst_create $block $master $name]
+            set copy_net [odb::dbNet_create $block ${name}_net]
+            $copy_net setSigType SIGNAL
+            [$copy findITerm $output] connect $copy_net
+            set load [$iterm getInst]
+            set touch [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $copy_net
+            $load setDoNotTouch $touch
+            set load_box [$load getBBox]
+            $copy setLocation [$load_box xMin] [$load_box yMin]
+            $copy setOrient [$load getOrient]
+            $copy setPlacementStatus PLACED
+            lappend added $name
+        }
+        puts "resize: the [llength $added] loads so far of constant net [$net getName] have tie cells"
+    }
+    puts "resize: [llength $added] loads of constant nets over $max_cap pF moved to tie cells"
+    return $added
+}

@@ -143,13 +143,14 @@ if {$resize_in_place} {
     }
     set swapped [resize_in_place $block $tune_resize_target 3 restore_constraints]
     clone_ties $block $tune_resize_target restore_constraints
+    set tied [tie_constant_loads $block $tune_drive_cap sky130_fd_sc_hd__conb_1]
     lassign [buffer_at_drivers $block $tune_resize_target restore_constraints $tune_drive_buffer \
         $tune_drive_slew $tune_drive_cap] drive_buffers held_nets
     lassign [repeat_on_routes $block $tune_resize_target restore_constraints $tune_drive_buffer \
         $held_nets] route_buffers route_nets
     lappend held_nets {*}$route_nets
-    note "swapped_in_place [llength $swapped] drive_buffers [llength $drive_buffers]\
-        route_buffers [llength $route_buffers]"
+    note "swapped_in_place [llength $swapped] constant_ties [llength $tied]\
+        drive_buffers [llength $drive_buffers] route_buffers [llength $route_buffers]"
     # the nets just mended were judged on the sign-off's wires; buffering leaves them to the next round
     foreach name $swapped {
         foreach iterm [[$block findInst $name] getITerms] {
