@@ -112,7 +112,9 @@ CI_STEPS := lint sim signoff-function signoff-coverage finish routed_check route
 
 # Every level from the sources to GDS, the project's own checks on the layout, then the whole sign-off,
 # then the B0 ECO on A0's routed layout with its own checks and sign-off
+# SIGNOFF_ARGS=--release holds both sign-off runs to the release bars.
 .PHONY: signoff
+SIGNOFF_ARGS ?=
 SIGNOFF_OWN := routed_check place_check clock_report scan_flush xreset equiv-routed
 
 SIGNOFF_B0_OWN := b0_check equiv-b0
@@ -120,10 +122,10 @@ SIGNOFF_B0_OWN := b0_check equiv-b0
 signoff: gds
 	failed=""; \
 	for step in $(SIGNOFF_OWN); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
-	$(SIGNOFF) -j $(THREADS) || failed="$$failed signoff"; \
+	$(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory b0 || failed="$$failed b0"; \
 	for step in $(SIGNOFF_B0_OWN); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
-	signoff run signoff/dbd_b0.toml -j $(THREADS) || failed="$$failed signoff-b0"; \
+	signoff run signoff/dbd_b0.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff-b0"; \
 	echo "signoff: own checks and sign-off of A0 and B0 done, failed:$${failed:- none}"; \
 	test -z "$$failed"
 
