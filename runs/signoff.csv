@@ -19,7 +19,7 @@ dbd_b0,bench_desc_accept_pct,100
 dbd_b0,cell_area_um2,968036
 dbd_b0,core_area_um2,7.2007e+06
 dbd_b0,die_area_um2,7.31714e+06
-dbd_b0,eco_cells,412
+dbd_b0,eco_cells,470
 dbd_b0,excepted_endpoints,17512
 dbd_b0,exceptions,28
 dbd_b0,hold_slack_ns,0.099003
