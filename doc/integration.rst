@@ -14,7 +14,8 @@ Every figure here names the run that made it. The runs are listed in *Runs*.
 The outline and pin tables are from route-6, whose floorplan route-12 keeps,
 the other layout figures from route-12, the routed layout of the current flow,
 and the sign-off figures from signoff-8, the whole sign-off of that layout,
-which ends SIGNOFF PASS.
+which ends SIGNOFF PASS. B0's figures are from b0-12, the ECO on route-12,
+and from signoff-12, its whole sign-off.
 
 Outline and pins
 ================
@@ -149,6 +150,12 @@ Latency and skew
 The clock report takes each pin's latency midway between its early and late
 arrival, and reports the slow and fast corners only. The register skew of
 ``core_clk`` misses the project's own 0.30 ns limit (see Known misses).
+
+B0 keeps A0's clock tree: its sign-off's frozen check finds the tree's
+cells, places and sinks unchanged. Its sign-off (signoff-12)
+reads a mean ``core_clk`` arrival of 5.923 ns at ss, port register skew of
+0.272 ns and a worst register clock pin slew of 109.6 ps at tt, against
+5.923 ns, 0.272 ns and 109.7 ps for A0 in signoff-10.
 
 Resets
 ======
@@ -303,6 +310,12 @@ Power and IR drop
    * - Worst IR drop, fed at both ends of every strap
      - 1.42% (25.5 mV) on VPWR, 1.31% on VGND
      - signoff-8
+   * - B0: power on the sustained workload
+     - 233.6 mW
+     - signoff-12
+   * - B0: worst IR drop, fed at both ends of every strap
+     - 1.42% (25.5 mV) on VPWR, 1.31% on VGND
+     - signoff-12
 
 SRAM timing
 ===========
@@ -359,8 +372,8 @@ constraints, counts the endpoints of each one and gives its proof.
 Known misses
 ============
 
-A0 is signed off. The project's own checks still find these, and they are
-open.
+A0 and B0 are signed off (signoff-8 and signoff-12). The project's own checks
+still find these, and they are open.
 
 .. list-table::
    :header-rows: 1
@@ -375,15 +388,12 @@ open.
    * - Placement room for the B0 ECO
      - 3 of 874 bins near port registers at 0.70 or more, worst 0.795
      - route-12, placed check
-   * - B0
-     - not built to its limits: the buffers for its 778 pins between
-       1.0 ns and 1.5 ns cost more than 1 ns of setup at ss, so only A0
-       is handed off
-     - b0-2, b0-3, b0-4
 
-Setup is met at every corner, by +0.055 ns at ss, and hold by +0.119 ns at
+A0 meets setup at every corner, by +0.055 ns at ss, and hold by +0.119 ns at
 ff (signoff-8). The worst transition at ss is 1.263 ns, on an SRAM address
-pin.
+pin. B0 meets setup by +0.020 ns at ss and hold by +0.099 ns at ff with its
+60 ps of hold uncertainty, and its worst transition at ss is 0.939 ns, under
+its 1.0 ns limit, on an SRAM address pin (signoff-12).
 
 Rebuilding
 ==========
@@ -411,7 +421,9 @@ To write the hand-off views of both revisions into ``build/views/a0`` and
 
    make views
 
-B0 is not built yet, so only ``make views_a0`` gives views today.
+``make views_check`` compares each view's ports and pins with the RTL's top
+ports. ``make signoff SIGNOFF_ARGS=--release`` holds both sign-off runs to the
+release bars.
 
 The layout stages redo themselves only when the content of their inputs
 changes, and a run repeats exactly at a fixed thread count.

@@ -404,3 +404,135 @@ it has no routing, so those columns are empty for it. Area includes the 14 SRAM 
      - 0
      - 964,005 cells only
      - 83,180 synthesized
+   * - b0-5
+     - 2026-12-24
+     - repair rounds of 306754b (swaps in place only over 1.0 ns), on route-12
+     - ECO round 2
+     - -0.199
+     - -
+     - 0.099
+     - -
+     - 0
+     - -
+     - -
+   * - b0-6
+     - 2026-12-24
+     - as b0-5, swaps over 0.95 ns and buffers beside drivers, on route-12
+     - ECO round 2, round 1 kept
+     - -0.140
+     - -
+     - 0.099
+     - -
+     - 0
+     - -
+     - -
+   * - b0-7
+     - 2026-12-24
+     - as b0-6, buffers beside drivers only where the driver dominates, on route-12
+     - ECO round 1, stopped
+     - -0.952
+     - -
+     - 0.099
+     - -
+     - 0
+     - -
+     - -
+   * - b0-8
+     - 2026-12-24
+     - as b0-7, and splits on the global route's guides, on route-12
+     - ECO round 2
+     - -1.261
+     - -
+     - 0.099
+     - -
+     - 0
+     - -
+     - -
+   * - b0-9
+     - 2026-12-24
+     - 306754b (splits on the routed wires), on route-12
+     - ECO round 2
+     - -2.059
+     - -
+     - 0.099
+     - -
+     - 0
+     - -
+     - -
+   * - b0-10
+     - 2026-12-24
+     - a9d4795, on route-12
+     - ECO round 3, round 2 kept
+     - 0.030
+     - -
+     - 0.099
+     - -
+     - 0
+     - -
+     - -
+   * - b0-11
+     - 2026-12-24
+     - a02ca21, on route-12
+     - ECO round 1, clean
+     - 0.033
+     - -
+     - 0.099
+     - -
+     - 0
+     - -
+     - -
+   * - signoff-9
+     - 2026-12-24
+     - a02ca21 (B0, b0-11)
+     - whole B0 sign-off, FAIL on 33 pins of one constant net
+     - 0.034
+     - -
+     - 0.099
+     - -
+     - 0
+     - 968,036 cells only
+     - 83,180 synthesized
+   * - b0-12
+     - 2026-12-24
+     - da6f3de, on route-12
+     - ECO round 1, clean
+     - 0.018
+     - -
+     - 0.099
+     - -
+     - 0
+     - -
+     - -
+   * - signoff-10
+     - 2026-12-24
+     - 0b06d6f, clean checkout (A0 rebuilt, DEF equal to route-12)
+     - whole A0 sign-off with the release bars, PASS
+     - 0.055
+     - -
+     - 0.119
+     - -
+     - 0
+     - 964,005 cells only
+     - 83,180 synthesized
+   * - signoff-11
+     - 2026-12-24
+     - 0b06d6f, clean checkout (B0 rebuilt, DEF equal to b0-12)
+     - whole B0 sign-off with the release bars, FAIL on the record only
+     - 0.020
+     - -
+     - 0.099
+     - -
+     - 0
+     - 968,332 cells only
+     - 83,180 synthesized
+   * - signoff-12
+     - 2026-12-24
+     - 0605195, the clone of signoff-11 with its B0 build
+     - whole B0 sign-off with the release bars, PASS
+     - 0.020
+     - -
+     - 0.099
+     - -
+     - 0
+     - 968,332 cells only
+     - 83,180 synthesized

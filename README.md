@@ -21,30 +21,33 @@ A0 figures come from signoff-8 unless another run is named. signoff-8 is the who
 (`signoff run signoff/dbd.toml --record`, verdict SIGNOFF PASS) of the route-12 layout, made by the
 flow of commit f4da4de from the sources, and run from a checkout of commit 392198f, in both modes at
 ss, tt and ff with the sign-off's extracted parasitics. runs/signoff_report.txt has excerpts of its
-report, and runs/ a record of each run. B0 is not built to its limits, so its column gives the
-figures of the B0 attempts (runs/b0_route10.rst, runs/b0_route12.rst), from the router's timer on the
-sign-off's extraction of each round.
+report, and runs/ a record of each run. B0 figures come from signoff-12, the whole B0 sign-off
+(`signoff run signoff/dbd_b0.toml --release`) of the b0-12 layout as `make signoff` rebuilt it on a
+clean checkout of commit 0b06d6f, run after B0's recorded figures were renewed (runs/release_1.1.rst),
+unless another run is named; b0-12 is the ECO of commit da6f3de on route-12, and the rebuilt B0 DEF
+is byte for byte that of b0-12 (runs/b0_route12.rst); runs/signoff_b0_report.txt has excerpts
+of signoff-12's report.
 
 | Target | Specification | A0 | B0 |
 |---|---|---|---|
-| Core clock | 9.615 ns (104 MHz), setup at ss | +0.055 ns at ss, +1.924 ns at tt, +2.678 ns at ff | not met: -0.140 ns at ss after the first repair round (b0-6, route-12 start) |
-| Hold | 40 ps uncertainty (B0 60 ps) | +0.119 ns at ff, +0.222 ns at tt, +0.469 ns at ss | +0.099 ns at ff with 60 ps (b0-3, b0-5 to b0-8) |
-| Transition | 1.5 ns on core nets (B0 1.0 ns) | 0 pins over 1.5 ns at ss, worst 1.263 ns (an SRAM address pin) | not met: 39 pins over 1.0 ns after the first round (b0-6), 12 after the second (b0-5, at -0.199 ns); 567 on the A0 start |
-| B0 ECO size | at most 2,500 instances added or resized, hold buffers under 2% of cell area | - | first round of b0-6: 150 added, 200 resized, 0 moved; `--only frozen` passes 9 of 9 |
-| Size | about 80,000 cells | 83,180 cells synthesized | same netlist, buffers only |
+| Core clock | 9.615 ns (104 MHz), setup at ss | +0.055 ns at ss, +1.924 ns at tt, +2.678 ns at ff | +0.020 ns at ss, +1.923 ns at tt, +2.678 ns at ff |
+| Hold | 40 ps uncertainty (B0 60 ps) | +0.119 ns at ff, +0.222 ns at tt, +0.469 ns at ss | +0.099 ns at ff, +0.201 ns at tt, +0.449 ns at ss, with 60 ps |
+| Transition | 1.5 ns on core nets (B0 1.0 ns) | 0 pins over 1.5 ns at ss, worst 1.263 ns (an SRAM address pin) | 0 pins over 1.0 ns at ss, worst 0.939 ns (an SRAM address pin); 567 pins over 1.0 ns on the A0 start |
+| B0 ECO size | at most 2,500 instances added or resized, hold buffers under 2% of cell area | - | 270 added, 200 resized (470), 0 moved, 3,192 nets rerouted (frozen check, 9 of 9); hold buffers 1.380% of cell area (`make b0_check`) |
+| Size | about 80,000 cells | 83,180 cells synthesized | same netlist, buffers and tie cells only |
 | Outline | 3:2 at 55% starting utilization, die at most 7,317,140 um2 | 3312.96 x 2208.64 um die (7,317,136 um2), 55.25% at the floorplan | unchanged (frozen) |
-| Layers | signals on met1 to met4, met5 power | no signal above met4; 0 router violations, DRC and LVS pass | - |
-| Antenna | none | 0 nets over their ratio | 0 nets in every round (b0-3, b0-5 to b0-8) |
-| Power and IR drop | drop at most 3% | 233.6 mW on the sustained workload, drop 1.42% (25.5 mV) on VPWR and 1.31% on VGND | not run |
-| Clocks | tree, clock slew, port skew | pass: clock slew 109.7 ps at tt, port skew 0.272 ns at ss | not run |
+| Layers | signals on met1 to met4, met5 power | no signal above met4; 0 router violations, DRC and LVS pass | no signal above met4; 0 router violations, DRC and LVS pass |
+| Antenna | none | 0 nets over their ratio | 0 nets over their ratio |
+| Power and IR drop | drop at most 3% | 233.6 mW on the sustained workload, drop 1.42% (25.5 mV) on VPWR and 1.31% on VGND | 233.6 mW, drop 1.42% (25.5 mV) on VPWR and 1.31% on VGND |
+| Clocks | tree, clock slew, port skew | pass: clock slew 109.7 ps at tt, port skew 0.272 ns at ss | pass: A0's tree unchanged (frozen), clock slew 109.6 ps at tt, port skew 0.272 ns at ss |
 | Descriptor acceptance | 100 per 100 cycles | 100.0 (signoff-8 bench) | same netlist |
 | Channel rate | at least 55.0 Mbps | 55.47 Mbps on the slowest channel | same netlist |
 | Coverage | 90% of lines and branches | 99.47% of lines, 98.41% of branches | same RTL |
 | Mutants | 85% of 30 and 70% of 20 caught | 93.3% (28 of 30) and 95% (19 of 20) | same RTL |
-| Equivalence | netlist equal to the RTL | the routed netlist with scan is proved equal (signoff-8, and `make equiv-routed` on route-12) | not run |
-| Scan | 16 chains, flushed | 16 of 16 chains flush on the routed netlist (`make scan_flush`, route-12) | not run |
-| Reset | control outputs known after each reset | 4 of 4 reset sequences pass from X (`make xreset`, route-12) | not run |
-| Own clock report | register skew at most 0.30 ns | 0.763 ns at ss, 0.334 ns at ff (route-12), listed | not run |
+| Equivalence | netlist equal to the RTL | the routed netlist with scan is proved equal (signoff-8, and `make equiv-routed` on route-12) | the B0 netlist with scan is proved equal (signoff-12, and `make equiv-b0` on b0-12) |
+| Scan | 16 chains, flushed | 16 of 16 chains flush on the routed netlist (`make scan_flush`, route-12) | 16 of 16 chains flush on the B0 netlist (`make scan_flush` with its netlist, b0-12) |
+| Reset | control outputs known after each reset | 4 of 4 reset sequences pass from X (`make xreset`, route-12) | 4 of 4 pass on the B0 netlist (`make xreset` with its netlist, b0-12) |
+| Own clock report | register skew at most 0.30 ns | 0.763 ns at ss, 0.334 ns at ff (route-12), listed | not run; the tree is A0's, unchanged (frozen check) |
 | Own placed check | every bin near port registers and macro pins below 70% | 3 of 874 bins at 0.70 or more, worst 0.795 (route-12), listed | - |
 
 ## What is closed and what is open
@@ -54,7 +57,8 @@ RTL freeze was declared at commit 8bc808d. The register stage in the distributor
 (doc/design_review.rst, rows H1 to H7). The floorplan keeps the outline of RTL freeze.
 
 A0 is signed off: signoff-8 ends SIGNOFF PASS with 29 groups passed and none open, as signoff-6 did
-on route-10. The last stage of the flow repairs the routed layout in rounds on the sign-off's own
+on route-10, and signoff-10 passes the release bars (30 groups) on the same layout rebuilt from a
+clean checkout. The last stage of the flow repairs the routed layout in rounds on the sign-off's own
 extraction (runs/tune_a0.rst), which cleared the setup and transition misses of signoff-4. The
 project's own routed check, scan flush, reset check and equivalence proof pass on route-12. Two of
 the project's own checks still miss, and are listed in signoff/pending with their attempts:
@@ -66,22 +70,36 @@ the project's own checks still miss, and are listed in signoff/pending with thei
   Partial blockages did not hold them, and padding held them but crowded the middle region so that
   the repair rounds could not close (runs/eco_density.rst).
 
-B0 is not signed off, and has no whole sign-off run. Its 567 pins over 1.0 ns at ss fit the
-instance budget, but buffers on the estimated tree are routed round the crowded middle region and
-cost up to a nanosecond of setup at ss (runs/b0_route10.rst). The repair rounds of B0 now first swap
-drivers for stronger cells where they fit in place (189 of 290 nets mended with no new net), give
-slow tie loads their own tie cells, buffer beside drivers, and split the rest on their own routed
-wires (flow/resize.tcl). The best rounds reached -0.140 ns with 39 pins over 1.0 ns (b0-6) and
--0.199 ns with 12 (b0-5); the worst paths run through nets that A0 already routes round the middle
-region (runs/b0_route12.rst, signoff/pending row `b0.build`). The run of the committed stage with
-the split on routed wires (b0-9) was not finished.
+B0 is signed off: signoff-12 ends SIGNOFF PASS with the release bars (31 groups passed, none open) on the b0-12
+layout, which meets every B0 target: setup +0.020 ns at ss, hold +0.099 ns at ff with 60 ps of
+uncertainty, no pin over 1.0 ns at ss (worst 0.939 ns), 470 instances added or resized of 2,500,
+hold buffers 1.380% of the cell area, 0 start cells moved, and the netlist proved equal to the
+frozen RTL. The own scan flush and reset check pass on its netlist (b0-12).
+
+B0 is an ECO on a copy of A0's routed database (`make b0`, flow/tune.sh with flow/resize.tcl), in
+repair rounds on the sign-off's extraction. A0 had 567 pins over 1.0 ns at ss with the scan
+controls live. Each round swaps drivers for stronger cells that fit where they stand (189 of the
+290 nets over 0.95 ns mended with no new net), gives slow tie loads and the loads of heavy buffered
+constants their own tie cells, buffers beside weak drivers of light nets, and splits heavy nets with
+a buffer halfway along their own routed wires, before the repair's own buffering, setup and hold
+repair. Nets that A0's router led round the SRAM channels are kept from the repair's own buffering,
+since a buffer on such a net takes over its detour (runs/b0_route12.rst). Unchanged cells are held
+in place; only new cells move in legalization. The first round of b0-12 was clean: +0.018 ns at ss,
++0.099 ns at ff with 60 ps of uncertainty, no pin over 1.0 ns. The sign-off of the run before it
+(signoff-9, b0-11) failed only on 33 pins of one buffered tie-low net, which the repair rounds' timer
+gives no transition; b0-12 gives those loads their own tie cells.
 
 Also open: a same-flow burst into a group whose backlogs spread about one window runs at 32
 descriptors in 54 cycles, not one a cycle (bench run `burst`, listed); the sustained workload takes
 100 per 100 cycles.
 
-Release 1.0 is commit 487386c (tag v1.0, record in runs/release_1.0.rst). It goes out from the
-route-12 layout of A0, with these misses.
+Release 1.1 (tag v1.1, record in runs/release_1.1.rst) goes out with both revisions signed off.
+Its `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit 0b06d6f rebuilt A0 byte for
+byte (signoff-10: SIGNOFF PASS with the release bars) and B0 byte for byte; B0's sign-off in that run
+(signoff-11) passed every check but the record, whose B0 figures came from the b0-11 layout, so they
+were renewed (`--only frozen,goals --record`, commit 0605195) and the B0 sign-off run again
+with the release bars on the same build (signoff-12). Release 1.0 (tag v1.0, commit 487386c,
+runs/release_1.0.rst) went out with B0 open. The misses above are listed in signoff/pending.
 
 There is one level, so no flat timing across a hierarchy is needed.
 
@@ -103,14 +121,15 @@ for bit at a fixed thread count (8 by default).
 
 `make signoff` rebuilds A0 from the sources to GDS, runs the project's own checks on it and the
 whole sign-off, then builds B0 (`make b0`) on A0's routed database, runs its own checks (instance
-budget and hold-buffer share, equivalence) and the B0 sign-off (`signoff run signoff/dbd_b0.toml`).
-B0 is built there and not in CI, because the ECO and its proof would take CI well past 30 minutes.
-With B0 open, `make signoff` ends with B0's steps failed. `make views` writes the hand-off views of
-both revisions into build/views/a0 and build/views/b0 (database, DEF, GDS, LEF, Liberty at ss, tt
-and ff, netlists with and without supply pins, SPEF per corner, stand-alone SDC per mode and timing
-reports, with a manifest), and `make views_check` holds them to the RTL's ports. Until B0 is built,
-use `make views_a0 views_check_a0`, which passed on route-12 (117 items), and `make
-views_check_defect` (20 of 20 defects caught).
+budget and hold-buffer share, equivalence) and the B0 sign-off (`signoff run signoff/dbd_b0.toml`);
+`make signoff SIGNOFF_ARGS=--release` holds both sign-off runs to the release bars. B0 is built
+there and not in CI, because the ECO and its proof would take CI well past 30 minutes. `make views`
+writes the hand-off views of both revisions into build/views/a0 and build/views/b0 (database, DEF,
+GDS, LEF, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF per corner,
+stand-alone SDC per mode and timing reports, with a manifest), `make views_check` holds them to the
+RTL's ports, and `make views_check_defect` shows that check failing on broken views. `make views_b0
+views_check_b0` passed on b0-12 and `make views_a0 views_check_a0` on route-12 (117 items each),
+and `make views_check_defect` caught 20 of 20 defects (route-12).
 
 Sign-off is the machine's `signoff` command (`signoff run signoff/dbd.toml`); the project needs it
 installed, and only its SIGNOFF PASS counts as signed off. The tools that run synthesis, layout,
