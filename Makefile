@@ -117,7 +117,7 @@ CI_STEPS := lint sim signoff-function signoff-coverage finish routed_check route
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN := routed_check place_check clock_report scan_flush xreset equiv-routed
 
-SIGNOFF_B0_OWN := b0_check equiv-b0
+SIGNOFF_B0_OWN := b0_check b0_clock_report equiv-b0
 
 signoff: gds
 	failed=""; \

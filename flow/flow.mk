@@ -160,13 +160,15 @@ picture: $(BUILD)/final.png
 
 # Clock latency and skew of the routed trees
 CLOCK_LAYOUT ?= $(BUILD)/final.def
+CLOCK_SDC ?= constraints/dbd_func.sdc
+CLOCK_ENV ?= $(LAYOUT_ENV)
 
 # A failing item passes only as a miss listed in signoff/pending (clock_report.ITEM).
 CLOCK_LOG = $(LAYOUT_LOGS)/clock_report_$(basename $(notdir $(CLOCK_LAYOUT))).log
 
 clock_report: $(CLOCK_LAYOUT)
 	mkdir -p $(LAYOUT_LOGS)
-	if CLOCK_LAYOUT=$(CLOCK_LAYOUT) $(LAYOUT_ENV) $(PNR) flow/checks/clocks.tcl > $(CLOCK_LOG) 2>&1; then \
+	if CLOCK_LAYOUT=$(CLOCK_LAYOUT) SDC=$(CLOCK_SDC) $(CLOCK_ENV) $(PNR) flow/checks/clocks.tcl > $(CLOCK_LOG) 2>&1; then \
 	    grep -E '^(PASS|FAIL)|^clocks:' $(CLOCK_LOG); exit 0; \
 	fi; \
 	grep -E '^(PASS|FAIL)|^clocks:' $(CLOCK_LOG); \
