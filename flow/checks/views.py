@@ -395,12 +395,12 @@ def liberty_pins(text, top):
     return pins, clocks, pg_pins
 
 
-def clock_tree_delay(text, clock):
+def clock_tree_delay(text, clock, kind="max"):
     pin = re.search(rf'pin\s*\(\s*"?{re.escape(clock)}"?\s*\)\s*\{{', text)
     if not pin:
         return None
     tail = text[pin.end():]
-    arc = re.search(r"timing_type\s*:\s*max_clock_tree_path\s*;.*?cell_rise\([^)]*\)\s*\{\s*values\(\s*\"([^\"]+)\"", tail, re.S)
+    arc = re.search(r"timing_type\s*:\s*" + kind + r"_clock_tree_path\s*;.*?cell_rise\([^)]*\)\s*\{\s*values\(\s*\"([^\"]+)\"", tail, re.S)
     if not arc:
         return None
     values = [float(value) for value in arc.group(1).split(",")]
@@ -459,7 +459,8 @@ def check_liberty(ctx, clocks_expected):
         verdict(f"{view}/clocks", clocks == clocks_expected,
                 f"clock pins {listed(clocks)}, the SDC's clock ports {listed(clocks_expected)}")
         verdict(f"{view}/supply_pins", pg_pins == set(SUPPLIES), f"supply pins {listed(pg_pins)}")
-        delays[corner] = {clock: clock_tree_delay(text, clock) for clock in sorted(clocks_expected)}
+        delays[corner] = {(clock, kind): clock_tree_delay(text, clock, kind)
+                          for clock in sorted(clocks_expected) for kind in ("min", "max")}
         outputs[corner] = largest_output_delay(text, ctx.top, pins)
         wanted = f"{ctx.top}_{corner}.spef"
         read = spef_read_by(ctx.path("logs", f"liberty_{corner}.log"), "liberty")
@@ -467,11 +468,12 @@ def check_liberty(ctx, clocks_expected):
                 f"SPEF read by the model's session {read if read is not None else 'unknown, no log'}, {wanted} expected")
     if len(delays) == len(CORNERS):
         for clock in sorted(clocks_expected):
-            row = [delays[corner][clock] for corner in CORNERS]
-            ordered = None not in row and row[0] > row[1] > row[2]
-            shown = ", ".join(f"{corner} {value:.3f}" if value is not None else f"{corner} none"
-                              for corner, value in zip(CORNERS, row))
-            verdict(f"lib/{clock}_latency_order", ordered, f"late clock tree delay, ns: {shown}")
+            for kind, name, when in (("max", "latency_order", "late"), ("min", "early_latency_order", "early")):
+                row = [delays[corner][(clock, kind)] for corner in CORNERS]
+                ordered = None not in row and row[0] > row[1] > row[2]
+                shown = ", ".join(f"{corner} {value:.3f}" if value is not None else f"{corner} none"
+                                  for corner, value in zip(CORNERS, row))
+                verdict(f"lib/{clock}_{name}", ordered, f"{when} clock tree delay, ns: {shown}")
         row = [outputs[corner][0] for corner in CORNERS]
         ordered = None not in row and row[0] > row[1] > row[2]
         shown = ", ".join(f"{corner} {value:.3f} ({pin})" if value is not None else f"{corner} none"

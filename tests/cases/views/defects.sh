@@ -157,7 +157,7 @@ expect_failure sdc_source sdc "sdc_func/stand_alone sdc_func/script_names"
 make_case slow_as_fast
 rm -f "$work/slow_as_fast/lib/${top}_ff.lib"
 sed -f $cases/lib_slow_as_fast.sed "$good/lib/${top}_ss.lib" > "$work/slow_as_fast/lib/${top}_ff.lib"
-expect_failure slow_as_fast lib "lib/core_clk_latency_order lib/ring_clk_latency_order lib/output_delay_order"
+expect_failure slow_as_fast lib "lib/core_clk_latency_order lib/core_clk_early_latency_order lib/ring_clk_latency_order lib/ring_clk_early_latency_order lib/output_delay_order"
 
 # Give the supply netlist no supplies
 make_case no_supplies
