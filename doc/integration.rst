@@ -151,8 +151,52 @@ The clock report takes each pin's latency midway between its early and late
 arrival, and reports the slow and fast corners only. The register skew of
 ``core_clk`` misses the project's own 0.30 ns limit (see Known misses).
 
+Clock tree delay in the timing models
+-------------------------------------
+
+Your tree balances against the clock tree delay that the block's Liberty
+models carry (``min_clock_tree_path`` and ``max_clock_tree_path`` of each
+clock pin). Each model is written in a session of its own, with only its
+corner's cells and its corner's SPEF loaded, so the fast model holds fast
+delays. The figures are the mean rise delay over the model's input
+transitions (0 to 1.5 ns), as ``make views_check`` prints them, read from the
+views of route-12 (A0) and b0-12 (B0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clock, early to late
+     - ss
+     - tt
+     - ff
+   * - A0 ``core_clk``
+     - 5.130 to 6.382 ns
+     - 2.842 to 3.519 ns
+     - 1.877 to 2.291 ns
+   * - B0 ``core_clk``
+     - 5.110 to 6.361 ns
+     - 2.836 to 3.512 ns
+     - 1.879 to 2.292 ns
+   * - A0 ``ring_clk``
+     - 2.124 to 2.149 ns
+     - 1.186 to 1.197 ns
+     - 0.776 to 0.789 ns
+   * - B0 ``ring_clk``
+     - 2.104 to 2.129 ns
+     - 1.179 to 1.191 ns
+     - 0.778 to 0.790 ns
+
+The early ``core_clk`` figure is lower than the register minimum of the clock
+report because the SRAM clock pins, tapped higher up the tree, set it. The
+clock report gives no tt figure; the tt models stand for it.
+
 B0 keeps A0's clock tree: its sign-off's frozen check finds the tree's
-cells, places and sinks unchanged. Its sign-off (signoff-12)
+cells, places and sinks unchanged. The clock report on the b0-12 layout with
+B0's constraints (``make b0_clock_report``) reads a ``core_clk`` register
+latency of 5.696 ns mean (5.387 to 6.147) and 0.760 ns of skew at ss, and
+2.187 ns mean and 0.332 ns of skew at ff, against 0.763 and 0.334 ns for A0;
+``ring_clk`` skew is 0.037 ns at ss and 0.015 ns at ff. Its sign-off (signoff-12)
 reads a mean ``core_clk`` arrival of 5.923 ns at ss, port register skew of
 0.272 ns and a worst register clock pin slew of 109.6 ps at tt, against
 5.923 ns, 0.272 ns and 109.7 ps for A0 in signoff-10.
@@ -243,6 +287,14 @@ registers* specifies them:
   credit.
 * The framers take a header only with ``hdr_ready``, and return credit
   without back-pressure.
+
+The block takes one descriptor a cycle on the sustained workload (100 per 100
+cycles in signoff-8's bench run). A burst of one flow goes at one a cycle
+only while the flow's resequencing window is at least twice its packet
+length; with a narrower window each follower is held one cycle
+(*Keelson-DBD specification*, section Group bound and hold rule). The
+bench's burst near the window takes 54 cycles for 32 descriptors, against one
+a cycle, and is a known miss.
 
 Scan and test
 =============
@@ -383,11 +435,15 @@ still find these, and they are open.
      - Figure
      - Run
    * - ``core_clk`` register skew
-     - 0.763 ns at ss and 0.334 ns at ff, against the project's 0.30 ns
-     - route-12, clock report
+     - A0 0.763 ns at ss and 0.334 ns at ff, B0 0.760 and 0.332 ns, against
+       the project's 0.30 ns
+     - route-12 and b0-12, clock report
    * - Placement room for the B0 ECO
      - 3 of 874 bins near port registers at 0.70 or more, worst 0.795
      - route-12, placed check
+   * - Same-flow burst near the window
+     - 32 descriptors in 54 cycles, against one a cycle
+     - bench run ``burst``
 
 A0 meets setup at every corner, by +0.055 ns at ss, and hold by +0.119 ns at
 ff (signoff-8). The worst transition at ss is 1.263 ns, on an SRAM address

@@ -169,3 +169,22 @@ as *Release 1.1* records. signoff-11's figures: setup +0.020 ns at ss, +1.923 ns
 at ff; hold +0.099 ns at ff, +0.201 ns at tt, +0.449 ns at ss; 0 pins over 1.0 ns (worst 0.939 ns
 at ss); 270 cells added, 200 resized, 0 moved, 3,192 nets rerouted; power 233.6 mW; IR drop 1.42%
 on VPWR and 1.31% on VGND; 0 DRC violations, LVS passed.
+
+Own checks on b0-12 after release 1.1
+-------------------------------------
+
+Run on the b0-12 build (the release clone's B0, byte for byte b0-12) from commit 191dfbc:
+
+- ``make b0_clock_report`` (the clock report with B0's constraints): 11 passed, 2 failed, both
+  the listed ``register_skew`` miss. ``core_clk`` registers 5.387 to 6.147 ns at ss (mean 5.696,
+  skew 0.760 ns) and 2.053 to 2.385 ns at ff (mean 2.187, skew 0.332 ns); SRAM clock pins 0.181 ns
+  ahead of the register mean at ff, within the report's 0.5 ns; ``ring_clk`` skew 0.037 ns at ss
+  and 0.015 ns at ff. A0 on route-12: 0.763 and 0.334 ns. The tree is A0's, unchanged by the frozen
+  check; the cause of the 3 ps difference was not traced.
+- ``make views_check`` with the early clock tree delay ordered by corner: 119 of 119 items on the
+  b0-12 views and on the route-12 views; ``tests/cases/views/defects.sh`` on the route-12 views:
+  20 of 20 defects caught. The timing models' ``core_clk`` clock tree delay, early to late, is
+  5.110 to 6.361 ns at ss, 2.836 to 3.512 ns at tt and 1.879 to 2.292 ns at ff (A0: 5.130 to
+  6.382, 2.842 to 3.519 and 1.877 to 2.291 ns).
+
+The placed check is not run on B0: it judges the placement stage, which B0 does not have.

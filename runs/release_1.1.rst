@@ -82,3 +82,14 @@ makes.
 
 The commits after 0b06d6f change documents, run records (runs/signoff.csv among them) and
 signoff/pending only.
+
+After release 1.1
+-----------------
+
+Commits 48468d3 and 191dfbc, after the tag, add the clock report on the B0 layout to ``make
+signoff`` (``make b0_clock_report``) and order the timing models' early clock tree delay by corner
+in the views check. Neither changes the RTL, a constraint, a layout script or a sign-off
+configuration, and no ``make signoff`` was run on them. Run on the release's builds (b0-12 and
+route-12): the B0 clock report passes with its listed ``register_skew`` miss (0.760 ns at ss,
+0.332 ns at ff), and ``make views_check`` passes 119 items on each revision's views
+(runs/b0_route12.rst, section Own checks on b0-12 after release 1.1).

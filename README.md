@@ -47,7 +47,7 @@ of signoff-12's report.
 | Equivalence | netlist equal to the RTL | the routed netlist with scan is proved equal (signoff-8, and `make equiv-routed` on route-12) | the B0 netlist with scan is proved equal (signoff-12, and `make equiv-b0` on b0-12) |
 | Scan | 16 chains, flushed | 16 of 16 chains flush on the routed netlist (`make scan_flush`, route-12) | 16 of 16 chains flush on the B0 netlist (`make scan_flush` with its netlist, b0-12) |
 | Reset | control outputs known after each reset | 4 of 4 reset sequences pass from X (`make xreset`, route-12) | 4 of 4 pass on the B0 netlist (`make xreset` with its netlist, b0-12) |
-| Own clock report | register skew at most 0.30 ns | 0.763 ns at ss, 0.334 ns at ff (route-12), listed | not run; the tree is A0's, unchanged (frozen check) |
+| Own clock report | register skew at most 0.30 ns | 0.763 ns at ss, 0.334 ns at ff (route-12), listed | 0.760 ns at ss, 0.332 ns at ff on A0's unchanged tree (`make b0_clock_report`, b0-12), listed |
 | Own placed check | every bin near port registers and macro pins below 70% | 3 of 874 bins at 0.70 or more, worst 0.795 (route-12), listed | - |
 
 ## What is closed and what is open
@@ -121,7 +121,7 @@ for bit at a fixed thread count (8 by default).
 
 `make signoff` rebuilds A0 from the sources to GDS, runs the project's own checks on it and the
 whole sign-off, then builds B0 (`make b0`) on A0's routed database, runs its own checks (instance
-budget and hold-buffer share, equivalence) and the B0 sign-off (`signoff run signoff/dbd_b0.toml`);
+budget and hold-buffer share, clock report, equivalence) and the B0 sign-off (`signoff run signoff/dbd_b0.toml`);
 `make signoff SIGNOFF_ARGS=--release` holds both sign-off runs to the release bars. B0 is built
 there and not in CI, because the ECO and its proof would take CI well past 30 minutes. `make views`
 writes the hand-off views of both revisions into build/views/a0 and build/views/b0 (database, DEF,
@@ -129,7 +129,9 @@ GDS, LEF, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF 
 stand-alone SDC per mode and timing reports, with a manifest), `make views_check` holds them to the
 RTL's ports, and `make views_check_defect` shows that check failing on broken views. `make views_b0
 views_check_b0` passed on b0-12 and `make views_a0 views_check_a0` on route-12 (117 items each),
-and `make views_check_defect` caught 20 of 20 defects (route-12).
+and `make views_check_defect` caught 20 of 20 defects (route-12). Since the check also orders the
+models' early clock tree delay by corner, `make views_check` passes 119 items on each of the same
+views, and `make views_check_defect` still catches 20 of 20 (commit 191dfbc).
 
 Sign-off is the machine's `signoff` command (`signoff run signoff/dbd.toml`); the project needs it
 installed, and only its SIGNOFF PASS counts as signed off. The tools that run synthesis, layout,
