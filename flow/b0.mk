@@ -5,6 +5,7 @@ B0_BUILD ?= build/dbd_b0
 B0_START := $(B0_BUILD)/a0
 B0_REPORTS := $(B0_BUILD)/reports
 B0_LOGS := $(B0_BUILD)/logs
+B0_STAMPS := $(B0_BUILD)/stamps
 B0_MODES := func shift
 B0_INSTANCE_BUDGET := 2500
 B0_HOLD_AREA_PCT := 2.0
@@ -17,7 +18,33 @@ B0_INPUTS := $(CLOSING_COMMON) constraints/dbd_func.sdc constraints/dbd_shift.sd
 
 # Copy the routed A0 layout, its netlist and the committed RTL and bench
 # Only the routed database is a prerequisite, so that B0 never starts a layout run in the A0 folder.
-$(B0_START)/7_final.odb: $(A0_BUILD)/7_final.odb
+# The copy is redone when the content of what it copies changes, not its date, so that a rebuilt
+# A0 equal to the last one leaves B0 standing.
+# The synthesis stages come with the netlist, and are not listed, since they may not exist yet
+# when make reads this file.
+B0_COPIED = $(A0_BUILD)/7_final.odb $(A0_BUILD)/final.def $(A0_BUILD)/synth.v $(A0_BUILD)/reports/6_tune.rpt \
+    $(shell git ls-files rtl tb)
+
+$(B0_STAMPS)/start.stamp: $(A0_BUILD)/7_final.odb FORCE
+	@flow/stamp.sh $@ $(B0_COPIED)
+
+# Content stamps of the committed files that each B0 step reads
+$(B0_STAMPS)/figures.stamp: FORCE
+	@flow/stamp.sh $@ flow/b0_figures.tcl $(B0_INPUTS)
+
+$(B0_STAMPS)/size.stamp: FORCE
+	@flow/stamp.sh $@ flow/checks/b0.py
+
+$(B0_STAMPS)/finish.stamp: FORCE
+	@flow/stamp.sh $@ flow/finish.tcl flow/tune.tcl flow/resize.tcl flow/tune.sh signoff/dbd_b0.toml $(B0_INPUTS)
+
+$(B0_STAMPS)/gds.stamp: FORCE
+	@flow/stamp.sh $@ flow/gds.py
+
+$(B0_STAMPS)/patches.stamp: FORCE
+	@flow/stamp.sh $@ $(B0_PATCHES)
+
+$(B0_START)/7_final.odb: $(B0_STAMPS)/start.stamp
 	rm -rf $(B0_START)
 	mkdir -p $(B0_START) $(B0_LOGS)
 	cp -r $(A0_BUILD)/final.def $(A0_BUILD)/synth.v $(A0_BUILD)/synth_stages $(A0_BUILD)/reports/6_tune.rpt $(B0_START)/
@@ -27,7 +54,7 @@ $(B0_START)/7_final.odb: $(A0_BUILD)/7_final.odb
 # Apply the ECO's RTL and bench patches to a copy
 B0_PATCHES := $(sort $(wildcard eco/*.patch))
 
-$(B0_BUILD)/src/patches.txt: $(B0_START)/7_final.odb $(B0_PATCHES)
+$(B0_BUILD)/src/patches.txt: $(B0_START)/7_final.odb $(B0_STAMPS)/patches.stamp
 	rm -rf $(B0_BUILD)/src
 	mkdir -p $(B0_BUILD)/src
 	cp -r $(B0_START)/rtl $(B0_START)/tb $(B0_BUILD)/src/
@@ -35,12 +62,12 @@ $(B0_BUILD)/src/patches.txt: $(B0_START)/7_final.odb $(B0_PATCHES)
 	echo "$(words $(B0_PATCHES)) patches: $(B0_PATCHES)" | tee $@
 
 # Time the start in each mode
-$(B0_REPORTS)/b0_start_%.rpt: $(B0_START)/7_final.odb flow/b0_figures.tcl $(B0_INPUTS)
+$(B0_REPORTS)/b0_start_%.rpt: $(B0_START)/7_final.odb $(B0_STAMPS)/figures.stamp
 	B0_LAYOUT=$< B0_STAGE=start B0_MODE=$* SDC=$(call B0_SDC,$*) $(B0_ENV) $(PNR) flow/b0_figures.tcl \
 	    2>&1 | tee $(B0_LOGS)/b0_start_$*.log
 
 # Hold the ECO to what the budget can repair
-$(B0_REPORTS)/b0_size.txt: $(foreach mode,$(B0_MODES),$(B0_REPORTS)/b0_start_$(mode).rpt) flow/checks/b0.py
+$(B0_REPORTS)/b0_size.txt: $(foreach mode,$(B0_MODES),$(B0_REPORTS)/b0_start_$(mode).rpt) $(B0_STAMPS)/size.stamp
 	python3 flow/checks/b0.py size --budget $(B0_INSTANCE_BUDGET) $(filter %.rpt,$^) | tee $@
 
 b0_size: $(B0_REPORTS)/b0_size.txt
@@ -48,18 +75,18 @@ b0_size: $(B0_REPORTS)/b0_size.txt
 # Repair in rounds on the sign-off's extraction of the copy
 # Every start cell keeps its size and place, so the rounds only add buffers, which alone move in
 # legalization. The first round judges the copy itself.
-$(B0_BUILD)/final.def $(B0_BUILD)/final.v &: $(B0_REPORTS)/b0_size.txt $(B0_START)/7_final.odb flow/finish.tcl \
-    flow/tune.tcl flow/resize.tcl flow/tune.sh signoff/dbd_b0.toml $(B0_INPUTS)
+$(B0_BUILD)/final.def $(B0_BUILD)/final.v &: $(B0_REPORTS)/b0_size.txt $(B0_START)/7_final.odb \
+    $(B0_STAMPS)/finish.stamp
 	SDC=$(call B0_SDC,func) TUNE_ROUNDS=3 TUNE_KEEP_PLACES=1 TUNE_TEST_NETS=1 TUNE_RESIZE_IN_PLACE=1 $(B0_ENV) PNR="$(PNR)" flow/tune.sh $(B0_BUILD) signoff/dbd_b0.toml \
 	    a0/7_final $(B0_START)/6_tune.rpt 2>&1 | tee $(B0_LOGS)/7_finish.log
 
 # Time the final layout in each mode
-$(B0_REPORTS)/b0_final_%.rpt: $(B0_BUILD)/final.def flow/b0_figures.tcl $(B0_INPUTS)
+$(B0_REPORTS)/b0_final_%.rpt: $(B0_BUILD)/final.def $(B0_STAMPS)/figures.stamp
 	B0_LAYOUT=$(B0_BUILD)/7_final.odb B0_STAGE=final B0_MODE=$* SDC=$(call B0_SDC,$*) $(B0_ENV) $(PNR) \
 	    flow/b0_figures.tcl 2>&1 | tee $(B0_LOGS)/b0_final_$*.log
 
 # Merge the GDS
-$(B0_BUILD)/final.gds: $(B0_BUILD)/final.def flow/gds.py $(KIT_DIR)/views.done
+$(B0_BUILD)/final.gds: $(B0_BUILD)/final.def $(B0_STAMPS)/gds.stamp $(KIT_DIR)/views.done
 	$(PYTHON_EXE) flow/gds.py --def $(B0_BUILD)/final.def --out $@ --kit $(KIT_DIR) 2>&1 | tee $(B0_LOGS)/gds.log
 
 b0: $(B0_BUILD)/final.gds $(foreach mode,$(B0_MODES),$(B0_REPORTS)/b0_final_$(mode).rpt) $(B0_BUILD)/src/patches.txt
