@@ -35,31 +35,58 @@ $(VIEWS_DIR)/$(1)/def/$(TOP).def: FORCE
 $(VIEWS_DIR)/$(1)/spef/$(TOP)_%.spef: FORCE
 	@$$(call handoff_copy,$(2)/$$(VIEW_SPEF_$$*),$$@)
 
-$(VIEWS_DIR)/$(1)/gds/$(TOP).gds: $(VIEWS_DIR)/$(1)/def/$(TOP).def flow/gds.py
+# Content stamps of the committed files that each view is written from, so that a view is
+# written again when they change in content, not in date
+$(VIEWS_DIR)/$(1)/stamps/gds.stamp: FORCE
+	@flow/stamp.sh $$@ flow/gds.py
+
+$(VIEWS_DIR)/$(1)/stamps/sdc_%.stamp: FORCE
+	@flow/stamp.sh $$@ $(3)/$(DESIGN)_$$*.sdc flow/handoff/sdc.tcl $(HANDOFF_COMMON) flow/corners.tcl
+
+.PRECIOUS: $(VIEWS_DIR)/$(1)/stamps/sdc_%.stamp
+
+$(VIEWS_DIR)/$(1)/stamps/lef.stamp: FORCE
+	@flow/stamp.sh $$@ flow/handoff/lef.tcl flow/settings.tcl
+
+$(VIEWS_DIR)/$(1)/stamps/verilog.stamp: FORCE
+	@flow/stamp.sh $$@ flow/handoff/verilog.tcl $(HANDOFF_COMMON)
+
+$(VIEWS_DIR)/$(1)/stamps/lib.stamp: FORCE
+	@flow/stamp.sh $$@ flow/handoff/liberty.tcl flow/handoff/corner.tcl $(HANDOFF_COMMON)
+
+$(VIEWS_DIR)/$(1)/stamps/reports.stamp: FORCE
+	@flow/stamp.sh $$@ flow/handoff/reports.tcl flow/handoff/corner.tcl $(HANDOFF_COMMON)
+
+$(VIEWS_DIR)/$(1)/stamps/manifest.stamp: FORCE
+	@flow/stamp.sh $$@ flow/handoff/manifest.py
+
+$(VIEWS_DIR)/$(1)/stamps/ports.stamp: FORCE
+	@flow/stamp.sh $$@ flow/handoff/ports.tcl flow/settings.tcl
+
+$(VIEWS_DIR)/$(1)/gds/$(TOP).gds: $(VIEWS_DIR)/$(1)/def/$(TOP).def $(VIEWS_DIR)/$(1)/stamps/gds.stamp
 	@$$(call handoff_kit)
 	mkdir -p $(VIEWS_DIR)/$(1)/logs
 	$(PYTHON_EXE) flow/gds.py --def $$< --out $$@ --kit $(KIT_DIR) 2>&1 | tee $(VIEWS_DIR)/$(1)/logs/gds.log
 
-$(VIEWS_DIR)/$(1)/sdc/$(TOP)_%.sdc: $(3)/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(1)/odb/$(TOP).odb \
-        $(VIEWS_DIR)/$(1)/spef/$(TOP)_ss.spef $(VIEWS_DIR)/$(1)/spef/$(TOP)_ff.spef \
-        flow/handoff/sdc.tcl $(HANDOFF_COMMON) flow/corners.tcl
+$(VIEWS_DIR)/$(1)/sdc/$(TOP)_%.sdc: $(VIEWS_DIR)/$(1)/stamps/sdc_%.stamp $(VIEWS_DIR)/$(1)/odb/$(TOP).odb \
+        $(VIEWS_DIR)/$(1)/spef/$(TOP)_ss.spef $(VIEWS_DIR)/$(1)/spef/$(TOP)_ff.spef
 	@$$(call handoff_kit)
 	mkdir -p $(VIEWS_DIR)/$(1)/logs
-	$$($(1)_ENV) MODE=$$* SDC=$$< $(PNR) flow/handoff/sdc.tcl 2>&1 | tee $(VIEWS_DIR)/$(1)/logs/sdc_$$*.log
+	$$($(1)_ENV) MODE=$$* SDC=$(3)/$(DESIGN)_$$*.sdc $(PNR) flow/handoff/sdc.tcl 2>&1 | tee $(VIEWS_DIR)/$(1)/logs/sdc_$$*.log
 
-$(VIEWS_DIR)/$(1)/lef/$(TOP).lef: $(VIEWS_DIR)/$(1)/odb/$(TOP).odb flow/handoff/lef.tcl flow/settings.tcl
+$(VIEWS_DIR)/$(1)/lef/$(TOP).lef: $(VIEWS_DIR)/$(1)/odb/$(TOP).odb $(VIEWS_DIR)/$(1)/stamps/lef.stamp
 	@$$(call handoff_kit)
 	mkdir -p $(VIEWS_DIR)/$(1)/logs
 	$$($(1)_ENV) $(PNR) flow/handoff/lef.tcl 2>&1 | tee $(VIEWS_DIR)/$(1)/logs/lef.log
 
 $(VIEWS_DIR)/$(1)/verilog/$(TOP).v $(VIEWS_DIR)/$(1)/verilog/$(TOP)_power.v &: $(VIEWS_DIR)/$(1)/odb/$(TOP).odb \
-        flow/handoff/verilog.tcl $(HANDOFF_COMMON)
+        $(VIEWS_DIR)/$(1)/stamps/verilog.stamp
 	@$$(call handoff_kit)
 	mkdir -p $(VIEWS_DIR)/$(1)/logs
 	$$($(1)_ENV) $(PNR) flow/handoff/verilog.tcl 2>&1 | tee $(VIEWS_DIR)/$(1)/logs/verilog.log
 
 $(VIEWS_DIR)/$(1)/lib/$(TOP)_%.lib: $(VIEWS_DIR)/$(1)/sdc/$(TOP)_func.sdc $(VIEWS_DIR)/$(1)/odb/$(TOP).odb \
-        $(VIEWS_DIR)/$(1)/spef/$(TOP)_%.spef flow/handoff/liberty.tcl flow/handoff/corner.tcl $(HANDOFF_COMMON)
+        $(VIEWS_DIR)/$(1)/spef/$(TOP)_%.spef $(VIEWS_DIR)/$(1)/stamps/lib.stamp
 	@$$(call handoff_kit)
 	mkdir -p $(VIEWS_DIR)/$(1)/logs
 	$$($(1)_ENV) CORNER=$$* $(PNR) flow/handoff/liberty.tcl 2>&1 | tee $(VIEWS_DIR)/$(1)/logs/liberty_$$*.log
@@ -72,13 +99,13 @@ $(1)_VIEW_FILES := $(VIEWS_DIR)/$(1)/odb/$(TOP).odb $(VIEWS_DIR)/$(1)/def/$(TOP)
     $(addprefix $(VIEWS_DIR)/$(1)/sdc/$(TOP)_,$(addsuffix .sdc,$(VIEW_MODES))) \
     $(addprefix $(VIEWS_DIR)/$(1)/lib/$(TOP)_,$(addsuffix .lib,$(VIEW_CORNERS))) $$($(1)_REPORTS)
 
-$(VIEWS_DIR)/$(1)/MANIFEST: $$($(1)_VIEW_FILES) flow/handoff/manifest.py
+$(VIEWS_DIR)/$(1)/MANIFEST: $$($(1)_VIEW_FILES) $(VIEWS_DIR)/$(1)/stamps/manifest.stamp
 	python3 flow/handoff/manifest.py --views $(VIEWS_DIR)/$(1) --revision $(1) --source $(2) --constraints $(3)
 
 views_$(1): $(VIEWS_DIR)/$(1)/MANIFEST
 
 # List the database's ports in a session of its own
-$(VIEWS_DIR)/$(1)/work/odb_ports.txt: $(VIEWS_DIR)/$(1)/odb/$(TOP).odb flow/handoff/ports.tcl flow/settings.tcl
+$(VIEWS_DIR)/$(1)/work/odb_ports.txt: $(VIEWS_DIR)/$(1)/odb/$(TOP).odb $(VIEWS_DIR)/$(1)/stamps/ports.stamp
 	@$$(call handoff_kit)
 	mkdir -p $(VIEWS_DIR)/$(1)/work $(VIEWS_DIR)/$(1)/logs
 	$$($(1)_ENV) DATABASE=$$< LISTING=$$@ $(PNR) flow/handoff/ports.tcl 2>&1 | tee $(VIEWS_DIR)/$(1)/logs/ports.log
@@ -94,7 +121,7 @@ endef
 define handoff_reports
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/reports/$(2)_$(corner).rpt): $(VIEWS_DIR)/$(1)/reports/$(2)_%.rpt: \
         $(VIEWS_DIR)/$(1)/odb/$(TOP).odb $(VIEWS_DIR)/$(1)/spef/$(TOP)_%.spef $(VIEWS_DIR)/$(1)/sdc/$(TOP)_$(2).sdc \
-        flow/handoff/reports.tcl flow/handoff/corner.tcl $(HANDOFF_COMMON)
+        $(VIEWS_DIR)/$(1)/stamps/reports.stamp
 	@$$(call handoff_kit)
 	mkdir -p $(VIEWS_DIR)/$(1)/logs
 	$$($(1)_ENV) MODE=$(2) CORNER=$$* $(PNR) flow/handoff/reports.tcl 2>&1 | tee $(VIEWS_DIR)/$(1)/logs/reports_$(2)_$$*.log
