@@ -188,3 +188,9 @@ Run on the b0-12 build (the release clone's B0, byte for byte b0-12) from commit
   6.382, 2.842 to 3.519 and 1.877 to 2.291 ns).
 
 The placed check is not run on B0: it judges the placement stage, which B0 does not have.
+
+``make b0 b0_check b0_clock_report`` with ``B0_BUILD`` set to an empty folder, from commit 07fd406
+(B0's steps on content stamps) and route-12's build as A0, took about 18 minutes at 8 threads: the
+final DEF, netlist and GDS are byte for byte those of b0-12, the first repair round was clean
+(+0.018 ns at ss, +0.099 ns at ff, no pin over 1.0 ns), b0_check passed 3 of 3 and the clock
+report read the figures above. A second ``make b0_check`` on that folder ran only the check.

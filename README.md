@@ -117,7 +117,7 @@ DEF, the GDS merge, the clock report, the scan flush and the reset check on the 
 failure of each of these checks on known defects, and the equivalence proof of the routed netlist,
 and ends with one line of passed and failed steps. The stages (`make synth floorplan pdn place cts
 grt route eco finish gds`) redo themselves when the content of their inputs changes, and repeat bit
-for bit at a fixed thread count (8 by default).
+for bit at a fixed thread count (8 by default); so do the B0 steps and the hand-off views.
 
 `make signoff` rebuilds A0 from the sources to GDS, runs the project's own checks on it and the
 whole sign-off, then builds B0 (`make b0`) on A0's routed database, runs its own checks (instance
