@@ -111,13 +111,16 @@ CI_STEPS := lint sim signoff-function signoff-coverage finish routed_check route
     scan_flush scan_flush_defect xreset xreset_defect equiv-routed
 
 # Every level from the sources to GDS, the project's own checks on the layout, then the whole sign-off,
-# then the B0 ECO on A0's routed layout with its own checks and sign-off
+# then the B0 ECO on A0's routed layout with its own checks and sign-off, then the hand-off views of
+# both revisions and their check
 # SIGNOFF_ARGS=--release holds both sign-off runs to the release bars.
 .PHONY: signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN := routed_check place_check clock_report scan_flush xreset equiv-routed
 
-SIGNOFF_B0_OWN := b0_check b0_clock_report equiv-b0
+SIGNOFF_B0_OWN := b0_check b0_clock_report b0_netsim equiv-b0
+
+SIGNOFF_VIEWS := views views_check views_check_defect
 
 signoff: gds
 	failed=""; \
@@ -126,7 +129,8 @@ signoff: gds
 	$(MAKE) --no-print-directory b0 || failed="$$failed b0"; \
 	for step in $(SIGNOFF_B0_OWN); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	signoff run signoff/dbd_b0.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff-b0"; \
-	echo "signoff: own checks and sign-off of A0 and B0 done, failed:$${failed:- none}"; \
+	for step in $(SIGNOFF_VIEWS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	echo "signoff: own checks, sign-off and views of A0 and B0 done, failed:$${failed:- none}"; \
 	test -z "$$failed"
 
 ci:

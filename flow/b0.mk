@@ -14,7 +14,7 @@ B0_SDC = constraints/b0/dbd_$(1).sdc
 B0_LEFS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(wildcard $(KIT_DIR)/sky130_sram_*.lef)
 B0_INPUTS := $(CLOSING_COMMON) constraints/dbd_func.sdc constraints/dbd_shift.sdc $(call B0_SDC,func) $(call B0_SDC,shift)
 
-.PHONY: b0 b0_size b0_check b0_check_defect b0_clock_report equiv-b0
+.PHONY: b0 b0_size b0_check b0_check_defect b0_clock_report b0_netsim equiv-b0
 
 # Copy the routed A0 layout, its netlist and the committed RTL and bench
 # Only the routed database is a prerequisite, so that B0 never starts a layout run in the A0 folder.
@@ -100,6 +100,10 @@ b0_check: $(B0_BUILD)/final.def
 b0_clock_report: $(B0_BUILD)/final.def
 	$(MAKE) --no-print-directory clock_report CLOCK_LAYOUT=$(B0_BUILD)/final.def CLOCK_SDC=$(call B0_SDC,func) \
 	    LAYOUT_LOGS=$(B0_LOGS) CLOCK_ENV="$(B0_ENV)"
+
+# The scan flush and the reset check on the B0 netlist, with A0's chains, in the B0 folder
+b0_netsim: $(B0_BUILD)/final.v
+	$(MAKE) --no-print-directory scan_flush xreset NETLIST=$(B0_BUILD)/final.v NETSIM_DIR=$(B0_BUILD)/netsim
 
 # Show that the checks pass a sound ECO and fail one over its targets, a start too large to
 # repair and a start report cut short
