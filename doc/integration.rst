@@ -458,7 +458,8 @@ You rebuild everything from the repository's root. The tools that run each
 step, and their versions, are given in the *Tools* document of the tools
 folder. Every target takes ``THREADS`` for the number of threads.
 
-To build A0 and B0 from the sources and run the sign-off on both:
+To build A0 and B0 from the sources, run the sign-off and the project's own
+checks on both, and write and check the hand-off views of both:
 
 .. code-block:: sh
 

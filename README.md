@@ -121,9 +121,12 @@ for bit at a fixed thread count (8 by default); so do the B0 steps and the hand-
 
 `make signoff` rebuilds A0 from the sources to GDS, runs the project's own checks on it and the
 whole sign-off, then builds B0 (`make b0`) on A0's routed database, runs its own checks (instance
-budget and hold-buffer share, clock report, equivalence) and the B0 sign-off (`signoff run signoff/dbd_b0.toml`);
+budget and hold-buffer share, clock report, scan flush and reset check on its netlist,
+equivalence) and the B0 sign-off (`signoff run signoff/dbd_b0.toml`), and ends with the hand-off
+views of both revisions, their check and its defect cases;
 `make signoff SIGNOFF_ARGS=--release` holds both sign-off runs to the release bars. B0 is built
-there and not in CI, because the ECO and its proof would take CI well past 30 minutes. `make views`
+there and not in CI, because the ECO and its proof would take CI well past 30 minutes (the ECO
+alone took about 18 minutes at 8 threads, runs/b0_route12.rst). `make views`
 writes the hand-off views of both revisions into build/views/a0 and build/views/b0 (database, DEF,
 GDS, LEF, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF per corner,
 stand-alone SDC per mode and timing reports, with a manifest), `make views_check` holds them to the
