@@ -11,8 +11,9 @@ are two revisions. A0 is built from the RTL, and B0 is an ECO on the routed A0
 layout, so both have the same outline and pins.
 
 Every figure here names the run that made it. The runs are listed in *Runs*.
-The outline and pin tables are from route-6, whose floorplan route-12 keeps,
-the other layout figures from route-12, the routed layout of the current flow,
+The outline and pin tables are read from the final DEF of route-12 (each pin
+at its placement point), the other layout figures are from route-12, the
+routed layout of the current flow,
 and the sign-off figures from signoff-8, the whole sign-off of that layout,
 which ends SIGNOFF PASS. B0's figures are from b0-12, the ECO on route-12,
 and from signoff-12, its whole sign-off.
@@ -25,7 +26,7 @@ Outline and pins
    :widths: 40 60
 
    * - Item
-     - Value (route-6)
+     - Value (route-12)
    * - Die
      - 3312.96 x 2208.64 um, origin at the southwest corner
    * - Core
@@ -46,27 +47,27 @@ Every port is on the west, east or south edge, and the north edge has none.
    * - Edge
      - Layer
      - Ports
-     - Position (route-6)
+     - Position (route-12)
    * - West
      - met3
      - ``desc_valid``, ``desc_ready``, ``desc_flow``, ``desc_length``,
        ``desc_handle``, ``desc_group_ready`` (114 pins)
-     - y 1,342.7 to 1,579.3 um
+     - y 1,342.7 to 1,568.4 um
    * - East
      - met3
      - ``hreq_*``, ``hdr_*``, ``credit_*`` (155 pins)
-     - y 54.7 to 1,686.7 um, below the keep-out
+     - y 333.5 to 1,908.4 um, below the keep-out
    * - South
      - met2
      - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``,
        ``core_rst_n``, ``test_mode``, ``core_clk``, ``scan_en``
-     - x 1,504.4 to 1,731.7 um, under the middle region (``core_clk`` at
-       1,656.7 um)
+     - x 1,656.7 to 2,015.0 um, under the middle region (``core_clk`` at
+       1,656.7 um, ``ring_clk`` at 1,972.7 um)
    * - South
      - met2
      - ``scan_in[i]`` and ``scan_out[i]``, one pair per chain
      - x 130.4 to 3,206.4 um. Each core chain's pair sits under its fifteenth
-       of the width, and chain 15 uses x 1,471.3 and 2,028.8 um.
+       of the width, and chain 15 uses x 1,471.3 and 2,009.5 um.
 
 The keep-out holds no cells and no signal wires. It is blocked for cells and
 for met1 to met3, and only the block's met4 and met5 supply straps cross it.

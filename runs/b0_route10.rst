@@ -59,7 +59,7 @@ optimistic on port paths.
 
 The worst path of round 1 runs from ``u_skew_tracker.u_window0`` read data through a new slew
 buffer (``load_slew95475``, ``buf_4``) that drives 0.45 pF: the router took the new net round the
-crowded spot. The same detour had cost the padded placement trial 0.569 ns (runs/eco_density.rst).
+crowded spot. The same detour had cost the padded placement trial 0.569 ns (*Density near the port registers*).
 The run was stopped in round 2.
 
 b0-4: A0 repaired towards 1.0 ns (route-11)
@@ -69,7 +69,7 @@ To leave B0 little to repair, A0's stages repaired transition to 1.0 ns (route-1
 d517d48). The B0 start then had 166 pins over 1.0 ns with the scan controls live (2 in the
 functional mode on the sign-off's extraction), but A0
 itself missed setup at ss by 0.024 to 0.026 ns on the input paths from ``hdr_ready`` (signoff-7,
-runs/tune_a0.rst), and two repair rounds could not mend them. That flow was withdrawn (commit
+*Repair rounds on the sign-off's extraction*), and two repair rounds could not mend them. That flow was withdrawn (commit
 f4da4de), and B0 built on it was stopped before its first repair.
 
 Open

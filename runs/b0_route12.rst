@@ -164,7 +164,7 @@ no load miss, 0 router violations and 0 antenna nets. On it:
 byte equal to b0-12 (DEF and netlist). Its B0 sign-off (signoff-11) passed all 30 checks but the
 record, because the B0 figures of runs/signoff.csv came from b0-11: ``eco_cells`` 470 against the
 recorded 412. After ``signoff run signoff/dbd_b0.toml --only frozen,goals --record`` on b0-12
-renewed them, the whole B0 sign-off with the release bars ran again on that build (signoff-12),
+renewed the figures of those two groups (the other recorded B0 figures stay those of b0-11), the whole B0 sign-off with the release bars ran again on that build (signoff-12),
 as *Release 1.1* records. signoff-11's figures: setup +0.020 ns at ss, +1.923 ns at tt, +2.678 ns
 at ff; hold +0.099 ns at ff, +0.201 ns at tt, +0.449 ns at ss; 0 pins over 1.0 ns (worst 0.939 ns
 at ss); 270 cells added, 200 resized, 0 moved, 3,192 nets rerouted; power 233.6 mW; IR drop 1.42%

@@ -41,7 +41,7 @@ both sides before detailed placement. It was run through the whole flow at 8 thr
      - 3 of 874, 0.795
      - 2,945 / 2,842
      - -0.876 (TNS -23.2)
-     - route-10 closes (runs/tune_a0.rst)
+     - route-10 closes (*Repair rounds on the sign-off's extraction*)
    * - place-blk
      - 28 of 855, 0.999
      - 3,142 / 3,127

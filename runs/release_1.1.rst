@@ -47,7 +47,7 @@ Verdicts
      - this run
    * - B0, ``signoff run signoff/dbd_b0.toml --release`` again (signoff-12)
      - SIGNOFF PASS, 31 groups passed, not applicable: rebuilt, levels, faults
-     - after the record was renewed, on this run's B0 build
+     - after B0's recorded eco_cells was renewed, on this run's B0 build
    * - ``make b0``
      - pass: first repair round clean on the sign-off's extraction (+0.018 ns at ss, +0.099 ns at ff, no pin over 1.0 ns); DEF and netlist byte for byte those of b0-12
      - this run
@@ -58,9 +58,10 @@ Verdicts
      - EQUIVALENT, the B0 netlist with scan held off against the frozen RTL
      - this run
 
-The run ended with ``make`` failing on ``signoff-b0`` alone. B0's recorded figures were then
-renewed from b0-12 (``signoff run signoff/dbd_b0.toml --only frozen,goals --record``, commit
-0605195, ``eco_cells`` 412 to 470), and on the clone, pulled to that commit with its build kept,
+The run ended with ``make`` failing on ``signoff-b0`` alone. The figures of B0's frozen and goals
+groups were then renewed from b0-12 (``signoff run signoff/dbd_b0.toml --only frozen,goals
+--record``, commit 0605195, ``eco_cells`` 412 to 470); the other recorded B0 figures (setup slack,
+cell area and wire length among them) stay those of b0-11. Then on the clone, pulled to that commit with its build kept,
 ``signoff run signoff/dbd_b0.toml --release -j 8`` ran again (signoff-12): SIGNOFF PASS,
 31 groups passed (record: 18 of 18 figures within their bars), not applicable: rebuilt, levels,
 faults, with the same figures as signoff-11.
@@ -92,4 +93,4 @@ in the views check. Neither changes the RTL, a constraint, a layout script or a 
 configuration, and no ``make signoff`` was run on them. Run on the release's builds (b0-12 and
 route-12): the B0 clock report passes with its listed ``register_skew`` miss (0.760 ns at ss,
 0.332 ns at ff), and ``make views_check`` passes 119 items on each revision's views
-(runs/b0_route12.rst, section Own checks on b0-12 after release 1.1).
+(*B0 on the route-12 layout*, section Own checks on b0-12 after release 1.1).

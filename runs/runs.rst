@@ -297,7 +297,18 @@ it has no routing, so those columns are empty for it. Area includes the 14 SRAM 
    * - signoff-5
      - 2026-12-24
      - 6b514bf (route-10)
-     - whole sign-off
+     - whole sign-off, FAIL: every check passed, but the pending rows of slack and electrical had nothing left under them, so the command asked for their removal
+     - 0.055
+     - 0.0
+     - 0.119
+     - -
+     - 0
+     - 964,010 cells only
+     - 83,180 synthesized
+   * - signoff-6
+     - 2026-12-24
+     - 129e079 (route-10), the two pending rows removed
+     - whole sign-off with --record, PASS, 29 groups
      - 0.055
      - 0.0
      - 0.119

@@ -86,7 +86,7 @@ Result
 
 Figures are those of the router's timer on the sign-off's extraction (build/dbd/reports/tune0.rpt
 and tune1.rpt). The stage took 16 minutes alone and 22 minutes beside two other runs, most of it in
-the two extractions of about 5.5 minutes each. The whole sign-off of this layout is signoff-5.
+the two extractions of about 5.5 minutes each. The whole sign-off of this layout is signoff-5, which failed only because nothing failed under the pending rows of slack and electrical any more, and, with those rows removed, signoff-6 (SIGNOFF PASS, 29 groups).
 
 Transition aimed at 1.0 ns (route-11, signoff-7)
 ------------------------------------------------

@@ -20,22 +20,22 @@ eFuse keep-out in the northeast corner.
 A0 figures come from signoff-8 unless another run is named. signoff-8 is the whole sign-off
 (`signoff run signoff/dbd.toml --record`, verdict SIGNOFF PASS) of the route-12 layout, made by the
 flow of commit f4da4de from the sources, and run from a checkout of commit 392198f, in both modes at
-ss, tt and ff with the sign-off's extracted parasitics. runs/signoff_report.txt has excerpts of its
-report, and runs/ a record of each run. B0 figures come from signoff-12, the whole B0 sign-off
+ss, tt and ff with the sign-off's extracted parasitics. The excerpts of its report stand in runs/,
+and *Runs* lists every run with its record. B0 figures come from signoff-12, the whole B0 sign-off
 (`signoff run signoff/dbd_b0.toml --release`) of the b0-12 layout as `make signoff` rebuilt it on a
-clean checkout of commit 0b06d6f, run after B0's recorded figures were renewed (runs/release_1.1.rst),
-unless another run is named; b0-12 is the ECO of commit da6f3de on route-12, and the rebuilt B0 DEF
-is byte for byte that of b0-12 (runs/b0_route12.rst); runs/signoff_b0_report.txt has excerpts
-of signoff-12's report.
+clean checkout of commit 0b06d6f, run after B0's recorded `eco_cells` figure was renewed (*Release
+1.1*), unless another run is named; b0-12 is the ECO of commit da6f3de on route-12, and the rebuilt
+B0 DEF is byte for byte that of b0-12 (*B0 on the route-12 layout*). The excerpts of signoff-12's
+report stand in runs/ too.
 
 | Target | Specification | A0 | B0 |
 |---|---|---|---|
 | Core clock | 9.615 ns (104 MHz), setup at ss | +0.055 ns at ss, +1.924 ns at tt, +2.678 ns at ff | +0.020 ns at ss, +1.923 ns at tt, +2.678 ns at ff |
-| Hold | 40 ps uncertainty (B0 60 ps) | +0.119 ns at ff, +0.222 ns at tt, +0.469 ns at ss | +0.099 ns at ff, +0.201 ns at tt, +0.449 ns at ss, with 60 ps |
-| Transition | 1.5 ns on core nets (B0 1.0 ns) | 0 pins over 1.5 ns at ss, worst 1.263 ns (an SRAM address pin) | 0 pins over 1.0 ns at ss, worst 0.939 ns (an SRAM address pin); 567 pins over 1.0 ns on the A0 start |
-| B0 ECO size | at most 2,500 instances added or resized, hold buffers under 2% of cell area | - | 270 added, 200 resized (470), 0 moved, 3,192 nets rerouted (frozen check, 9 of 9); hold buffers 1.380% of cell area (`make b0_check`) |
+| Hold | 40 ps uncertainty (B0 60 ps) | +0.119 ns at ff, +0.218 ns at tt, +0.412 ns at ss (worst of both modes) | +0.099 ns at ff, +0.201 ns at tt, +0.449 ns at ss (worst of both modes), with 60 ps |
+| Transition | 1.5 ns on core nets (B0 1.0 ns) | 0 pins over 1.5 ns at ss, worst 1.263 ns (an SRAM address pin) | 0 pins over 1.0 ns at ss, worst 0.939 ns (an SRAM address pin); 567 pins over 1.0 ns on the A0 start (round 0 of b0-12) |
+| B0 ECO size | at most 2,500 instances added or resized, hold buffers under 2% of cell area | - | 270 added, 200 resized (470), 0 moved, 3,192 nets rerouted (frozen check, 9 of 9); hold buffers 1.380% of cell area (`make b0_check`, b0-12) |
 | Size | about 80,000 cells | 83,180 cells synthesized | same netlist, buffers and tie cells only |
-| Outline | 3:2 at 55% starting utilization, die at most 7,317,140 um2 | 3312.96 x 2208.64 um die (7,317,136 um2), 55.25% at the floorplan | unchanged (frozen) |
+| Outline | 3:2 at 55% starting utilization, die at most 7,317,140 um2 | 3312.96 x 2208.64 um die (7,317,136 um2), 55.25% at the floorplan of RTL freeze (*A0 closure*), 59.12% after routing (signoff-8) | unchanged (frozen) |
 | Layers | signals on met1 to met4, met5 power | no signal above met4; 0 router violations, DRC and LVS pass | no signal above met4; 0 router violations, DRC and LVS pass |
 | Antenna | none | 0 nets over their ratio | 0 nets over their ratio |
 | Power and IR drop | drop at most 3% | 233.6 mW on the sustained workload, drop 1.42% (25.5 mV) on VPWR and 1.31% on VGND | 233.6 mW, drop 1.42% (25.5 mV) on VPWR and 1.31% on VGND |
@@ -54,12 +54,12 @@ of signoff-12's report.
 
 RTL freeze was declared at commit 8bc808d. The register stage in the distributor's group-bound walk
 (commit 9d34400) is the one change since, made on the slack report of signoff-3 and reviewed again
-(doc/design_review.rst, rows H1 to H7). The floorplan keeps the outline of RTL freeze.
+(*Keelson-DBD design review*, rows H1 to H7). The floorplan keeps the outline of RTL freeze.
 
 A0 is signed off: signoff-8 ends SIGNOFF PASS with 29 groups passed and none open, as signoff-6 did
 on route-10, and signoff-10 passes the release bars (30 groups) on the same layout rebuilt from a
 clean checkout. The last stage of the flow repairs the routed layout in rounds on the sign-off's own
-extraction (runs/tune_a0.rst), which cleared the setup and transition misses of signoff-4. The
+extraction (*Repair rounds on the sign-off's extraction*), which cleared the setup and transition misses of signoff-4. The
 project's own routed check, scan flush, reset check and equivalence proof pass on route-12. Two of
 the project's own checks still miss, and are listed in signoff/pending with their attempts:
 
@@ -68,7 +68,7 @@ the project's own checks still miss, and are listed in signoff/pending with thei
   checks pass.
 - 3 of 874 placement bins near port registers are at 0.70 or more (own placed check, route-12).
   Partial blockages did not hold them, and padding held them but crowded the middle region so that
-  the repair rounds could not close (runs/eco_density.rst).
+  the repair rounds could not close (*Density near the port registers*).
 
 B0 is signed off: signoff-12 ends SIGNOFF PASS with the release bars (31 groups passed, none open) on the b0-12
 layout, which meets every B0 target: setup +0.020 ns at ss, hold +0.099 ns at ff with 60 ps of
@@ -78,28 +78,29 @@ frozen RTL. The own scan flush and reset check pass on its netlist (b0-12).
 
 B0 is an ECO on a copy of A0's routed database (`make b0`, flow/tune.sh with flow/resize.tcl), in
 repair rounds on the sign-off's extraction. A0 had 567 pins over 1.0 ns at ss with the scan
-controls live. Each round swaps drivers for stronger cells that fit where they stand (189 of the
-290 nets over 0.95 ns mended with no new net), gives slow tie loads and the loads of heavy buffered
+controls live (round 0 of b0-12). Each round swaps drivers for stronger cells that fit where they
+stand (200 in b0-12), gives slow tie loads and the loads of heavy buffered
 constants their own tie cells, buffers beside weak drivers of light nets, and splits heavy nets with
 a buffer halfway along their own routed wires, before the repair's own buffering, setup and hold
 repair. Nets that A0's router led round the SRAM channels are kept from the repair's own buffering,
-since a buffer on such a net takes over its detour (runs/b0_route12.rst). Unchanged cells are held
+since a buffer on such a net takes over its detour (*B0 on the route-12 layout*). Unchanged cells are held
 in place; only new cells move in legalization. The first round of b0-12 was clean: +0.018 ns at ss,
 +0.099 ns at ff with 60 ps of uncertainty, no pin over 1.0 ns. The sign-off of the run before it
 (signoff-9, b0-11) failed only on 33 pins of one buffered tie-low net, which the repair rounds' timer
 gives no transition; b0-12 gives those loads their own tie cells.
 
 Also open: a same-flow burst into a group whose backlogs spread about one window runs at 32
-descriptors in 54 cycles, not one a cycle (bench run `burst`, listed); the sustained workload takes
-100 per 100 cycles.
+descriptors in 54 cycles on each RF port, not one a cycle (bench run `burst` of sim-burst-1,
+*Bench run burst on the current RTL*, listed); the sustained workload takes 100 per 100 cycles
+(signoff-8's bench).
 
-Release 1.1 (tag v1.1, record in runs/release_1.1.rst) goes out with both revisions signed off.
+Release 1.1 (tag v1.1, record *Release 1.1*) goes out with both revisions signed off.
 Its `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit 0b06d6f rebuilt A0 byte for
 byte (signoff-10: SIGNOFF PASS with the release bars) and B0 byte for byte; B0's sign-off in that run
-(signoff-11) passed every check but the record, whose B0 figures came from the b0-11 layout, so they
-were renewed (`--only frozen,goals --record`, commit 0605195) and the B0 sign-off run again
+(signoff-11) passed every check but the record, whose `eco_cells` figure came from the b0-11
+layout, so that figure was renewed (`--only frozen,goals --record`, commit 0605195) and the B0 sign-off run again
 with the release bars on the same build (signoff-12). Release 1.0 (tag v1.0, commit 487386c,
-runs/release_1.0.rst) went out with B0 open. The misses above are listed in signoff/pending.
+record *Release 1.0*) went out with B0 open. The misses above are listed in signoff/pending.
 
 There is one level, so no flat timing across a hierarchy is needed.
 
@@ -126,7 +127,8 @@ equivalence) and the B0 sign-off (`signoff run signoff/dbd_b0.toml`), and ends w
 views of both revisions, their check and its defect cases;
 `make signoff SIGNOFF_ARGS=--release` holds both sign-off runs to the release bars. B0 is built
 there and not in CI, because the ECO and its proof would take CI well past 30 minutes (the ECO
-alone took about 18 minutes at 8 threads, runs/b0_route12.rst). `make views`
+alone took about 18 minutes at 8 threads in the b0-12 rebuild of commit 07fd406, *B0 on the
+route-12 layout*). `make views`
 writes the hand-off views of both revisions into build/views/a0 and build/views/b0 (database, DEF,
 GDS, LEF, Liberty at ss, tt and ff, netlists with and without supply pins, SPEF per corner,
 stand-alone SDC per mode and timing reports, with a manifest), `make views_check` holds them to the
@@ -139,7 +141,7 @@ views, and `make views_check_defect` still catches 20 of 20 (commit 191dfbc).
 Sign-off is the machine's `signoff` command (`signoff run signoff/dbd.toml`); the project needs it
 installed, and only its SIGNOFF PASS counts as signed off. The tools that run synthesis, layout,
 simulation and equivalence, with their versions and the step each runs, are described in
-tools/README.rst.
+the *Tools* document in tools/.
 
 | Folder | Contents |
 |---|---|
