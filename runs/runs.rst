@@ -547,3 +547,25 @@ it has no routing, so those columns are empty for it. Area includes the 14 SRAM 
      - 0
      - 968,332 cells only
      - 83,180 synthesized
+   * - signoff-13
+     - 2026-12-24
+     - a5cc09b, clean checkout (A0 rebuilt, DEF equal to route-12)
+     - whole A0 sign-off with the release bars, PASS (lock not applicable: the clone stood where no locked limits lie beside it)
+     - 0.055
+     - -
+     - 0.119
+     - -
+     - 0
+     - 964,005 cells only
+     - 83,180 synthesized
+   * - signoff-14
+     - 2026-12-25
+     - a5cc09b, the same clone (B0 rebuilt, DEF equal to b0-12)
+     - whole B0 sign-off with the release bars, PASS (lock not applicable, as for signoff-13)
+     - 0.020
+     - -
+     - 0.099
+     - -
+     - 0
+     - 968,332 cells only
+     - 83,180 synthesized

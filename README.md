@@ -94,6 +94,14 @@ descriptors in 54 cycles on each RF port, not one a cycle (bench run `burst` of 
 *Bench run burst on the current RTL*, listed); the sustained workload takes 100 per 100 cycles
 (signoff-8's bench).
 
+Release 1.2 (tag v1.2, record *Release 1.2*) carries the same two layouts. Its `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of commit a5cc09b ended with no step failed: A0 and B0
+rebuilt byte for byte, signoff-13 (A0) and signoff-14 (B0) SIGNOFF PASS with the release bars and
+the same figures as signoff-10 and signoff-12, every own check of both revisions passing or missing
+only as listed, and the hand-off views of both written and checked (119 items each). The lock group
+was not applicable there, as the clone stood where no locked limits lie beside it; run on its own
+from this checkout it passes for both configurations.
+
 Release 1.1 (tag v1.1, record *Release 1.1*) goes out with both revisions signed off.
 Its `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit 0b06d6f rebuilt A0 byte for
 byte (signoff-10: SIGNOFF PASS with the release bars) and B0 byte for byte; B0's sign-off in that run
