@@ -104,11 +104,19 @@ routed_check_defect:
 equiv-routed: $(BUILD)/final.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/final.v
 
-# Continuous integration: every check in turn, then one closing line
+# Continuous integration in two lanes side by side, then one closing line
+# The bench lane (lint, bench, function and coverage sign-off, the B0 check's defect cases) needs no
+# layout, so it runs at 4 threads beside the layout lane at THREADS; each lane runs its steps in order
+# (tests/ci_lane.sh) and leaves a tally, and a lane without a tally counts as failed. The layout lane
+# ends with B0's size on the routed A0 layout (b0_size), which fails where A0 leaves B0 more to repair
+# than its instance budget.
 .PHONY: ci
-CI_STEPS := lint sim signoff-function signoff-coverage finish routed_check routed_check_defect \
-    place_check place_check_defects signoff-early gds gds_defect clock_report clock_report_defect \
-    scan_flush scan_flush_defect xreset xreset_defect equiv-routed
+CI_DIR := build/ci
+CI_BENCH_THREADS := 4
+CI_BENCH_STEPS := lint sim signoff-function signoff-coverage b0_check_defect
+CI_LAYOUT_STEPS := finish routed_check routed_check_defect place_check place_check_defects signoff-early \
+    gds gds_defect clock_report clock_report_defect scan_flush scan_flush_defect xreset xreset_defect \
+    equiv-routed b0_size
 
 # Every level from the sources to GDS, the project's own checks on the layout, then the whole sign-off,
 # then the B0 ECO on A0's routed layout with its own checks and sign-off, then the hand-off views of
@@ -134,16 +142,16 @@ signoff: gds
 	test -z "$$failed"
 
 ci:
-	mkdir -p build/ci
+	rm -rf $(CI_DIR)
+	MAKE="$(MAKE)" tests/ci_lane.sh $(CI_DIR) bench THREADS=$(CI_BENCH_THREADS) -- $(CI_BENCH_STEPS) & bench=$$!; \
+	MAKE="$(MAKE)" tests/ci_lane.sh $(CI_DIR) layout -- $(CI_LAYOUT_STEPS) || echo "ci: lane layout ended with status $$?"; \
+	wait $$bench || echo "ci: lane bench ended with status $$?"; \
 	pass=0; fail=0; \
-	for step in $(CI_STEPS); do \
-	    echo "ci: $$step"; \
-	    start=$$SECONDS; \
-	    if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
-	        pass=$$((pass + 1)); echo "ci: $$step passed in $$((SECONDS - start)) s"; \
-	    else \
-	        fail=$$((fail + 1)); echo "ci: $$step FAILED in $$((SECONDS - start)) s"; tail -n 25 build/ci/$$step.log; \
+	for lane in bench layout; do \
+	    if [ ! -s $(CI_DIR)/$$lane.tally ] || ! read p f < $(CI_DIR)/$$lane.tally; then \
+	        echo "ci: lane $$lane left no tally"; fail=$$((fail + 1)); continue; \
 	    fi; \
+	    pass=$$((pass + p)); fail=$$((fail + f)); \
 	done; \
 	echo "ci: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
