@@ -118,15 +118,22 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs lint, the testbench, the function and coverage sign-off groups, the flow from synthesis
+It runs two lanes side by side and ends with one line of passed and failed steps. The bench lane,
+at 4 threads, runs lint, the testbench, the function and coverage sign-off groups and the failure of
+B0's own check on known defects. The layout lane, at 8 threads, runs the flow from synthesis
 through detailed routing, the timing ECO, fill and the repair rounds on the sign-off's extraction,
-the routed-design gate (router violations,
-antennas and slack not listed as pending), the placed-design check, the early sign-off on the placed
-DEF, the GDS merge, the clock report, the scan flush and the reset check on the routed netlist, the
-failure of each of these checks on known defects, and the equivalence proof of the routed netlist,
-and ends with one line of passed and failed steps. The stages (`make synth floorplan pdn place cts
-grt route eco finish gds`) redo themselves when the content of their inputs changes, and repeat bit
-for bit at a fixed thread count (8 by default); so do the B0 steps and the hand-off views.
+the routed-design gate (router violations, antennas and slack not listed as pending), the
+placed-design check, the early sign-off on the placed DEF, the GDS merge, the clock report, the
+scan flush and the reset check on the routed netlist, the failure of each of these checks on known
+defects, the equivalence proof of the routed netlist, and B0's size on the routed A0 layout (`make
+b0_size`: pins over 1.0 ns at ss and hold endpoints under 60 ps, held to the 2,500-instance
+budget). A lane that stops without its tally counts as failed. `.ci/run` with an empty HOME on a
+clean clone of commit 4ff90c1 passed 21 of 21 steps in 27 minutes 22 s, against 2219 s for CI on
+commit cc87445 with every step in one lane: the bench lane took 750 s and the flow 1,380 s, b0_size
+counted 777 pins over 1.0 ns at ss on the router's own extraction (the sign-off's reads 567, round 0
+of b0-12), within the budget, and the final DEF is byte for byte route-12's.
+The stages (`make synth floorplan pdn place cts grt route eco finish gds`) redo themselves when the
+content of their inputs changes, and repeat bit for bit at a fixed thread count (8 by default); so do the B0 steps and the hand-off views.
 
 `make signoff` rebuilds A0 from the sources to GDS, runs the project's own checks on it and the
 whole sign-off, then builds B0 (`make b0`) on A0's routed database, runs its own checks (instance
