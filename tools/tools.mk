@@ -7,6 +7,11 @@ SLOW_LIBS := $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 
 # Synthesis, layout, simulation and equivalence
 SYNTH = gatesyn --run-record $(BUILD)/synth.run.json tools/synth.tcl
+# Synthesis into a folder of its own, with its record there
+SYNTH_INTO = gatesyn --run-record $(1)/synth.run.json tools/synth.tcl $(1)
+# Synthesis of a block of logic alone, whose ports the design's constraints do not name; its record
+# would count each dropped constraint against the run, so none is written
+SYNTH_BLOCK = gatesyn tools/synth.tcl
 SYNTH_REF = gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -G ,$(SYNTH_PARAMETERS)) \
     --threads $(THREADS)
 PNR = laypnr -exit -no_splash -threads $(THREADS)
