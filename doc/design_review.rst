@@ -8,8 +8,10 @@ pipeline's hazards, resets, and the links to the queue manager, the framers
 and the ring. Each row below is a fault that a case showed, with its fix in
 *Keelson-DBD specification* and *Keelson-DBD ports and registers*. Rows R1 to
 R11 come from the first pass, rows S1 to S5 from the second, rows M1 to M4
-from the counterexamples of the protocol models, and rows H1 to H7 from the
-review of the changed group bound and hold rule.
+from the counterexamples of the protocol models, rows H1 to H7 from the
+review of the changed group bound and hold rule, and rows C1 to C9 from the
+review of the follower rule of stepping C0, in which a reviewer given only the
+requirements and the changed section worked cases through it.
 
 The last column gives the result of each cover that has been run. The runs
 are these:
@@ -318,3 +320,96 @@ and the power run have not been run, so every cover that needs them is open.
      - Text corrected.
      - text
      - fixed
+   * - C1
+     - A follower whose marked channels are the shallow ones, with one
+       unmarked channel below the bound that has no credit and a deeper one
+       loaded by another flow (W 4,000, L 1,500, lags 1,000 to 1,500 on six
+       channels, 18,000 and 20,000 on two), is not held and takes the
+       deepest channel. Its flow is then confined to that channel, and a
+       burst of 32 waits about 6 ms on its drain, where A0 and B0 hold the
+       follower once and take the shallow channel.
+     - critical
+     - Proposed: leave out of the follower's set every channel that is not
+       below the bound, with the same compare, so that the hold decision and
+       the set agree.
+     - directed bench run with these backlogs, and the model property that a
+       follower that is not held never picks at or above the bound
+     - open; the C0 rule is not released with it
+   * - C2
+     - A channel below the bound can still lie almost as deep as the bound, so
+       the C0 pick can lie far above the exact choice (16,900 bytes in the C1
+       group with credit on the 18,000-byte channel).
+     - major
+     - Proposed: take the C0 path only when the bound term marks no channel,
+       so that the pick lies less than W - L1 above the exact choice, and
+       state that bound.
+     - bench run with overlapping groups, every pick held to the stated bound
+     - open
+   * - C3
+     - A hold costs two cycles, since the follower's successor is also taken a
+       cycle late; with W at most L1 every checked follower is held and a
+       burst of 32 takes 63 cycles.
+     - major
+     - Proposed: add the follower's length to the marks and form a held
+       follower's mask once. Tried at RTL: the subtraction of the length
+       lengthened the check past the clock in synthesis (estimate -0.12 ns
+       and worse), so it needs a registered form.
+     - sustained runs that report cycles and HELD for W below L1, lags
+       within 200 bytes, and the C1 group
+     - open
+   * - C4
+     - A GROUP_MASK write sets the group's bound to the port bound for up to
+       561 cycles at 16 channels a port, even for a write that only removes
+       channels, so every checked follower of that group is held meanwhile.
+     - minor
+     - Proposed: load the port bound only for a write that adds channels, and
+       walk the written group next.
+     - mask writes during a burst with a deep channel elsewhere on the port
+     - open
+   * - C5
+     - The section does not say what a reset of one domain alone does to the
+       group masks, bounds and walk; a mask change without the bound's load
+       would let a follower land beyond the window.
+     - major
+     - State that the masks, bounds and walk are in the core reset domain and
+       their reset values, or treat any mask change as a write.
+     - ``test=reset_ring``, ``test=reset_core`` and ``test=reset_both`` in the
+       middle of a burst, with a header check against the window
+     - open; in the RTL the group masks, the bounds and the walk all reset
+       with the core reset, which the section does not yet say
+   * - C6
+     - The section's burst figures (37 cycles with 7 and 5 holds) do not
+       follow from the stated cost of a hold, and a follower that waits for
+       room or credit is not counted in HELD.
+     - minor
+     - State the cost of a hold and the interval that the run measures.
+     - ``test=burst`` reporting first acceptance, last queue write, HELD and
+       waits
+     - open
+   * - C7
+     - "Nothing is marked when W is at least 2L" holds only with channel time
+       frozen; with time running the bound lies up to 37 bytes (73 at 32
+       channels a port) above the group's largest backlog.
+     - minor
+     - State W of at least 2L + 73, and word the LINE_RATE = 0 remark against
+       the group's largest backlog.
+     - model with drain, bursts at W = 2L with time running
+     - open
+   * - C8
+     - The section registers the follower's set one edge early, and gives no
+       timing budget for the marks' new path into the eligible-set flops.
+     - minor
+     - Say that the set is registered at the edge at which the follower
+       leaves the mask stage, and give the path's budget at ss.
+     - assertion that a follower never picks a marked channel in its first
+       pick cycle, and a timing report of the paths from the backlogs to the
+       eligible-set flops
+     - open
+   * - C9
+     - A FLOW_B write while a flow's descriptors are in flight leaves the
+       window that those descriptors obey to a software rule.
+     - minor
+     - State which window a descriptor accepted before the write obeys.
+     - bench FLOW_B write during a burst
+     - open
+

@@ -455,7 +455,8 @@ number (0 to 63) and ``f`` a flow number.
      - HELD
      - ro
      - 0
-     - same-flow followers held one cycle by the group bound (wraps)
+     - same-flow followers held one cycle by the group bound (wraps); from C0
+       on, only those left with no unmarked channel below the bound
    * - 0x0007
      - STALLED
      - ro
@@ -754,8 +755,9 @@ is one of the outcomes listed.
        cycles later (561 at 32 channels). Meanwhile a same-flow follower in
        ``g`` is held one cycle and counted in ``HELD`` when an enabled channel
        of ``g`` lies more than its window less the predecessor's length below
-       that bound (*Keelson-DBD specification*, section Group bound and hold
-       rule).
+       that bound. From C0 on it leaves out those channels instead, and is
+       held only when no other enabled channel of ``g`` lies below the bound
+       (*Keelson-DBD specification*, section Group bound and hold rule).
    * - Register read of a counter or channel state that changes
      - The value at some edge between the request and the response.
    * - ``CTRL.enable`` cleared while descriptors are offered

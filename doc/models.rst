@@ -8,11 +8,13 @@ follows the descriptor pipeline cycle by cycle, with its tables, bypasses, forwa
 group bound and hold rule. Both are checked exhaustively by rumur at the sizes below.
 
 You run both models with ``make model``, or directly with ``model/murphi/run.sh``. The
-script builds each verifier into ``build/murphi/``, runs it with 4 threads and a limit of
-300 s, and exits non-zero when a model reports an error, runs out of time or ends
-without a verdict. ``model/murphi/run.sh mutants`` flips each design rule of the models
-in turn (the ``true`` constants at the top of each file) and passes only when every
-flipped rule is caught by the property named for it. Neither command runs in CI.
+pipeline model is checked with the follower rule of A0 and B0 and with that of C0. The
+script builds each verifier into ``build/murphi/`` (or the folder named by
+``MODEL_BUILD``), runs it with 4 threads and a limit of 300 s, and exits non-zero when a
+model reports an error, runs out of time or ends without a verdict.
+``model/murphi/run.sh mutants`` flips each design rule of the models in turn (the
+``true`` constants at the top of each file) and passes only when every flipped rule is
+caught by the property named for it. Neither command runs in CI.
 
 Message model
 -------------
@@ -104,6 +106,16 @@ channel lies below by more than the window alone. The RTL holds in every such ca
 The model takes each case both ways, so it checks the RTL's rule and every rule between
 it and the exact one.
 
+The constant ``C0_FOLLOWER_SET`` selects the follower rule of stepping C0 instead, and
+``run.sh`` checks the model with each rule. Under the C0 rule the check marks every channel
+of the group that lies below the reach by more than the window, as the RTL of A0 holds, and
+the follower's eligible set leaves the marked channels out. The follower is held only when
+a channel is marked and no unmarked channel lies below the bound as the RTL reads it. The
+RTL compares that bound in steps of 256 bytes, which can only hold more, and the model
+compares it exactly. Otherwise the model takes the rule as the RTL has it, with no second
+choice. Its three parts (``FOLLOWER_MARKS``, ``FOLLOWER_HOLD`` and ``FOLLOWER_BAND``) are
+flipped one at a time by the mutant list.
+
 A read of a word that is written on the same edge returns undefined data. The model
 gives it any value of its range, and each value is explored. A descriptor that finds no
 channel waits in the mask stage, and the stages behind it hold.
@@ -133,6 +145,9 @@ number and horizon are not tracked. All descriptors are one byte long.
      - flow 0 on channels 0 and 1, flow 1 on channel 1
    * - Window, backlog range, sequence numbers
      - 1 byte, 0 to 2 bytes, modulo 3
+   * - Runs of the C0 rule
+     - window 2 bytes, backlog range 0 to 3 bytes (0 to 4 in the deep run), framer
+       credit 1
 
 .. list-table:: Pipeline model properties
    :header-rows: 1
@@ -148,7 +163,15 @@ number and horizon are not tracked. All descriptors are one byte long.
        with other flows, bubbles and stalls between.
    * - Window
      - A descriptor never arrives more than the window ahead of an earlier descriptor of
-       its flow, including the follower of the hold rule.
+       its flow, including the follower of the hold rule, under either rule. The pick is
+       checked against the exact arrivals of the flow's earlier descriptors.
+   * - Follower rate (C0 rule)
+     - A follower checked against its predecessor is neither held nor left waiting in the
+       pick stage while an unmarked channel of its group lies below the bound, is open in
+       the follower's window mask and has credit and room.
+   * - Follower bound (C0 rule)
+     - A follower let through beside a marked channel picks a channel that lay below the
+       bound at the check.
    * - Depth and credit
      - Depth never exceeds the queue and credit never goes below zero.
    * - Group bound
@@ -158,10 +181,27 @@ number and horizon are not tracked. All descriptors are one byte long.
        its group has credit, room and an open window, and no state is without a
        successor.
 
+The bound property holds at two channels because the channel below the bound is then the
+only one left to the follower. With three or more channels the RTL does not ensure it,
+since the hold test counts channels without credit, room or an open window and the pick
+goes by entries (*Keelson-DBD specification*, section Group bound and hold rule).
+
+A follower is let through beside a marked channel only when the window is longer than
+the predecessor, because an unmarked channel lies at least ``U + L1 - W`` deep and a
+channel below the bound lies below ``U``. The base sizes, with a window of one byte and
+one-byte descriptors, would therefore hold on every mark, so the C0 runs take a window of
+2 bytes and a backlog of up to 3 bytes, which the wider window needs to mask a channel at
+all. At those sizes the marks are not needed, because whenever an unmarked channel lies
+below the bound the predecessor cannot arrive more than the window after the follower
+would on the marked one, and a flipped ``FOLLOWER_MARKS`` ended with no error (2,190,879
+states, in a trial on 2026-12-25). The deep run lets the backlog reach 4 bytes, so that a
+stale bound can lie above an unmarked channel 3 bytes deeper than the marked one. Credit
+is cut to 1 in both runs so that they end within the limit.
+
 Results
 -------
 
-.. list-table:: Model results, ``make model`` on 2026-12-23, 4 threads
+.. list-table:: Model results, run model-c0-1 (``make model`` on 2026-12-25, 4 threads)
    :header-rows: 1
 
    * - Model
@@ -172,23 +212,59 @@ Results
      - 89,152
      - 2 s
      - pass
-   * - Pipeline model
+   * - Pipeline model, rule of A0 and B0
      - 2,311,398
-     - 152 s
+     - 164 s
+     - pass
+   * - Pipeline model, rule of C0
+     - 2,185,605
+     - 97 s
+     - pass
+   * - Pipeline model, rule of C0, deep run
+     - 4,733,748
+     - 219 s
      - pass
 
-In the same session ``model/murphi/run.sh mutants`` caught all 13 flipped rules of its
-list. Each flipped rule failed the property named beside it in the script.
+In the same run ``model/murphi/run.sh mutants`` caught all 17 flipped rules of its list,
+each by the property named beside it in the script. The four of the C0 rule were caught
+as follows.
+
+.. list-table:: Mutants of the C0 rule, run model-c0-1
+   :header-rows: 1
+
+   * - Flipped rule
+     - Run
+     - Property
+     - States, time
+   * - ``FOLLOWER_MARKS`` (marked channels kept)
+     - deep
+     - Window
+     - 2,664,621, 96 s
+   * - ``FOLLOWER_HOLD`` (never held)
+     - C0
+     - Follower bound
+     - 99,501, 2 s
+   * - ``FOLLOWER_BAND`` (held on every mark)
+     - C0
+     - Follower rate
+     - 41,400, 0 s
+   * - ``HOLD_RULE`` (no follower check)
+     - C0
+     - Window
+     - 1,333,239, 44 s
 
 The list leaves out ``HOLD_PICKED`` and ``HOLD_PREVIOUS``, the two charge terms of the
 reach. Flipped with the same edit and run with the same options, neither is caught at
 these sizes (2,336,454 and 2,400,462 states, no error). With lengths of one byte and a
 window of one byte a single charge cannot lift a channel past the window, so the model
-cannot show either term is needed. With lengths of up to two bytes neither mutant
-ended within 600 s. The terms are checked in the RTL instead, by assertions that the
-reach covers every channel the predecessor can take and that a follower let through
-lies within the window less the predecessor's length of each of them. No present
-testbench run needs either term (record *Group bound register stage*).
+cannot show either term is needed. With lengths of up to two bytes neither mutant ended
+within 600 s. Under the C0 rule neither is caught either, in the C0 run (2,200,509 and
+2,202,669 states) or in the deep run (4,759,668 and 4,765,500 states), in trials on
+2026-12-25. The terms are checked in the RTL instead, by assertions that the reach
+covers every channel the predecessor can take and that a follower let through lies
+within the window less the predecessor's length of each of them (from C0 on, of each
+channel left unmarked). No present testbench run needs either term (record *Group bound
+register stage*).
 
 Decisions made while modelling
 ------------------------------

@@ -261,6 +261,12 @@ the updated flops. The pick register holds the picked channel and its new
 ``lag``, and a second register keeps both for one more edge for the hold
 check (see Group bound and hold rule).
 
+From stepping C0 on, the eligible set of a same-flow follower also leaves out
+the channels that the hold check marks. The marks are ANDed in beside the
+window mask and registered with it at the edge at which the mask stage takes
+the follower. The pick still reads one registered set, so the loop gains no
+gate.
+
 Every input to a channel's next state, other than the one-hot pick itself, is
 computed in parallel with the pick from registered values (``lag`` plus
 length, depth plus and minus one, the shifted level vector). Dequeues arrive
@@ -415,7 +421,7 @@ takes the terms below, where ``U`` is the largest ``lag`` that P can pick.
 
    * - Term
      - Value
-   * - Bound
+   * - Bound ``LB``
      - ``LB_g`` of P's group as registered in the cycle before the check, in
        which P formed its mask, or ``LB_port`` if that cycle lies between a
        ``GROUP_MASK[g]`` write and the load of ``LB_g``. It misses the charges
@@ -431,34 +437,102 @@ takes the terms below, where ``U`` is the largest ``lag`` that P can pick.
    * - ``W`` and ``L1``
      - P's window and length, registered when P was masked
 
-F is held when an enabled channel ``c`` of its group has
-``lag_c + W < U + L1``. A held follower enters the pick stage but skips its
-pick for one cycle (counted in ``HELD``). In that cycle it forms its mask again
-with P's exact arrival, forwarded from the charge, and it picks in the next
-cycle. A follower that is not held cannot be masked by P. Every channel that it
-can take has ``lag_c + W`` of at least ``U + L1``, so its arrival is at least
-P's arrival less ``W``.
+The check marks every enabled channel ``c`` of the group with
+``lag_c + W < U + L1``. Each mark is the OR of three compares, one for each
+term of ``U``, so no step needs a maximum over many channels in one cycle.
 
-The check is conservative. A bound can lie above every current ``lag``, and
-the check leaves out F's own length, so a follower can be held when its mask
-would not have changed. It takes P's window for F as well. The two differ only
-after a ``FLOW_B`` write while the flow's descriptors are in flight, which the
+From stepping C0 on, F's eligible set, which is registered at the edge at
+which the mask stage takes F, leaves out the marked channels, so F picks among
+the others in the next cycle. F is held only when a channel is marked and no
+unmarked enabled channel of the group lies below the bound. A channel lies
+below the bound when the upper 12 bits of its ``lag`` are below those of
+``LB``, so the compare works in steps of 256 bytes. A channel in the bound's
+own step counts as not below, which can only hold F more often.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Marked channels
+     - Unmarked enabled channel below the bound
+     - Follower
+   * - None
+     - Any
+     - Picks in the next cycle from its window mask
+   * - Some
+     - At least one
+     - Picks in the next cycle from the unmarked channels of its window mask
+   * - Some
+     - None
+     - Held for one cycle
+
+A held follower enters the pick stage but skips its pick for one cycle
+(counted in ``HELD``). In that cycle it forms its mask again with P's exact
+arrival, forwarded from the charge, and it picks in the next cycle from its
+whole window mask. A follower that is not held but finds no unmarked channel
+with room and credit waits in the pick stage and forms its mask again in the
+same way (section Stall). The hold is there so that the marks do not draw a
+follower onto the deepest channels of the group, at or above the bound, such
+as a channel loaded far ahead by other flows. It covers that case only when a
+channel below the bound can take F.
+
+A0 and B0 keep the marked channels in F's eligible set and hold the follower
+whenever a channel is marked.
+
+P cannot mask F on a channel that is not marked. Such a channel has
+``lag_c + W`` of at least ``U + L1``. P picks a channel whose ``lag`` is at
+most ``U``, so P arrives at ``T + U + L1`` or earlier, and F's arrival on
+``c`` is ``T + lag_c + L_F`` (``L_F`` is F's length), which is later than P's
+arrival less ``W``. F picks one cycle after the check, and neither the drain
+nor P's charge lowers ``T + lag_c``. A held follower picks with P's exact
+arrival.
+
+The marks are conservative. A bound can lie above every current ``lag``, and
+the marks leave out F's own length, so a channel can be marked that P cannot
+mask. The check takes P's window for F as well. The two differ only after a
+``FLOW_B`` write while the flow's descriptors are in flight, which the
 software rules avoid (*Keelson-DBD ports and registers*, section Software
-rules). No step needs a maximum over many channels in one cycle.
+rules).
 
-Nothing is held while every enabled channel of F's group has ``lag_c + W`` of
-at least ``U + L1``. After a ``GROUP_MASK`` write ``U`` starts from the port
-bound until the walk measures the group. In a burst of one flow the
-shallowest-queue pick keeps the lags of the group up to one packet apart, and
-``U`` takes in the charge of P's predecessor. A burst of equal lengths ``L``
-therefore goes at one descriptor per cycle only when ``W`` is at least
-``2 x L``. With a narrower window every follower is held, and the burst goes
-at one descriptor per 2 cycles. While channel time stands still
-(``LINE_RATE`` = 0) no bound lies above a current ``lag`` once the walk has
-measured its group. ``U``
-is then the largest ``lag`` in the group before P's charge, unless a channel
-of the group outside P's eligible set was charged on one of the two edges
-before P's pick.
+The rule gives up the exact choice. With P's arrival known, the window would
+let F take every channel with ``lag_c + L_F + W`` of at least
+``lag_P + L1``, where ``lag_P`` is the ``lag`` of P's channel before its
+charge, and the pick would take the shallowest of them. F takes the
+shallowest unmarked channel instead. The two picks differ only when the exact
+choice is a marked channel, whose ``lag`` then lies between
+``lag_P + L1 - W - L_F`` and ``U + L1 - W``, a range of
+``U - lag_P + L_F`` bytes. F's pick then holds at least as many entries as
+the exact choice, with a higher index when it holds as many, and its ``lag``
+is larger, at least ``U + L1 - W``. When that pick lies below the bound, F
+arrives before ``T + LB + L_F``, so the flow's horizon ends less than
+``LB + L_F - lag_P - L1`` above the one that the exact choice leaves, and not
+above it when that term is not positive. When the pick lies at or above the
+bound, nothing bounds F's arrival. The hold test counts every enabled channel
+of the group, whether or not it has room, credit and an open window, and the
+pick goes by entries, so F can pass over a channel below the bound and land
+on a deeper unmarked channel. A held follower makes the exact choice one
+cycle late.
+
+Nothing is marked while every enabled channel of F's group has ``lag_c + W``
+of at least ``U + L1``. After a ``GROUP_MASK`` write ``U`` starts from the
+port bound until the walk measures the group. In a burst of equal lengths
+``L`` whose group lags lie within one packet of each other, ``U`` takes in
+the charge of P's predecessor and lies at most ``L`` above every channel, so
+nothing is marked when ``W`` is at least ``2 x L``. With a marked channel F
+still picks in the next cycle when an unmarked channel lies below the bound
+and one of F's unmarked channels has an open window, room and credit. An
+unmarked channel below the bound has ``U + L1 - W <= lag_c < LB``, which
+needs ``W`` above ``L1 + U - LB``. A follower behind a P at least as long as
+its window, or whose ``U`` was lifted to ``LB + W - L1`` or more by a charge
+of the last two edges, is therefore held whenever a channel is marked. In the
+bench run ``burst`` (run c0-sim-1), whose backlogs spread over about one
+window, 32 descriptors took 37 cycles on each RF port (``HELD`` +7 on RF port
+1 and +5 on RF port 0).
+
+While channel time stands still (``LINE_RATE`` = 0) no bound lies above a
+current ``lag`` once the walk has measured its group. ``U`` is then the
+largest ``lag`` in the group before P's charge, unless a channel of the group
+outside P's eligible set was charged on one of the two edges before P's pick.
 
 Expiry and scrub
 ----------------
@@ -1271,7 +1345,8 @@ pick logic.
 
 The follower check of the hold rule runs beside the loop and adds no step to
 it, though each ``lag`` flop drives three more compare inputs, one for each
-limit. The check starts from registers only, and the group bound that it
+limit, and from stepping C0 on its upper 12 bits drive a fourth for the bound
+test. The check starts from registers only, and the group bound that it
 reads is sampled one cycle earlier through the mask group select, so no path
 runs from the raise or the walk through a select and an adder.
 
@@ -1295,6 +1370,35 @@ runs from the raise or the walk through a select and an adder.
      - 4.9
    * - Setup through the scan mux
      - 0.3
+
+On the b0-12 layout a timing session at ss with the layout's slow extraction
+gives the hold request 8.3 ns (RF port 1) and 8.6 ns (RF port 0) from clock to
+D, with 0.042 and 0.056 ns of slack, far above the estimate. The eligible
+flops, which end the mask stage, have 0.017 and 0.055 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Term added in C0
+     - Where it enters
+     - What it adds
+   * - Marks
+     - The eligible flops, beside the window mask, at the edge that takes F
+     - One AND per channel after the compares of the check, ahead of the load
+   * - Bound test
+     - Beside the compares of the check
+     - One 12-bit compare per channel of registered ``lag`` and bound bits
+   * - Hold term
+     - The hold request flop
+     - One registered OR term, an AND with the inverted marks and a 32-input
+       OR beside the OR of the marks
+
+None of these lies in the select-and-charge loop, which still starts from the
+registered eligible set. The marks follow the path of the check as far as
+the group row and charge terms and then end on the eligible flops. The hold
+term runs beside the OR of the marks. Both paths end where the b0-12 layout
+has little margin, so the ECO's timing must show them.
 
 The sample of the bound takes the mask group from the source select of the
 skew tracker, about 3.5 ns after the clock with its wire, and then needs a
@@ -1391,6 +1495,15 @@ before the final rounds and +0.02 ns in them. Repairing A0 to 1.0 ns, so that
 B0 would start within its limit (route-11), made the input paths from
 ``hdr_ready`` miss setup by 0.026 ns, so A0 keeps its own limit.
 
+C0 ECO size
+-----------
+
+C0's ECO may add, remove or resize at most 2,500 instances, B0's budget. The
+follower logic synthesized alone is 594 to 1,269 cells in the trials
+(*C0 follower logic on the routed B0 layout*), and B0's own repair of
+470 instances measures what the repair rounds add to a changed layout, so the
+budget leaves room for both. No start cell may move or be removed.
+
 Cells
 -----
 
@@ -1463,8 +1576,8 @@ the queue manager's reaction. The remaining stalls are these:
 
    * - Cause
      - Bound
-   * - Same-flow follower with an enabled channel of its group more than
-       ``W - L1`` below ``U`` (see Group bound and hold rule)
+   * - Same-flow follower with a marked channel and no unmarked enabled
+       channel of its group below the bound (see Group bound and hold rule)
      - 1 cycle per follower
    * - The same after a ``GROUP_MASK`` write, while the group's bound is the
        port bound
@@ -1489,4 +1602,5 @@ queue write two cycles after its predecessor instead of one. In a burst
 accepted back to back whose followers are all held, the latency therefore
 grows by one cycle with each follower (5, 6, 7 and 8 cycles for the first
 four). To keep such a burst within 6 cycles, give the flow a window of at
-least twice its packet length (section Group bound and hold rule).
+least twice its packet length, so that no channel is marked (section Group
+bound and hold rule).
