@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= /opt/eda/bin/python
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
@@ -24,6 +25,8 @@ PERIOD_NS := 9.615
 include tools/tools.mk
 include flow/flow.mk
 include flow/b0.mk
+include flow/c0.mk
+include flow/checks.mk
 include flow/handoff.mk
 
 .PHONY: all lint sim model ci clean
@@ -44,24 +47,45 @@ $(BUILD)/sim/Vdbd_tb: $(RTL) $(MODEL) $(TB) $(MACRO_MODELS)
 	    $(MACRO_MODELS) $(CELL_MODELS) $(RTL) $(MODEL) $(TB) > $(BUILD)/sim/build.log 2>&1
 
 sim: $(BUILD)/sim/Vdbd_tb
+	$(MAKE) --no-print-directory sim-runs SIM_DIR=$(BUILD)/sim SIM_TESTS="$(TESTS)" SIM_MISS=sim
+
+# Run each bench run of SIM_TESTS with the binary in SIM_DIR, a run listed in signoff/pending under
+# SIM_MISS counting as a listed miss
+.PHONY: sim-runs sim-c0
+sim-runs:
 	fail=0; pass=0; missed=0; \
-	for t in $(TESTS); do \
+	for t in $(SIM_TESTS); do \
 	    echo "run test=$$t"; \
-	    if $(BUILD)/sim/Vdbd_tb +test=$$t +period_ns=$(PERIOD_NS) > $(BUILD)/sim/$$t.log 2>&1 \
-	        && grep -qx 'BENCH PASS' $(BUILD)/sim/$$t.log && ! grep -q 'BENCH FAIL' $(BUILD)/sim/$$t.log; then \
+	    if $(SIM_DIR)/Vdbd_tb +test=$$t +period_ns=$(PERIOD_NS) > $(SIM_DIR)/$$t.log 2>&1 \
+	        && grep -qx 'BENCH PASS' $(SIM_DIR)/$$t.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$t.log; then \
 	        pass=$$((pass + 1)); \
-	    elif grep -q -e "^dbd:bench:run/test=$$t " -e "^sim\.$$t " signoff/pending; then \
+	    elif grep -q -e "^dbd:bench:run/test=$$t " -e "^$(SIM_MISS)\.$$t " signoff/pending; then \
 	        missed=$$((missed + 1)); \
-	        echo "  listed miss: $$(grep -m1 -E 'MISMATCH|BENCH FAIL' $(BUILD)/sim/$$t.log)"; \
+	        echo "  listed miss: $$(grep -m1 -E 'MISMATCH|BENCH FAIL' $(SIM_DIR)/$$t.log)"; \
 	    else \
 	        fail=$$((fail + 1)); \
-	        echo "  failed: $$(grep -m1 -E 'BENCH FAIL|Error|error' $(BUILD)/sim/$$t.log || tail -n 1 $(BUILD)/sim/$$t.log)"; \
+	        echo "  failed: $$(grep -m1 -E 'BENCH FAIL|Error|error' $(SIM_DIR)/$$t.log || tail -n 1 $(SIM_DIR)/$$t.log)"; \
 	    fi; \
-	    grep '^FIGURE' $(BUILD)/sim/$$t.log || true; \
+	    grep '^FIGURE' $(SIM_DIR)/$$t.log || true; \
 	done; \
 	echo "bench: $$missed listed misses in signoff/pending"; \
 	echo "bench: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
+
+# Build and run the C0 bench on the patched copy of the RTL, bench and reference model
+# The C0 runs add the three reset runs in one (resets) and the follower's hold case (bandhold).
+C0_TESTS := $(TESTS) resets bandhold
+C0_SIM := $(C0_BUILD)/sim
+
+$(C0_SIM)/Vdbd_tb: $(C0_SRC)/patches.txt $(MACRO_MODELS)
+	mkdir -p $(C0_SIM)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-TIMESCALEMOD --top-module dbd_tb -Mdir $(C0_SIM) -o Vdbd_tb \
+	    $(MACRO_MODELS) $(CELL_MODELS) $$(ls $(C0_SRC)/rtl/*.sv | sort) $(C0_SRC)/model/dbd_model.sv \
+	    $(C0_SRC)/tb/dbd_tb.sv > $(C0_SIM)/build.log 2>&1
+
+sim-c0: $(C0_SIM)/Vdbd_tb
+	$(MAKE) --no-print-directory sim-runs SIM_DIR=$(C0_SIM) SIM_TESTS="$(C0_TESTS)" SIM_MISS=sim_c0
 
 # Model-check the ordering protocol (outside CI)
 model:
@@ -113,10 +137,10 @@ equiv-routed: $(BUILD)/final.v
 .PHONY: ci
 CI_DIR := build/ci
 CI_BENCH_THREADS := 4
-CI_BENCH_STEPS := lint sim signoff-function signoff-coverage b0_check_defect
+CI_BENCH_STEPS := lint sim sim-c0 signoff-function signoff-coverage b0_check_defect
 CI_LAYOUT_STEPS := finish routed_check routed_check_defect place_check place_check_defects signoff-early \
     gds gds_defect clock_report clock_report_defect scan_flush scan_flush_defect xreset xreset_defect \
-    equiv-routed b0_size
+    equiv-routed b0_size grid_check_defect_a0
 
 # Every level from the sources to GDS, the project's own checks on the layout, then the whole sign-off,
 # then the B0 ECO on A0's routed layout with its own checks and sign-off, then the hand-off views of
@@ -127,6 +151,9 @@ SIGNOFF_ARGS ?=
 SIGNOFF_OWN := routed_check place_check clock_report scan_flush xreset equiv-routed
 
 SIGNOFF_B0_OWN := b0_check b0_clock_report b0_netsim equiv-b0
+
+# C0's own checks, run by hand after `make c0` (not yet part of `make signoff`)
+C0_OWN := c0_check c0_clock_report c0_netsim c0_grid_check equiv-c0 sim-c0
 
 SIGNOFF_VIEWS := views views_check views_check_defect
 

@@ -131,10 +131,16 @@ def check_targets(args):
     resized = [name for name in final if name in start and final[name][0] != start[name][0]]
     moved = [name for name in final if name in start and final[name][0] == start[name][0]
              and final[name][1:3] != start[name][1:3]]
-    print(f"b0: {len(added)} added, {len(resized)} resized, {len(removed)} removed, "
-          f"{len(moved)} unchanged cells moved")
 
-    changed = len(added) + len(resized)
+    # Count antenna diodes apart, because the sign-off's cells_added leaves them out
+    diodes = [name for name in added if masters[final[name][0]]["class"] == "CORE ANTENNACELL"]
+    print(f"b0: {len(added) - len(diodes)} added, {len(resized)} resized, {len(removed)} removed, "
+          f"{len(moved)} unchanged cells moved")
+    print(f"b0: {len(diodes)} antenna diodes added and not counted, as in the sign-off's figures"
+          + (f": {' '.join(diodes[:10])}" if diodes else "")
+          + (f" and {len(diodes) - 10} more" if len(diodes) > 10 else ""))
+
+    changed = len(added) - len(diodes) + len(resized)
     results.judge("instances", changed <= args.budget,
                   f"{changed} added or resized, at most {args.budget}")
     results.judge("unchanged_cells", not moved and not removed,
