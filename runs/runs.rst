@@ -569,3 +569,69 @@ it has no routing, so those columns are empty for it. Area includes the 14 SRAM 
      - 0
      - 968,332 cells only
      - 83,180 synthesized
+   * - c0-sim-1
+     - 2026-12-25
+     - this commit (C0 patches on b506acc's RTL)
+     - ``make sim-c0``: 15 runs pass, burst 37 cycles for 32 on each RF port (listed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - model-c0-1
+     - 2026-12-25
+     - this commit
+     - ``make model``: both models pass with the A0 and the C0 rule
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - c0-eco-1
+     - 2026-12-25
+     - this commit, earlier ECO settings
+     - C0 ECO, detailed route stopped
+     - -
+     - -
+     - -
+     - 19,264
+     - 41,397
+     - -
+     - 1,269 added
+   * - c0-eco-3
+     - 2026-12-25
+     - this commit, earlier ECO settings
+     - C0 ECO, detailed route stopped
+     - -
+     - -
+     - -
+     - 8,559
+     - 5,496
+     - -
+     - 625 added
+   * - c0-eco-4
+     - 2026-12-25
+     - this commit, earlier ECO settings
+     - C0 ECO routed, 20 violations after the clean passes
+     - -
+     - -
+     - -
+     - 5,304
+     - 20
+     - -
+     - 625 added
+   * - c0-eco-5
+     - 2026-12-25
+     - this commit
+     - C0 ECO routed, violations left
+     - -
+     - -
+     - -
+     - 5,113
+     - 101 after the stage
+     - -
+     - 594 added

@@ -1,0 +1,46 @@
+Releases and CI runs
+====================
+
+This record keeps the history that the README gave before stepping C0. Each release has its own
+record (*Release 1.0*, *Release 1.1*, *Release 1.2*).
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Release
+     - Tag, commit
+     - What it carries
+   * - 1.0
+     - v1.0, 487386c
+     - A0 signed off (signoff-8 on route-12), B0 still open.
+   * - 1.1
+     - v1.1
+     - A0 and B0 signed off. ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of commit
+       0b06d6f rebuilt A0 byte for byte (signoff-10, SIGNOFF PASS with the release bars) and B0 byte
+       for byte. B0's sign-off in that run (signoff-11) passed every check but the record, whose
+       ``eco_cells`` figure came from the b0-11 layout, so that figure was renewed (``--only
+       frozen,goals --record``, commit 0605195) and the B0 sign-off was run again with the release
+       bars on the same build (signoff-12, SIGNOFF PASS).
+   * - 1.2
+     - v1.2, cc87445
+     - The same two layouts. ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of commit
+       a5cc09b ended with no step failed: A0 and B0 rebuilt byte for byte, signoff-13 (A0) and
+       signoff-14 (B0) SIGNOFF PASS with the release bars and the figures of signoff-10 and
+       signoff-12, every own check of both revisions passing or missing only as listed, and the
+       hand-off views of both written and checked (119 items each). The lock group was not
+       applicable there, as the clone stood where no locked limits lie beside it; run on its own
+       from the working checkout it passes for both configurations.
+
+CI runs
+-------
+
+CI runs ``make ci`` through ``.ci/run``. On commit cc87445 every step ran in one lane and took
+2219 s. Commit 4ff90c1 split it into a bench lane at 4 threads and a layout lane at 8; ``.ci/run``
+with an empty HOME on a clean clone of that commit passed 21 of 21 steps in 27 minutes 22 s. The
+bench lane took 750 s and the flow 1,380 s, ``b0_size`` counted 777 pins over 1.0 ns at ss on the
+router's own extraction (the sign-off's reads 567, round 0 of b0-12), within the budget, and the
+final DEF was byte for byte route-12's.
