@@ -334,7 +334,14 @@ and the power run have not been run, so every cover that needs them is open.
        the set agree.
      - directed bench run with these backlogs, and the model property that a
        follower that is not held never picks at or above the bound
-     - open; the C0 rule is not released with it
+     - open; the C0 rule is not released with it. The fix, tried in a scratch
+       copy of the patched RTL with the C0 bench, takes the burst of
+       ``test=burst`` in 33 and 32 cycles for 32 (HELD +1 on each RF port)
+       with every pick inside the window, and ``test=skew``, ``test=masked``,
+       ``test=workload`` and ``test=bandhold`` pass; ``test=sameflow`` reports
+       86 mismatches, among them one descriptor never delivered, which is not
+       yet traced, while the bench's reference model still follows the kept
+       rule
    * - C2
      - A channel below the bound can still lie almost as deep as the bound, so
        the C0 pick can lie far above the exact choice (16,900 bytes in the C1

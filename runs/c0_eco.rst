@@ -72,7 +72,8 @@ Trials
      - 594
      - 1,104
      - 5,113 (2,960) near (1573, 1546) um
-     - 101 violations and 5 antenna nets after the stage
+     - 101 violations and 5 antenna nets after the stage, 76 after one more pass with another
+       router seed, then stopped
 
 B0's own repair rounds on the same database left 2,731 tracks of overflow over the least after
 their incremental global route, and their detailed routes started at 1,894 violations and closed.
