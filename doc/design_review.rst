@@ -338,10 +338,16 @@ and the power run have not been run, so every cover that needs them is open.
        copy of the patched RTL with the C0 bench, takes the burst of
        ``test=burst`` in 33 and 32 cycles for 32 (HELD +1 on each RF port)
        with every pick inside the window, and ``test=skew``, ``test=masked``,
-       ``test=workload`` and ``test=bandhold`` pass; ``test=sameflow`` reports
-       86 mismatches, among them one descriptor never delivered, which is not
-       yet traced, while the bench's reference model still follows the kept
-       rule
+       ``test=workload`` and ``test=bandhold`` pass. A trace of the block
+       against its own headers and a replay of the window found no descriptor
+       lost, duplicated or outside its window in sameflow, burst, skew,
+       masked, fullqueue, overload and requests; their mismatches come from
+       the reference model, which follows the kept rule. But the fix also
+       restricts a follower when nothing is marked: its set can then be empty,
+       so it picks three edges after its predecessor (sameflow's own burst
+       check fails on it), and in ``test=requests`` it leaves out the channel
+       of fewest entries. A refined fix, restricting only when a channel is
+       marked, is the next step
    * - C2
      - A channel below the bound can still lie almost as deep as the bound, so
        the C0 pick can lie far above the exact choice (16,900 bytes in the C1
