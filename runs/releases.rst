@@ -44,3 +44,10 @@ with an empty HOME on a clean clone of that commit passed 21 of 21 steps in 27 m
 bench lane took 750 s and the flow 1,380 s, ``b0_size`` counted 777 pins over 1.0 ns at ss on the
 router's own extraction (the sign-off's reads 567, round 0 of b0-12), within the budget, and the
 final DEF was byte for byte route-12's.
+
+Commit 94540ff added the C0 bench (``sim-c0``) to the bench lane and the grid check's defect cases
+on A0's layout (``grid_check_defect_a0``) to the layout lane. ``.ci/run`` with an empty HOME on a
+clean clone of that commit passed 23 of 23 steps in about 28 minutes 36 s, with other runs on the
+machine: the bench lane's ``sim-c0`` took 179 s, the flow 1,436 s, and the final DEF was byte for
+byte route-12's.
+
