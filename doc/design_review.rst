@@ -346,8 +346,12 @@ and the power run have not been run, so every cover that needs them is open.
        restricts a follower when nothing is marked: its set can then be empty,
        so it picks three edges after its predecessor (sameflow's own burst
        check fails on it), and in ``test=requests`` it leaves out the channel
-       of fewest entries. A refined fix, restricting only when a channel is
-       marked, is the next step
+       of fewest entries. Restricting only when a channel is marked, in
+       another scratch copy and with no timing judged, took the burst in 41
+       and 33 cycles (HELD +9 and +1), and sameflow, requests, skew, masked,
+       fullqueue, overload, workload and bandhold passed unchanged; its OR of
+       the marks ahead of the eligible set is the timing question of the next
+       step
    * - C2
      - A channel below the bound can still lie almost as deep as the bound, so
        the C0 pick can lie far above the exact choice (16,900 bytes in the C1
