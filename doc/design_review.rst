@@ -11,9 +11,10 @@ R11 come from the first pass, rows S1 to S5 from the second, rows M1 to M4
 from the counterexamples of the protocol models, rows H1 to H7 from the
 review of the changed group bound and hold rule, rows C1 to C9 from the
 review of the follower rule of stepping C0, in which a reviewer given only the
-requirements and the changed section worked cases through it, and rows W1 to
+requirements and the changed section worked cases through it, rows W1 to
 W6 from the same kind of review of the service allowance in the window rule
-and of the HCS byte order. The C0 rule is withdrawn, and C0 keeps the rule of
+and of the HCS byte order, and row W7 from cases worked through the RTL of the
+allowance. The C0 rule is withdrawn, and C0 keeps the rule of
 A0 and B0.
 
 The last column gives the result of each cover that has been run. The runs
@@ -476,3 +477,17 @@ and the power run have not been run, so every cover that needs them is open.
      - State that lengths are at least 1.
      - text
      - fixed in the text
+   * - W7
+     - The allowance masks the channel that holds a flow's horizon for the
+       flow's next packet whenever its length plus window is below ``S``, so
+       that packet waits up to ``S`` bytes of line time after the channel
+       drains and every descriptor behind it waits too (a 64-byte pair with
+       a window of 0 and 16 descriptors behind it took 1,094 cycles). A
+       packet behind the one that set the horizon cannot land outside the
+       window.
+     - major
+     - The window record keeps the channel that holds the horizon, and
+       neither the horizon nor a forwarded arrival masks its own channel.
+     - bench run followers (part horizonchannel), message model property
+       of the horizon channel
+     - fixed; see the bench and model rows

@@ -289,7 +289,9 @@ held until taken, whatever the status. Under this rule a descriptor of a group
 that overlaps no other group never waits for room or credit. It can still wait when groups overlap, or when the flow's window masks
 every channel that has room. It then waits until an unmasked channel of its
 group frees an entry, which takes the line time of one packet on that channel
-plus the framer's request delay.
+plus the framer's request delay. The channel that holds the flow's horizon is
+never masked for the flow, so such a wait ends while that channel stays in
+the group.
 
 Sequence numbers
 ----------------
@@ -544,7 +546,7 @@ number (0 to 63) and ``f`` a flow number.
      - WINDOW
      - rw
      - swept 0
-     - window record (horizon)
+     - window record (horizon and the channel that holds it)
    * - 0x2000 + q
      - QUEUE
      - rw
@@ -587,7 +589,9 @@ Software rules
   no packet queued.
 * Load ``CH_CREDIT`` only while the channel is disabled, then enable it.
 * Write ``CHANNEL_TIME`` only before traffic starts, and then write every
-  ``WINDOW`` record that is in use.
+  ``WINDOW`` record that is in use. A written record's channel field is never
+  masked for the flow, so write the channel of the flow's last packet, or a
+  channel outside the flow's group.
 * Use ``QUEUE`` only on a channel that is disabled and empty.
 
 Register ring

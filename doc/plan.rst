@@ -309,7 +309,8 @@ With the flow's horizon ``H`` (the latest arrival of its packets so far) and
 window ``W`` from word B, channel ``c`` is masked when ``A < H - W``. The flow
 result already holds ``W + L``, so the mask stage forms one limit
 ``H - T - W - L``, clamped to 0 and 2^20, and the distributors mask every
-channel whose ``lag`` is below it. The limits are formed separately for each
+channel whose ``lag`` is below it, except the channel that holds the horizon
+(see below). The limits are formed separately for each
 possible mask source (the pick-stage descriptor, the skid register and the
 flow result) from their own registers, and the source is selected last. The
 second limit, from the arrival of a same-flow descriptor charged on the last
@@ -322,23 +323,28 @@ At the charge the new horizon is ``max(H, A_picked + S)``, compared relative
 to ``T``, where ``A_picked`` uses ``T`` of the charge edge and the picked
 channel's ``lag`` before the charge, and ``S`` is the service allowance (see
 Window guarantee). If ``H`` was expired the new horizon is ``A_picked + S``.
-It is written to the window record at edge 6.
+When ``A_picked + S`` replaces the horizon, the picked channel becomes the
+channel that holds it. Otherwise the record keeps its channel, also when the
+two are equal. Both are written to the window record at edge 6.
 
-A horizon with ``H - T`` (signed 32-bit) above 2^19 is expired and masks
-nothing. A live horizon is never that far ahead, because with ``CH_RATE`` at
+The channel that holds a flow's horizon is never masked by that horizon for
+the flow's later packets. The forwarded limit of a same-flow descriptor charged
+on the last edge likewise leaves out that descriptor's own channel. Every other
+channel of the group keeps the whole limit, allowance included. A packet that
+is placed behind the one that set the horizon leaves the line after it, so
+the exemption cannot take it outside the window (see Window guarantee).
+
+Horizons are byte times modulo 2^26, so ``H - T`` is the 26-bit difference of
+``H`` and the low 26 bits of ``T``, read as a signed number. A horizon with
+``H - T`` above 2^19 is expired and masks nothing. A live horizon is never that far ahead, because with ``CH_RATE`` at
 most ``LINE_RATE`` a channel's ``lag`` is at most 16 entries of 16,383 bytes
 plus a full bucket of 65,535 bytes plus one packet, 344,046 bytes, and the
 horizon adds at most one more packet and the allowance (362,510 bytes against
 524,288).
 
-The channel that holds a flow's horizon is not masked for a packet of that
-flow whose length plus window is at least ``S``, because its own estimate only
-grows or stays constant and the horizon lies ``S`` above it. A window stall
-therefore ends when that channel, or another unmasked one, has room and
-credit. A packet whose length plus window is below ``S`` can find that channel
-masked as well. It then waits until the estimate of some channel of its
-group reaches ``H - W``, which takes at most ``S`` bytes of line time after the
-channel that holds the horizon has sent its last packet.
+Because the channel that holds the horizon is never masked for the flow, a
+window stall ends when that channel, or another unmasked one, has room and
+credit, whatever the packet's length and window.
 
 Window guarantee
 ----------------
@@ -366,10 +372,23 @@ reset it is 72 bytes at ``CHANNELS`` = 32 (10.4 us at 55.6 Mbps) and 141 bytes
 at ``CHANNELS`` = 64.
 
 A later packet ``F`` of a flow then arrives at most ``W`` before any earlier
-packet ``P``. ``F`` is placed only where its estimate is at least ``H - W``,
-``H`` is at least ``P``'s estimate plus ``S``, ``P`` arrives by its estimate
-plus ``S``, and ``F`` arrives no earlier than its estimate. This holds at every
-constant line rate and packet length under four rules outside the block:
+packet ``Q``. On a channel that does not hold the horizon, ``F`` is placed only
+where its estimate is at least ``H - W``, ``H`` is at least ``Q``'s estimate
+plus ``S``, ``Q`` arrives by its estimate plus ``S``, and ``F`` arrives no
+earlier than its estimate.
+
+On the channel that holds the horizon, ``F`` is queued behind the packet ``P``
+that set it and arrives after ``P``, no earlier than ``A_P + L_F``. A packet
+placed before ``P`` arrives by the horizon ``H'`` that ``P`` found, and ``P``
+was placed where its estimate was at least ``H' - W``, so that packet arrives
+at most ``W`` after ``P``. When ``P`` was itself placed on the channel of
+``H'``, the same holds packet by packet. A packet placed on another channel
+after ``P`` without raising the horizon had an estimate of at least
+``H - W = A_P + S - W`` and of at most ``A_P``, which needs ``W`` of at least
+``S``. It arrives by ``H``, at most ``S - L_F`` after ``F``.
+
+This holds at every constant line rate and packet length under four rules
+outside the block:
 
 * every channel of a bonding group has a token rate (``CH_RATE``) of at least
   the line rate (``LINE_RATE``),
@@ -423,7 +442,8 @@ write. The horizon reaches it from these places:
 When the write-back register holds the same flow, the mask and the new
 horizon use it in place of the stage's own copy. Each written horizon is the
 maximum over all older descriptors of the flow, so the newest match is also
-the largest.
+the largest. The channel that holds the horizon is taken from the same source
+as the horizon in every case.
 
 Group bound and hold rule
 -------------------------
@@ -516,9 +536,10 @@ least 1), which is later than that less ``W`` even when ``T`` steps at P's
 charge. F picks one cycle after the check, and neither
 the drain nor P's charge lowers ``T + lag_c``.
 
-The marks are conservative. A bound can lie above every current ``lag``, and
-the marks leave out F's own length, so a channel can be marked that P cannot
-mask. The check takes P's window for F as well. The two differ only after a
+The marks are conservative. A bound can lie above every current ``lag``, the
+marks leave out F's own length, and they do not leave out the channel that P
+will pick, which P's arrival never masks for F. A channel can therefore be
+marked that P cannot mask. The check takes P's window for F as well. The two differ only after a
 ``FLOW_B`` write while the flow's descriptors are in flight, which the
 software rules avoid (*Keelson-DBD ports and registers*, section Software
 rules). The check takes ``S`` as registered when P was masked, which differs
@@ -544,12 +565,15 @@ outside P's eligible set was charged on one of the two edges before P's pick.
 Expiry and scrub
 ----------------
 
-``T`` wraps every 2^32 bytes, 618 s at 55.6 Mbps. A record that is left
+A horizon wraps every 2^26 bytes, 9.65 s at 55.6 Mbps. A record that is left
 alone long enough would look ahead of ``T`` again and mask channels. A
 background scrub walks all 1,024 window records and rewrites a record with
-``T - H`` (signed) above 2^20 to ``T - 2^20``. A record is harmless while it is
-between 2^20 and 2^31 bytes behind ``T``, which lasts 308.8 s, so a full pass
-must finish well inside 308.8 s of channel time.
+``T - H`` (signed 26-bit) above 2^20 to horizon ``T - 2^20`` and channel 0. A
+record is harmless while it is between 2^20 and 2^26 - 2^19 bytes behind
+``T``, because more than 2^25 behind it reads as more than 2^19 ahead, which
+is expired. That lasts 65,536,000 bytes, 9.43 s at 55.6 Mbps and 0.63 s at
+the highest ``LINE_RATE`` of 65,535, so a full pass must finish well inside
+0.63 s.
 
 The scrub reads a record on port 0 of its window macro in a free cycle (no
 sweep, write-back or register access), registers it, checks it, and if it
@@ -648,9 +672,13 @@ done.
    * - B 31:16
      - window
      - resequencing window ``W`` in bytes
-   * - window 31:0
+   * - window 25:0
      - horizon
-     - ``H``, channel time in bytes
+     - ``H``, channel time in bytes modulo 2^26
+   * - window 31:26
+     - channel
+     - the channel that holds the horizon, numbered as in the channel
+       registers (port in bit 31)
 
 .. list-table:: Queue entry (64 bits over two macros)
    :header-rows: 1
@@ -1569,20 +1597,15 @@ the queue manager's reaction. The remaining stalls are these:
      - until channel time reaches the horizon less the window and the length,
        at most that channel's ``lag`` at the write plus ``S`` in bytes of
        channel time (without end while ``LINE_RATE`` is 0)
-   * - Packet whose length plus window is below the service allowance ``S``,
-       with the channel holding its flow's horizon masked
-     - until the estimate of a channel of its group reaches the horizon less
-       the window, at most that channel's ``lag`` plus ``S`` in bytes of
-       channel time (``S`` is 0 while ``LINE_RATE`` is 0)
    * - Overlapping groups, or every channel with room masked by the window
      - until one unmasked channel of the group frees an entry, which takes the
        line time of one packet on it (218 us at 1,518 bytes, 2.36 ms at 16,383
        bytes) plus the framer's request delay
 
-The last bound holds because the channel that holds the flow's horizon is not
-masked for a packet whose length plus window is at least ``S`` while the
-channel stays in the group, and a full channel frees an entry once its framer
-has sent one packet and asks again.
+The last bound holds because the channel that holds the flow's horizon is
+never masked for the flow's later packets while the channel stays in the
+group, and a full channel frees an entry once its framer has sent one packet
+and asks again.
 
 A hold of a same-flow follower counts as contention for the 6 cycles allowed
 from acceptance to queue write, as a stall does. A held follower reaches the
@@ -1595,8 +1618,9 @@ least twice its packet length plus ``S + E``, so that no channel is marked
 
 A burst of one flow therefore goes at one descriptor a cycle only while no
 channel is marked. Otherwise each follower can be held once, and the pick
-stage takes two cycles a descriptor. When no descriptor waits for room or
-credit, 32 descriptors of one flow are taken within 57 cycles of the first
+stage takes two cycles a descriptor. A held follower is never masked on its
+predecessor's channel, so it waits no longer than its hold while that channel
+has room and credit. When no descriptor waits for room or credit, 32 descriptors of one flow are taken within 57 cycles of the first
 offer and reach the queue write within 63 cycles of the first (bench run
 ``followers``, where a window of 1,200 bytes with 1,000-byte descriptors over
 backlogs spread by 600 to 2,400 bytes holds every follower).

@@ -7,6 +7,8 @@ package dbd_model_pkg;
   localparam int SLOTS = 64;
   localparam int QUEUE_DEPTH = 16;
   localparam int LAG_MAX = (1 << 20) - 1;
+  localparam int EXPIRY_AHEAD = 1 << 19;
+  localparam int SCRUB_BEHIND = 1 << 20;
   localparam logic [7:0] RING_NODE = 8'h10;
   localparam logic [15:0] LINE_RATE_RESET = 16'd4380;
 
@@ -91,6 +93,18 @@ package dbd_model_pkg;
     header[39:32] = hcs[15:8];
     header[23:0] = handle;
     return header;
+  endfunction
+
+  // Window record: the channel that holds the horizon above a 26-bit horizon
+  function automatic logic [31:0] window_record(input int channel, input logic [31:0] horizon);
+    return {6'(channel), horizon[25:0]};
+  endfunction
+
+  // Distance of a record's horizon ahead of the channel time, modulo 2^26 and signed
+  function automatic int horizon_ahead(input logic [31:0] record, input logic [31:0] time_value);
+    logic [25:0] difference;
+    difference = record[25:0] - time_value[25:0];
+    return int'($signed(difference));
   endfunction
 
   // Register request and response frames
@@ -374,11 +388,12 @@ package dbd_model_pkg;
     endfunction
 
     // Window mask of one channel for a packet of a flow
+    // The channel that holds the horizon is never masked by it
     function bit window_masked(input int channel, input logic [9:0] flow, input int length);
-      logic signed [31:0] ahead;
+      int ahead;
       longint limit;
-      ahead = window[flow] - channel_time;
-      if (ahead > (1 <<< 19))
+      ahead = horizon_ahead(window[flow], channel_time);
+      if (ahead > EXPIRY_AHEAD || channel == int'(window[flow][31:26]))
         return 0;
       limit = longint'(ahead) - longint'(flow_b[flow][31:16]) - longint'(length);
       return longint'(lag[channel]) < limit;
@@ -417,8 +432,9 @@ package dbd_model_pkg;
     endfunction
 
     // Charge a channel and queue the packet on it
+    // A later horizon, or any after an expired one, takes the record with the charged channel
     function void place(input int id, input int channel);
-      logic signed [31:0] ahead;
+      int ahead;
       logic [31:0] arrival;
       logic [31:0] horizon;
       logic [9:0] flow;
@@ -426,9 +442,9 @@ package dbd_model_pkg;
       flow = packets[id].flow;
       arrival = channel_time + lag[channel] + packets[id].length;
       horizon = arrival + service_allowance();
-      ahead = window[flow] - channel_time;
-      if (ahead > (1 <<< 19) || $signed(horizon - window[flow]) > 0)
-        window[flow] = horizon;
+      ahead = horizon_ahead(window[flow], channel_time);
+      if (ahead > EXPIRY_AHEAD || horizon_ahead(horizon, channel_time) > ahead)
+        window[flow] = window_record(channel, horizon);
       packets[id].channel = channel;
       depth[channel] = depth[channel] + 1;
       credit[channel] = credit[channel] - 1;
@@ -441,6 +457,12 @@ package dbd_model_pkg;
       entry_written[channel][slot] = 1;
       enqueued[channel] = enqueued[channel] + 1;
       queue[channel].push_back(id);
+    endfunction
+
+    // Scrub of one record at the current channel time
+    function void scrub(input logic [9:0] flow);
+      if (horizon_ahead(window[flow], channel_time) < -SCRUB_BEHIND)
+        window[flow] = window_record(0, channel_time - SCRUB_BEHIND);
     endfunction
 
     // Dequeue at header service

@@ -37,6 +37,7 @@ module dbd_distributor #(
   input  logic [16:0]       mask_offset,
   input  logic              horizon_enable,
   input  logic [20:0]       horizon_limit,
+  input  logic [5:0]        horizon_channel,
   input  logic              forward_hit,
   input  logic [31:0]       forward_gap,
   input  logic [1:0]        charged_valid,
@@ -183,6 +184,8 @@ module dbd_distributor #(
   logic               mask_port;
   logic [31:0]        mask_row;
   logic [31:0]        window_masked;
+  logic [31:0]        stored_exempt;
+  logic [31:0]        forward_exempt;
   logic [19:0]        forward_lag;
   logic [31:0]        forward_relative;
   logic [31:0]        forward_distance;
@@ -282,7 +285,9 @@ module dbd_distributor #(
   // Form the forwarded limit from the charge of the last edge
   // The arrival of a same-flow descriptor charged on the last edge is the
   // gap plus its lag before the charge. An expired arrival masks nothing and
-  // turns the stored horizon off too, because it is the flow's newest.
+  // turns the stored horizon off too, because it is the flow's newest. Each
+  // limit leaves out the channel of the packet it comes from, because a
+  // packet queued behind that one leaves the line after it.
   assign forward_lag = charged_valid[1] ? charged_lag[1] : charged_lag[0];
   assign forward_relative = forward_gap + {12'd0, forward_lag};
   assign forward_distance = forward_gap - {15'd0, mask_offset} + {12'd0, forward_lag};
@@ -293,8 +298,16 @@ module dbd_distributor #(
 
   always_comb begin
     for (int c = 0; c < 32; c++) begin
-      window_masked[c] = (stored_enable && {1'b0, lag[c]} < horizon_limit)
-                         || (forward_enable && {1'b0, lag[c]} < forward_limit);
+      stored_exempt[c] = horizon_channel == {PORT_BIT, 5'(c)};
+    end
+  end
+
+  assign forward_exempt = pick_valid ? pick_one_hot : 32'd0;
+
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      window_masked[c] = (stored_enable && !stored_exempt[c] && {1'b0, lag[c]} < horizon_limit)
+                         || (forward_enable && !forward_exempt[c] && {1'b0, lag[c]} < forward_limit);
     end
   end
 

@@ -29,6 +29,7 @@ module dbd_skew_tracker #(
   output logic [16:0]       mask_offset,
   output logic              horizon_enable,
   output logic [20:0]       horizon_limit,
+  output logic [5:0]        horizon_channel,
   output logic              forward_hit,
   output logic [31:0]       forward_gap,
   output logic              hold_check,
@@ -47,6 +48,7 @@ module dbd_skew_tracker #(
   input  logic [1:0]        hold_request,
   input  logic [1:0]        pick_valid,
   input  logic [1:0][9:0]   pick_flow,
+  input  logic [1:0][5:0]   pick_channel,
   input  logic [1:0][19:0]  pick_lag_before,
 
   input  logic [15:0]       cfg_line_rate,
@@ -83,9 +85,6 @@ module dbd_skew_tracker #(
   localparam logic signed [31:0] EXPIRY_DISTANCE = 32'sd524288;
   localparam logic signed [31:0] SCRUB_DISTANCE = 32'sd1048576;
 
-  // The distance is the relative horizon less the offset. A negative
-  // relative value masks nothing, and otherwise the 32-bit difference cannot
-  // wrap, so its own sign and upper bits decide the clamp.
   // Header service allowance in bytes of line time
   // A charged packet starts on its line at most 32 x (CHANNELS + 1) cycles
   // later than its estimate assumes, because the header builder serves each
@@ -98,6 +97,15 @@ module dbd_skew_tracker #(
     return scaled[22:11] + {11'd0, |rate};
   endfunction
 
+  // A horizon is a byte time modulo 2^26, so a difference of byte times is
+  // read as a signed 26-bit number.
+  function automatic logic [31:0] widen(input logic [25:0] difference);
+    return {{6{difference[25]}}, difference};
+  endfunction
+
+  // The distance is the relative horizon less the offset. A negative
+  // relative value masks nothing, and otherwise the 32-bit difference cannot
+  // wrap, so its own sign and upper bits decide the clamp.
   function automatic logic [20:0] clamp_limit(input logic [31:0] relative, input logic [31:0] distance);
     if (relative[31] || distance[31]) begin
       return 21'd0;
@@ -125,29 +133,37 @@ module dbd_skew_tracker #(
   logic        stage4_valid;
   logic [9:0]  stage4_flow;
   logic [19:0] stage4_lag;
-  logic [31:0] stage4_horizon;
-  logic [31:0] stage4_time;
-  logic [31:0] stage4_end;
+  logic [5:0]  stage4_picked;
+  logic [25:0] stage4_horizon;
+  logic [5:0]  stage4_channel;
+  logic [25:0] stage4_time;
+  logic [25:0] stage4_end;
+  logic [15:0] stage4_extent;
   logic [31:0] stage4_gap;
   logic [31:0] stage4_lead;
-  logic [31:0] candidate_base;
+  logic [25:0] candidate_base;
+  logic [5:0]  candidate_base_channel;
   logic        own_later;
   logic        merged_hit;
+  logic [31:0] merged_margin;
   logic        merged_later;
   logic        merged_expired;
-  logic [31:0] arrival;
+  logic [25:0] arrival;
   logic        stage4_expired;
-  logic [31:0] new_horizon;
+  logic [25:0] new_horizon;
+  logic [5:0]  new_channel;
 
   logic        stage5_valid;
   logic [9:0]  stage5_flow;
-  logic [31:0] stage5_horizon;
+  logic [25:0] stage5_horizon;
+  logic [5:0]  stage5_channel;
 
   logic        last_valid;
   logic [9:0]  last_flow;
   logic [31:0] last_data;
 
-  logic [31:0] result_horizon;
+  logic [25:0] result_horizon;
+  logic [5:0]  result_channel;
 
   logic        skid_valid;
   logic        skid_load;
@@ -159,7 +175,8 @@ module dbd_skew_tracker #(
   logic [5:0]  skid_group;
   logic        skid_flow_enabled;
   logic [16:0] skid_offset;
-  logic [31:0] skid_horizon;
+  logic [25:0] skid_horizon;
+  logic [5:0]  skid_channel;
 
   logic        head_valid;
   logic [9:0]  head_flow;
@@ -169,12 +186,14 @@ module dbd_skew_tracker #(
   logic [5:0]  head_group;
   logic        head_flow_enabled;
   logic [16:0] head_offset;
-  logic [31:0] head_horizon;
+  logic [25:0] head_horizon;
+  logic [5:0]  head_channel;
 
   logic        candidate_stalled;
   logic        candidate_clk;
   logic [16:0] candidate_offset;
-  logic [31:0] candidate_horizon;
+  logic [25:0] candidate_horizon;
+  logic [5:0]  candidate_channel;
   logic        leave;
   logic        consume;
   logic        charged;
@@ -182,7 +201,9 @@ module dbd_skew_tracker #(
   logic        candidate_entered;
   logic [1:0]  mask_source;
   logic [2:0][9:0]  source_flow;
-  logic [2:0][31:0] source_horizon;
+  logic [2:0][25:0] source_horizon;
+  logic [2:0][5:0]  source_channel;
+  logic [2:0][5:0]  source_horizon_channel;
   logic [2:0][16:0] source_offset;
   logic [2:0]       source_horizon_enable;
   logic [2:0][20:0] source_horizon_limit;
@@ -265,21 +286,38 @@ module dbd_skew_tracker #(
   // Compute the picked descriptor's new horizon
   // A same-flow predecessor one stage ahead has its new horizon in the
   // write-back register. Both maxima are formed and the match selects one,
-  // which keeps the flow compare off the adders.
+  // which keeps the flow compare off the adders. A horizon and the arrival
+  // are compared as distances from T, never with each other, because a record
+  // that the scrub has yet to reach can lie up to 2^25 bytes behind T.
   assign stage4_valid = |pick_valid;
   assign stage4_flow = pick_valid[1] ? pick_flow[1] : pick_flow[0];
   assign stage4_lag = pick_valid[1] ? pick_lag_before[1] : pick_lag_before[0];
-  assign arrival = stage4_end + {12'd0, stage4_lag};
+  assign stage4_picked = pick_valid[1] ? pick_channel[1] : pick_channel[0];
+  assign arrival = stage4_end + {6'd0, stage4_lag};
   assign own_later = $signed(stage4_lead - {12'd0, stage4_lag}) < 32'sd0;
   assign merged_hit = stage5_valid && stage5_flow == stage4_flow;
-  assign merged_later = $signed(stage5_horizon - stage4_end - {12'd0, stage4_lag}) < 32'sd0;
-  assign merged_expired = $signed(stage5_horizon - stage4_time) > EXPIRY_DISTANCE;
+  assign merged_margin = widen(stage5_horizon - stage4_time) - {16'd0, stage4_extent} - {12'd0, stage4_lag};
+  assign merged_later = merged_margin[31];
+  assign merged_expired = $signed(widen(stage5_horizon - stage4_time)) > EXPIRY_DISTANCE;
 
+  // Move the horizon to the picked channel when the arrival replaces it
   always_comb begin
     if (merged_hit) begin
-      new_horizon = (merged_expired || merged_later) ? arrival : stage5_horizon;
+      if (merged_expired || merged_later) begin
+        new_horizon = arrival;
+        new_channel = stage4_picked;
+      end else begin
+        new_horizon = stage5_horizon;
+        new_channel = stage5_channel;
+      end
     end else begin
-      new_horizon = (stage4_expired || own_later) ? arrival : stage4_horizon;
+      if (stage4_expired || own_later) begin
+        new_horizon = arrival;
+        new_channel = stage4_picked;
+      end else begin
+        new_horizon = stage4_horizon;
+        new_channel = stage4_channel;
+      end
     end
   end
 
@@ -297,6 +335,7 @@ module dbd_skew_tracker #(
   always_ff @(posedge clk) begin
     stage5_flow <= stage4_flow;
     stage5_horizon <= new_horizon;
+    stage5_channel <= new_channel;
   end
 
   // Load the flow result horizon
@@ -306,13 +345,17 @@ module dbd_skew_tracker #(
     if (advance) begin
       if (stage5_valid && stage5_flow == read_flow) begin
         result_horizon <= stage5_horizon;
+        result_channel <= stage5_channel;
       end else if (last_valid && last_flow == read_flow) begin
-        result_horizon <= last_data;
+        result_horizon <= last_data[25:0];
+        result_channel <= last_data[31:26];
       end else begin
-        result_horizon <= window_read;
+        result_horizon <= window_read[25:0];
+        result_channel <= window_read[31:26];
       end
     end else if (stage5_valid && stage5_flow == result_flow) begin
       result_horizon <= stage5_horizon;
+      result_channel <= stage5_channel;
     end
   end
 
@@ -326,6 +369,7 @@ module dbd_skew_tracker #(
   assign head_flow_enabled = skid_valid ? skid_flow_enabled : result_flow_enabled;
   assign head_offset = skid_valid ? skid_offset : result_offset;
   assign head_horizon = skid_valid ? skid_horizon : result_horizon;
+  assign head_channel = skid_valid ? skid_channel : result_channel;
 
   // Decide the candidate's move
   assign leave = |charge || |discard;
@@ -370,8 +414,10 @@ module dbd_skew_tracker #(
   always_ff @(posedge clk) begin
     if (skid_load) begin
       skid_horizon <= (stage5_valid && stage5_flow == result_flow) ? stage5_horizon : result_horizon;
+      skid_channel <= (stage5_valid && stage5_flow == result_flow) ? stage5_channel : result_channel;
     end else if (stage5_valid && stage5_flow == skid_flow) begin
       skid_horizon <= stage5_horizon;
+      skid_channel <= stage5_channel;
     end
   end
 
@@ -424,8 +470,10 @@ module dbd_skew_tracker #(
   always_ff @(posedge clk) begin
     if (consume) begin
       candidate_horizon <= (stage5_valid && stage5_flow == head_flow) ? stage5_horizon : head_horizon;
+      candidate_channel <= (stage5_valid && stage5_flow == head_flow) ? stage5_channel : head_channel;
     end else if (stage5_valid && stage5_flow == candidate_flow) begin
       candidate_horizon <= stage5_horizon;
+      candidate_channel <= stage5_channel;
     end
   end
 
@@ -435,15 +483,19 @@ module dbd_skew_tracker #(
   // gap term is the extent less the time step taken on this edge, so the
   // next cycle's forwarded arrival needs a single adder.
   assign candidate_base = (stage5_valid && stage5_flow == candidate_flow) ? stage5_horizon : candidate_horizon;
+  assign candidate_base_channel = (stage5_valid && stage5_flow == candidate_flow) ? stage5_channel
+                                                                                  : candidate_channel;
   assign charge_extent = {18'd0, candidate_length} + {20'd0, service_allowance};
 
   always_ff @(posedge clk) begin
     if (charged) begin
       stage4_horizon <= candidate_base;
-      stage4_lead <= candidate_base - channel_time - charge_extent;
-      stage4_expired <= $signed(candidate_base - channel_time) > EXPIRY_DISTANCE;
-      stage4_time <= channel_time;
-      stage4_end <= channel_time + charge_extent;
+      stage4_channel <= candidate_base_channel;
+      stage4_lead <= widen(candidate_base - channel_time[25:0]) - charge_extent;
+      stage4_expired <= $signed(widen(candidate_base - channel_time[25:0])) > EXPIRY_DISTANCE;
+      stage4_time <= channel_time[25:0];
+      stage4_end <= channel_time[25:0] + charge_extent[25:0];
+      stage4_extent <= charge_extent[15:0];
       if (time_load) begin
         stage4_gap <= channel_time + charge_extent - time_load_value;
       end else begin
@@ -471,12 +523,15 @@ module dbd_skew_tracker #(
   // own registers and the source is chosen last, so the selects never wait on
   // the adders. The distributors form the forwarded limit themselves from the
   // gap and the pick registers, because the picked lag is late and its trip
-  // here and back would not fit.
+  // here and back would not fit. The channel that holds the horizon travels
+  // with it and is never masked by it, because a packet queued behind the one
+  // that set the horizon leaves the line after it whatever the allowance.
   assign source_flow = {result_flow, skid_flow, candidate_flow};
   assign source_horizon = {result_horizon, skid_horizon, candidate_horizon};
+  assign source_channel = {result_channel, skid_channel, candidate_channel};
   assign source_offset = {result_offset, skid_offset, candidate_offset};
 
-  assign merged_relative = stage5_horizon - channel_time;
+  assign merged_relative = widen(stage5_horizon - channel_time[25:0]);
   assign merged_stale = $signed(merged_relative) > EXPIRY_DISTANCE;
 
   for (genvar s = 0; s < 3; s++) begin : g_source
@@ -491,9 +546,9 @@ module dbd_skew_tracker #(
     assign stage5_hit = stage5_valid && stage5_flow == source_flow[s];
     assign stage4_hit = stage4_valid && stage4_flow == source_flow[s];
 
-    assign own_relative = source_horizon[s] - channel_time;
-    assign own_distance = source_horizon[s] - channel_time - {15'd0, source_offset[s]};
-    assign merged_distance = stage5_horizon - channel_time - {15'd0, source_offset[s]};
+    assign own_relative = widen(source_horizon[s] - channel_time[25:0]);
+    assign own_distance = own_relative - {15'd0, source_offset[s]};
+    assign merged_distance = merged_relative - {15'd0, source_offset[s]};
 
     assign own_limit = clamp_limit(own_relative, own_distance);
     assign merged_limit = clamp_limit(merged_relative, merged_distance);
@@ -503,9 +558,11 @@ module dbd_skew_tracker #(
       if (stage5_hit) begin
         source_horizon_enable[s] = !merged_stale;
         source_horizon_limit[s] = merged_limit;
+        source_horizon_channel[s] = stage5_channel;
       end else begin
         source_horizon_enable[s] = !($signed(own_relative) > EXPIRY_DISTANCE);
         source_horizon_limit[s] = own_limit;
+        source_horizon_channel[s] = source_channel[s];
       end
     end
 
@@ -516,6 +573,7 @@ module dbd_skew_tracker #(
   assign mask_source = mask_from_candidate ? 2'd0 : (skid_valid ? 2'd1 : 2'd2);
   assign horizon_enable = source_horizon_enable[mask_source];
   assign horizon_limit = source_horizon_limit[mask_source];
+  assign horizon_channel = source_horizon_channel[mask_source];
   assign forward_hit = source_forward_hit[mask_source];
   assign forward_gap = stage4_gap;
 
@@ -569,8 +627,8 @@ module dbd_skew_tracker #(
   assign scrub_hazard = (stage5_valid && stage5_flow == scrub_index)
                         || (issue_access && mem_req_write && mem_req_addr[9:0] == scrub_index);
   assign scrub_record = scrub_index[9] ? w1_dout0 : w0_dout0;
-  assign scrub_stale = $signed(channel_time - scrub_data) > SCRUB_DISTANCE;
-  assign scrub_value = channel_time - 32'h0010_0000;
+  assign scrub_stale = $signed(widen(channel_time[25:0] - scrub_data[25:0])) > SCRUB_DISTANCE;
+  assign scrub_value = {6'd0, channel_time[25:0] - 26'h010_0000};
   assign scrub_write = scrub_phase == SCRUB_WRITE && scrub_free && !scrub_cancel;
 
   always_comb begin
@@ -640,7 +698,7 @@ module dbd_skew_tracker #(
       port_web = 1'b0;
       port_bank = stage5_flow[9];
       port_addr = stage5_flow[8:0];
-      port_din = stage5_horizon;
+      port_din = {stage5_channel, stage5_horizon};
     end else if (issue_access) begin
       port_csb = 1'b0;
       port_web = !mem_req_write;

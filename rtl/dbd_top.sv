@@ -305,6 +305,7 @@ module dbd_top #(
   logic [16:0] mask_offset;
   logic        horizon_enable;
   logic [20:0] horizon_limit;
+  logic [5:0]  horizon_channel;
   logic        forward_hit;
   logic [31:0] forward_gap;
   logic        hold_check;
@@ -324,6 +325,7 @@ module dbd_top #(
   logic [1:0]       hold_request;
   logic [1:0]       pick_valid;
   logic [1:0][9:0]  pick_flow;
+  logic [1:0][5:0]  pick_channel_port;
   logic [1:0][19:0] pick_lag_before;
 
   dbd_skew_tracker #(
@@ -353,6 +355,7 @@ module dbd_top #(
     .mask_offset           (mask_offset),
     .horizon_enable        (horizon_enable),
     .horizon_limit         (horizon_limit),
+    .horizon_channel       (horizon_channel),
     .forward_hit           (forward_hit),
     .forward_gap           (forward_gap),
     .hold_check            (hold_check),
@@ -369,6 +372,7 @@ module dbd_top #(
     .hold_request          (hold_request),
     .pick_valid            (pick_valid),
     .pick_flow             (pick_flow),
+    .pick_channel          (pick_channel_port),
     .pick_lag_before       (pick_lag_before),
     .cfg_line_rate         (cfg_line_rate),
     .time_load             (time_load),
@@ -402,7 +406,6 @@ module dbd_top #(
 
   // The skew tracker reads each port's pick through its flow and lag, not its channel or length.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0][5:0]  pick_channel_port;
   logic [1:0][13:0] pick_length_port;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -438,6 +441,7 @@ module dbd_top #(
     .mask_offset           (mask_offset),
     .horizon_enable        (horizon_enable),
     .horizon_limit         (horizon_limit),
+    .horizon_channel       (horizon_channel),
     .forward_hit           (forward_hit),
     .forward_gap           (forward_gap),
     .charged_valid         (pick_valid),
@@ -502,6 +506,7 @@ module dbd_top #(
     .mask_offset           (mask_offset),
     .horizon_enable        (horizon_enable),
     .horizon_limit         (horizon_limit),
+    .horizon_channel       (horizon_channel),
     .forward_hit           (forward_hit),
     .forward_gap           (forward_gap),
     .charged_valid         (pick_valid),

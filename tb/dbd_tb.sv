@@ -1553,6 +1553,7 @@ module dbd_tb;
   int hold_first;
   logic [31:0] hold_time;
   longint replay_ahead [int];
+  int replay_channel [int];
   longint replay_lag [int];
   int replay_depth [int];
   int hold_channels [$];
@@ -1576,7 +1577,7 @@ module dbd_tb;
   task automatic hold_flow(input int flow, input int group, input int window);
     setup_flow(flow, group, window, $urandom);
     if (window != 16'hFFFF) begin
-      write_async(REG_WINDOW + 16'(flow), model.channel_time + EXPIRED_AHEAD);
+      write_async(REG_WINDOW + 16'(flow), window_record(0, model.channel_time + EXPIRED_AHEAD));
       hold_window[flow] = window;
     end
   endtask
@@ -1953,14 +1954,14 @@ module dbd_tb;
       end
       ahead = replay_ahead[f];
       window = case_window[id];
-      expired = ahead > (1 <<< 19);
+      expired = ahead > EXPIRY_AHEAD;
 
       // Check a follower whose shallowest channel the window must take away
       foreach (hold_followers[k])
         if (hold_followers[k].id == id) begin
           int other;
           other = hold_followers[k].alternative;
-          if (other != c && (replay_depth[other] > replay_depth[c] || expired
+          if (other != c && (replay_depth[other] > replay_depth[c] || expired || other == replay_channel[f]
                              || replay_lag[other] + length >= ahead - window))
             mismatch($sformatf("%s: channel %0d (depth %0d, backlog %0d) %s", hold_followers[k].name, other,
                                replay_depth[other], replay_lag[other],
@@ -1970,15 +1971,18 @@ module dbd_tb;
             decided++;
         end
 
-      // Flag a queue write that the window forbids
-      if (!expired && replay_lag[c] + length < ahead - window)
+      // Flag a queue write that the window forbids, away from the channel that holds the horizon
+      if (!expired && c != replay_channel[f] && replay_lag[c] + length < ahead - window)
         mismatch($sformatf("hold case descriptor %0d of flow %0d (%0d bytes) on channel %0d: arrival T+%0d %s", id,
                            f, length, c, replay_lag[c] + length,
-                           $sformatf("below horizon T+%0d less window %0d", ahead, window)));
+                           $sformatf("below horizon T+%0d on channel %0d less window %0d", ahead, replay_channel[f],
+                                     window)));
 
-      // Advance the horizon and the channel
-      if (expired || replay_lag[c] + length > ahead)
+      // Advance the horizon, its channel and the queue
+      if (expired || replay_lag[c] + length > ahead) begin
         replay_ahead[f] = replay_lag[c] + length;
+        replay_channel[f] = c;
+      end
       replay_lag[c] += length;
       replay_depth[c]++;
     end
@@ -2054,7 +2058,8 @@ module dbd_tb;
     take_state(47);
     foreach (hold_window[f]) begin
       reg_get(REG_WINDOW + 16'(f), value);
-      replay_ahead[f] = longint'($signed(value - hold_time));
+      replay_ahead[f] = horizon_ahead(value, hold_time);
+      replay_channel[f] = value[31:26];
     end
     wait_until_cycle(walked);
 
@@ -2730,6 +2735,8 @@ module dbd_tb;
     logic [31:0] start_time;
     logic [31:0] later_time;
     logic [31:0] now;
+    int ahead;
+    int first;
     bring_up();
     start_time = 32'hFFFF_F000;
     freeze_time(start_time);
@@ -2742,7 +2749,7 @@ module dbd_tb;
     setup_flow(501, 7, 16'hFFFF, $urandom);
     setup_flow(502, 8, 16'hFFFF, $urandom);
     for (int f = 500; f < 503; f++)
-      write_async(REG_WINDOW + 16'(f), start_time - 10);
+      write_async(REG_WINDOW + 16'(f), window_record(0, start_time - 10));
     reg_write(REG_CTRL, 1);
 
     // Horizon across the wrap
@@ -2758,19 +2765,20 @@ module dbd_tb;
     check_channel(2);
     check_channel(3);
 
-    // Idle flow with a horizon far ahead: expired
-    note("idle flow, horizon 2^30 ahead");
+    // Idle flow with a horizon far ahead: expired, whatever channel holds it
+    note("idle flow, horizon 2^25 - 1 ahead on channel 3");
     setup_flow(503, 6, 1000, $urandom);
-    reg_write(REG_WINDOW + 503, start_time + 32'h4000_0000);
+    reg_write(REG_WINDOW + 503, window_record(3, start_time + 32'h01FF_FFFF));
     send(503, 100, 4);
     wait_sent();
     reg_check(REG_WINDOW + 503);
 
     // Exactly 2^19 ahead still masks, one more byte expires
+    // The record names channel 0, outside group 6, so neither member is exempt.
     note("horizon 2^19 ahead waits for the counter");
     setup_flow(504, 6, 1000, $urandom);
     setup_flow(505, 6, 1000, $urandom);
-    reg_write(REG_WINDOW + 504, start_time + 32'h0008_0000);
+    reg_write(REG_WINDOW + 504, window_record(0, start_time + 32'h0008_0000));
     send(504, 100);
     repeat (300) @(posedge core_clk);
     if (model.waiting.size() != 1)
@@ -2778,28 +2786,59 @@ module dbd_tb;
     later_time = start_time + 32'h0008_0000;
     reg_write(REG_CHANNEL_TIME, later_time);
     repeat (50) @(posedge core_clk);
-    reg_write(REG_WINDOW + 505, later_time + 32'h0008_0001);
+    reg_write(REG_WINDOW + 505, window_record(2, later_time + 32'h0008_0001));
     send(505, 100, 4);
     wait_sent();
     reg_check(REG_WINDOW + 504);
     reg_check(REG_WINDOW + 505);
     drain();
 
-    // Scrub clamps a record more than 2^20 behind
+    // Scrub clamps a record more than 2^20 behind to channel 0, and leaves one exactly 2^20 behind
     note("scrub of stale records");
-    reg_write(REG_WINDOW + 506, later_time - 32'h0010_0000 - 5000);
-    reg_write(REG_WINDOW + 507, later_time - 32'h0010_0000);
+    reg_write(REG_WINDOW + 506, window_record(5, later_time - 32'h0010_0000 - 5000));
+    reg_write(REG_WINDOW + 507, window_record(5, later_time - 32'h0010_0000));
     repeat (4000) @(posedge core_clk);
-    model.window[506] = later_time - 32'h0010_0000;
+    model.scrub(506);
+    model.scrub(507);
+    if (model.window[506] != window_record(0, later_time - 32'h0010_0000))
+      mismatch($sformatf("model scrubbed record 506 to %h", model.window[506]));
     reg_check(REG_WINDOW + 506);
     reg_check(REG_WINDOW + 507);
+
+    // A charge replaces a stale record whether or not the scrub has reached it, because the
+    // arrival is later relative to T even where the two horizons lie 2^25 apart
+    note("charge on a record 2^25 - 10 behind");
+    setup_flow(509, 6, 1000, $urandom);
+    reg_write(REG_WINDOW + 509, window_record(2, later_time - 32'h0200_0000 + 10));
+    send(509, 100);
+    wait_sent();
+    reg_check(REG_WINDOW + 509);
+
+    // A record's channel is exempt from its horizon, and a charge below the horizon keeps both
+    // Channel 3 holds one entry more than channel 2, so only the mask keeps the packet off channel 2.
+    note("record on channel 3, horizon 1000 bytes above both backlogs");
+    setup_flow(510, 6, 0, $urandom);
+    send(501, 1500);
+    send(501, 1500);
+    wait_sent();
+    ahead = (model.lag[2] > model.lag[3] ? model.lag[2] : model.lag[3]) + 1000;
+    reg_write(REG_WINDOW + 510, window_record(3, later_time + 32'(ahead)));
+    first = model.packets.size();
+    send(510, 100);
+    wait_sent();
+    if (model.packets[first].channel != 3 || model.depth[2] >= model.depth[3])
+      mismatch($sformatf("model placed the packet on channel %0d at depths %0d and %0d, so the case tests nothing",
+                         model.packets[first].channel, model.depth[2], model.depth[3]));
+    reg_check(REG_WINDOW + 510);
+    check_channel(2);
+    check_channel(3);
 
     // Running counter across the wrap
     note("running channel time across the wrap");
     use_window = 0;
     reg_write(REG_LINE_RATE, 65535);
     setup_flow(508, 6, 16'hFFFF, $urandom);
-    reg_write(REG_WINDOW + 508, 32'hFFFF_FF00);
+    reg_write(REG_WINDOW + 508, window_record(0, 32'hFFFF_FF00));
     reg_write(REG_CHANNEL_TIME, 32'hFFFF_FF00);
     for (int k = 0; k < 16; k++)
       send(508, $urandom_range(256, 64), 20);
@@ -2818,10 +2857,11 @@ module dbd_tb;
   // Three flows queue up behind channel 4, which has no credit: the first waits in the pick, the
   // second in the skid and the third in the flow result. Every horizon is expired, so a credit
   // return must release all three, whatever stage formed the mask.
+  // The channel time has bits above the horizon's 26 set, which the compare must ignore.
   task automatic check_expired_stages();
     logic [31:0] base;
-    logic [31:0] leads [5] = '{32'h0008_0001, 32'h0080_03E8, 32'h00C0_1234, 32'h4000_0000, 32'h7FFF_FFFF};
-    base = 32'h0100_0000;
+    logic [31:0] leads [5] = '{32'h0008_0001, 32'h0080_03E8, 32'h00C0_1234, 32'h0100_0000, 32'h01FF_FFFF};
+    base = 32'h0500_0000;
     freeze_time(base);
     setup_channel(4, 0, 65535, 4000, 1);
     write_async(REG_GROUP_MASK + 9, 32'h0000_0010);
@@ -2830,7 +2870,7 @@ module dbd_tb;
     sync();
     foreach (leads[i]) begin
       for (int k = 0; k < 3; k++)
-        write_async(REG_WINDOW + 16'(520 + k), base + leads[(i + k) % 5]);
+        write_async(REG_WINDOW + 16'(520 + k), window_record(0, base + leads[(i + k) % 5]));
       sync();
       for (int k = 0; k < 3; k++)
         send(520 + k, $urandom_range(1500, 64));
@@ -2915,7 +2955,7 @@ module dbd_tb;
       reg_write(REG_FLOW_A + 16'(f), $urandom & 32'h3FFF_FFFF);
       reg_write(REG_FLOW_B + 16'(f), $urandom);
       reg_get(REG_CHANNEL_TIME, now);
-      reg_write(REG_WINDOW + 16'(f), now + $urandom_range(32'h0007_0000));
+      reg_write(REG_WINDOW + 16'(f), window_record($urandom_range(63), now + $urandom_range(32'h0007_0000)));
       inject_other(8'h20 + k);
       reg_check(REG_FLOW_A + 16'(f));
       reg_check(REG_FLOW_B + 16'(f));
@@ -3384,7 +3424,8 @@ module dbd_tb;
         flow = 10'(pages[p] * 64 + probes[i]);
         write_async(REG_FLOW_A + 16'(flow), $urandom);
         write_async(REG_FLOW_B + 16'(flow), $urandom);
-        write_async(REG_WINDOW + 16'(flow), model.channel_time + $urandom_range(4096));
+        write_async(REG_WINDOW + 16'(flow),
+                    window_record($urandom_range(63), model.channel_time + $urandom_range(4096)));
       end
     sync();
 
@@ -3716,7 +3757,7 @@ module dbd_tb;
   } burst_channel_t;
 
   // Check each queued descriptor of a burst against the window rule, in acceptance order
-  // The replay starts from the block's own backlog, depth, credit and horizon, read before the
+  // The replay starts from the block's own backlog, depth, credit and window record, read before the
   // burst, and follows the channels on which the headers came back, so it does not depend on the
   // model's choice. Time is frozen and nothing is served during the burst, so each charge sees
   // the backlog left by the descriptors before it.
@@ -3725,10 +3766,12 @@ module dbd_tb;
                                     input burst_channel_t members [4], output int decided);
     burst_channel_t state [4];
     longint ahead;
+    int holder;
     logic [31:0] horizon_after;
     logic [31:0] backlog;
     state = members;
-    ahead = longint'($signed(horizon_before - time_value));
+    ahead = horizon_ahead(horizon_before, time_value);
+    holder = horizon_before[31:26];
     decided = 0;
     for (int id = first; id <= last; id++) begin
       int k;
@@ -3749,7 +3792,7 @@ module dbd_tb;
         return;
       end
       length = model.packets[id].length;
-      expired = ahead > (1 <<< 19);
+      expired = ahead > EXPIRY_AHEAD;
 
       // Count picks that the window took away from the shallowest channel
       shallowest = -1;
@@ -3757,18 +3800,21 @@ module dbd_tb;
         if (state[i].depth < 16 && state[i].credit > 0
             && (shallowest < 0 || state[i].depth < state[shallowest].depth))
           shallowest = i;
-      if (shallowest >= 0 && !expired && state[shallowest].lag + length < ahead - window)
+      if (shallowest >= 0 && !expired && state[shallowest].channel != holder
+          && state[shallowest].lag + length < ahead - window)
         decided++;
 
-      // Flag a queue write that the window forbids
-      if (!expired && state[k].lag + length < ahead - window)
+      // Flag a queue write that the window forbids, away from the channel that holds the horizon
+      if (!expired && state[k].channel != holder && state[k].lag + length < ahead - window)
         mismatch($sformatf({"burst descriptor %0d (%0d bytes) queued on channel %0d with arrival T+%0d, ",
-                            "below horizon T+%0d less window %0d"}, id - first, length, state[k].channel,
-                           state[k].lag + length, ahead, window));
+                            "below horizon T+%0d on channel %0d less window %0d"}, id - first, length,
+                           state[k].channel, state[k].lag + length, ahead, holder, window));
 
-      // Advance the horizon and the channel
-      if (expired || state[k].lag + length > ahead)
+      // Advance the horizon, its channel and the queue
+      if (expired || state[k].lag + length > ahead) begin
         ahead = state[k].lag + length;
+        holder = state[k].channel;
+      end
       state[k].lag += length;
       state[k].depth++;
       state[k].credit--;
@@ -3776,9 +3822,9 @@ module dbd_tb;
 
     // Compare the stored horizon and the backlogs
     reg_get(REG_WINDOW + 16'(flow), horizon_after);
-    if (horizon_after != time_value + 32'(ahead))
-      mismatch($sformatf("flow %0d horizon %h after the burst, replay gives %h", flow, horizon_after,
-                         time_value + 32'(ahead)));
+    if (horizon_after != window_record(holder, time_value + 32'(ahead)))
+      mismatch($sformatf("flow %0d window record %h after the burst, replay gives %h", flow, horizon_after,
+                         window_record(holder, time_value + 32'(ahead))));
     foreach (state[i]) begin
       reg_get(REG_CH_BACKLOG + 16'(state[i].channel), backlog);
       if (backlog != state[i].lag)
@@ -3817,7 +3863,7 @@ module dbd_tb;
     end
     write_async(REG_GROUP_MASK + 16'(group), 32'h0000_00F0);
     setup_flow(flow, group, window, $urandom);
-    write_async(REG_WINDOW + 16'(flow), model.channel_time);
+    write_async(REG_WINDOW + 16'(flow), window_record(0, model.channel_time));
     sync();
 
     // Spread the backlogs, the first member empty
@@ -3888,10 +3934,12 @@ module dbd_tb;
   localparam logic [31:0] SCRUB_DISTANCE = 32'h0010_0000;
 
   // Every record but the traffic flows' is made stale and the channel time runs at one byte a
-  // cycle, so each scrub write leaves its own time in the record it clamps (T - 2^20). Setting
-  // the channel time 2^21 back at the end of the load freezes those stamps, because no record is
-  // then more than 2^20 behind. Sorted, the stamps must leave no gap longer than one stale record
-  // (two accesses) plus one read of each traffic record, whatever order the scrub walks in.
+  // cycle, so each scrub write leaves its own time in the record it clamps (T - 2^20, channel 0).
+  // Setting the channel time 2^21 back at the end of the load freezes those stamps, because no
+  // record is then more than 2^20 behind. Sorted, the stamps must leave no gap longer than one
+  // stale record (two accesses) plus one read of each traffic record, whatever order the scrub
+  // walks in. The start time puts the swept records 2^24 behind modulo 2^26, with the time's
+  // upper bits set.
   task automatic run_scrub();
     int traffic_flows [4] = '{3, 300, 600, 900};
     bit traffic [int];
@@ -3923,11 +3971,11 @@ module dbd_tb;
       end
 
     // Make every swept record stale
-    start_time = 32'h4000_0000;
+    start_time = 32'h4100_0000;
     write_async(REG_LINE_RATE, 65535);
     write_async(REG_CHANNEL_TIME, start_time);
     foreach (traffic_flows[i])
-      write_async(REG_WINDOW + 16'(traffic_flows[i]), start_time);
+      write_async(REG_WINDOW + 16'(traffic_flows[i]), window_record(0, start_time));
     sync();
     stale_records = 1024 - $size(traffic_flows);
 
@@ -3976,11 +4024,14 @@ module dbd_tb;
     after_load = 0;
     foreach (tickets[f]) begin
       stamp = jobs.results[tickets[f]] + SCRUB_DISTANCE;
+      if (jobs.results[tickets[f]][31:26] != 0)
+        mismatch($sformatf("record %0d reads %h, a channel on a record that only the scrub wrote", f,
+                           jobs.results[tickets[f]]));
       if (jobs.results[tickets[f]] == 0)
         unclamped++;
-      else if ($signed(stamp - load_time) >= 0 && $signed(end_time - stamp) >= 0)
-        stamps.push_back(longint'(stamp - load_time));
-      else if ($signed(stamp - start_time) >= 0 && $signed(load_time - stamp) > 0)
+      else if (horizon_ahead(stamp, load_time) >= 0 && horizon_ahead(end_time, stamp) >= 0)
+        stamps.push_back(longint'(horizon_ahead(stamp, load_time)));
+      else if (horizon_ahead(stamp, start_time) >= 0 && horizon_ahead(load_time, stamp) > 0)
         before_load++;
       else
         after_load++;
@@ -4432,7 +4483,7 @@ module dbd_tb;
     end
     write_async(REG_GROUP_MASK + 0, 32'h0000_00FF);
     setup_flow(1, 0, 4000, $urandom);
-    write_async(REG_WINDOW + 1, model.channel_time);
+    write_async(REG_WINDOW + 1, window_record(0, model.channel_time));
     reg_write(REG_CTRL, 1);
 
     // Load channels 0 to 5 with one entry, 6 and 7 with two, and take 6's last credit
@@ -4518,10 +4569,12 @@ module dbd_tb;
                                     input burst_channel_t members [$], output int decided);
     burst_channel_t state [$];
     longint ahead;
+    int holder;
     logic [31:0] horizon_after;
     logic [31:0] backlog;
     state = members;
-    ahead = longint'($signed(horizon_before - time_value));
+    ahead = horizon_ahead(horizon_before, time_value);
+    holder = horizon_before[31:26];
     decided = 0;
     for (int id = first; id <= last; id++) begin
       int k;
@@ -4542,7 +4595,7 @@ module dbd_tb;
         return;
       end
       length = model.packets[id].length;
-      expired = ahead > (1 <<< 19);
+      expired = ahead > EXPIRY_AHEAD;
 
       // Count picks that the window took away from the shallowest channel
       shallowest = -1;
@@ -4550,18 +4603,21 @@ module dbd_tb;
         if (state[i].depth < 16 && state[i].credit > 0
             && (shallowest < 0 || state[i].depth < state[shallowest].depth))
           shallowest = i;
-      if (shallowest >= 0 && !expired && state[shallowest].lag + length < ahead - window)
+      if (shallowest >= 0 && !expired && state[shallowest].channel != holder
+          && state[shallowest].lag + length < ahead - window)
         decided++;
 
-      // Flag a queue write that the window forbids
-      if (!expired && state[k].lag + length < ahead - window)
+      // Flag a queue write that the window forbids, away from the channel that holds the horizon
+      if (!expired && state[k].channel != holder && state[k].lag + length < ahead - window)
         mismatch($sformatf({"burst descriptor %0d (%0d bytes) queued on channel %0d with arrival T+%0d, ",
-                            "below horizon T+%0d less window %0d"}, id - first, length, state[k].channel,
-                           state[k].lag + length, ahead, window));
+                            "below horizon T+%0d on channel %0d less window %0d"}, id - first, length,
+                           state[k].channel, state[k].lag + length, ahead, holder, window));
 
-      // Advance the horizon and the channel
-      if (expired || state[k].lag + length > ahead)
+      // Advance the horizon, its channel and the queue
+      if (expired || state[k].lag + length > ahead) begin
         ahead = state[k].lag + length;
+        holder = state[k].channel;
+      end
       state[k].lag += length;
       state[k].depth++;
       state[k].credit--;
@@ -4569,9 +4625,9 @@ module dbd_tb;
 
     // Compare the stored horizon and the backlogs
     reg_get(REG_WINDOW + 16'(flow), horizon_after);
-    if (horizon_after != time_value + 32'(ahead))
-      mismatch($sformatf("flow %0d horizon %h after the burst, replay gives %h", flow, horizon_after,
-                         time_value + 32'(ahead)));
+    if (horizon_after != window_record(holder, time_value + 32'(ahead)))
+      mismatch($sformatf("flow %0d window record %h after the burst, replay gives %h", flow, horizon_after,
+                         window_record(holder, time_value + 32'(ahead))));
     foreach (state[i]) begin
       reg_get(REG_CH_BACKLOG + 16'(state[i].channel), backlog);
       if (backlog != state[i].lag)
@@ -4614,7 +4670,7 @@ module dbd_tb;
 
     // Configure the burst's flow with a fresh horizon, and top up credit used by earlier cases
     setup_flow(flow, BOUND_GROUP, spec.window, $urandom);
-    write_async(REG_WINDOW + 16'(flow), model.channel_time);
+    write_async(REG_WINDOW + 16'(flow), window_record(0, model.channel_time));
     for (int i = 0; i < channels; i++)
       if (model.credit[channel(1, i)] < 2 * BOUND_DESCRIPTORS)
         write_async(REG_CH_CREDIT + 16'(channel(1, i)), 255);
@@ -4764,6 +4820,282 @@ module dbd_tb;
       mismatch("no case held every follower, so the bound was not measured");
     else if (all_held != BOUND_CYCLES)
       mismatch($sformatf("an all-held burst took %0d cycles, the bound is %0d", all_held, BOUND_CYCLES));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // horizonchannel: a flow's next packet on the channel that holds its horizon
+
+  // Cycles allowed for one case, above the stall behind three 1,000-byte packets at the reset rate
+  localparam int HORIZON_LIMIT = 60000;
+
+  // Cycles for P, F and 16 descriptors of another flow: one a cycle, one hold of F and one cycle of margin
+  localparam int HORIZON_FOLLOW_CYCLES = 20;
+
+  // Cycles for a burst of one flow on an idle channel
+  // Each follower is held at most once, so the 12th descriptor picks at most 4 + 2 x 11 edges after
+  // the first offer, and it is accepted at least 4 edges before its pick.
+  localparam int HORIZON_BURST = 12;
+  localparam int HORIZON_BURST_CYCLES = 23;
+
+  // Offer the descriptors that send has queued from id first on, and time them from the first
+  // offer to the last acceptance
+  task automatic time_offers(input string name, input int first, input int count, output int cycles);
+    longint offer;
+    longint start;
+    int last;
+    last = first + count - 1;
+    offer = -1;
+    cycles = -1;
+    start = cycle;
+    while (model.packets.size() <= last && cycle - start < HORIZON_LIMIT) begin
+      @(posedge core_clk);
+      #1;
+      if (offer < 0 && desc_valid === 1'b1)
+        offer = cycle + 1;
+    end
+    if (model.packets.size() <= last) begin
+      mismatch($sformatf("%s: %0d of %0d descriptors taken in %0d cycles", name, model.packets.size() - first,
+                         count, HORIZON_LIMIT));
+      qm_fifo.delete();
+      return;
+    end
+    cycles = accept_cycle_of[last] - offer + 1;
+  endtask
+
+  // Wait for a descriptor's header, and give its channel, or -1 when none came
+  task automatic wait_served(input int id, input int limit, output int c);
+    longint start;
+    start = cycle;
+    while (!served_channel_of.exists(id) && cycle - start < limit)
+      @(posedge core_clk);
+    c = served_channel_of.exists(id) ? served_channel_of[id] : -1;
+  endtask
+
+  // P and F of flow f (window 0) on channel c alone in its group, behind k packets of h, then 16 of g
+  // At the reset rate the allowance is 72 bytes, above F's length plus window, so only the exemption
+  // of P's channel lets F follow P at once.
+  task automatic follow_case(input int k, input int c, input int flow_f, input int flow_h, input int flow_g);
+    logic [31:0] held_before;
+    logic [31:0] held_after;
+    logic [31:0] stalled_before;
+    logic [31:0] stalled_after;
+    string name;
+    string wrong;
+    int first;
+    int cycles;
+    int channel_h;
+    int channel_f;
+    name = $sformatf("h%0d", k);
+    note($sformatf("%s: %0d packets of 1000 bytes of h on channel %0d, then P and F of f and 16 of g", name, k, c));
+
+    // Put h's packets on the line
+    if (k > 0) begin
+      first = model.packets.size();
+      repeat (k)
+        send(flow_h, 1000, 0, 0);
+      wait_sent();
+      wait_served(first + k - 1, 2000, channel_h);
+      if (channel_h != c)
+        mismatch($sformatf("%s: h's last packet served on channel %0d, expected %0d", name, channel_h, c));
+    end
+
+    // Offer P, F and the others back to back
+    reg_get(REG_HELD, held_before);
+    reg_get(REG_STALLED, stalled_before);
+    repeat (20) @(posedge ring_clk);
+    first = model.packets.size();
+    send(flow_f, 64, 0, 0);
+    send(flow_f, 64, 0, 0);
+    repeat (16)
+      send(flow_g, 64, 0, 0);
+    time_offers(name, first, 18, cycles);
+    repeat (40) @(posedge core_clk);
+    reg_get(REG_HELD, held_after);
+    reg_get(REG_STALLED, stalled_after);
+    wait_served(first + 1, 2000, channel_f);
+    $display("FIGURE horizonchannel_%s_cycles %0d", name, cycles);
+    $display("FIGURE horizonchannel_%s_stalled %0d", name, stalled_after - stalled_before);
+    $display("FIGURE horizonchannel_%s_held %0d", name, held_after - held_before);
+    $display("FIGURE horizonchannel_%s_f_channel %0d", name, channel_f);
+
+    // Check the case in one line
+    wrong = "";
+    if (cycles < 0 || cycles > HORIZON_FOLLOW_CYCLES)
+      wrong = {wrong, $sformatf(", %0d cycles for 18 descriptors, bound %0d", cycles, HORIZON_FOLLOW_CYCLES)};
+    if (stalled_after != stalled_before)
+      wrong = {wrong, $sformatf(", STALLED +%0d", stalled_after - stalled_before)};
+    if (held_after - held_before > 1)
+      wrong = {wrong, $sformatf(", HELD +%0d", held_after - held_before)};
+    if (channel_f != c)
+      wrong = {wrong, $sformatf(", F on channel %0d", channel_f)};
+    if (wrong != "")
+      mismatch($sformatf("%s: F of window 0 behind P on channel %0d%s", name, c, wrong));
+  endtask
+
+  // Burst of one flow (window 0) on an idle channel alone in its group
+  task automatic burst_on_idle(input int c, input int flow);
+    logic [31:0] held_before;
+    logic [31:0] held_after;
+    logic [31:0] stalled_before;
+    logic [31:0] stalled_after;
+    string wrong;
+    int first;
+    int cycles;
+    note($sformatf("burst of %0d descriptors of 64 bytes on idle channel %0d", HORIZON_BURST, c));
+    reg_get(REG_HELD, held_before);
+    reg_get(REG_STALLED, stalled_before);
+    repeat (20) @(posedge ring_clk);
+    first = model.packets.size();
+    repeat (HORIZON_BURST)
+      send(flow, 64, 0, 0);
+    time_offers("burst", first, HORIZON_BURST, cycles);
+    repeat (40) @(posedge core_clk);
+    reg_get(REG_HELD, held_after);
+    reg_get(REG_STALLED, stalled_after);
+    $display("FIGURE horizonchannel_burst_cycles %0d", cycles);
+    $display("FIGURE horizonchannel_burst_stalled %0d", stalled_after - stalled_before);
+    $display("FIGURE horizonchannel_burst_held %0d", held_after - held_before);
+    wrong = "";
+    if (cycles < 0 || cycles > HORIZON_BURST_CYCLES)
+      wrong = {wrong, $sformatf(", %0d cycles, bound %0d", cycles, HORIZON_BURST_CYCLES)};
+    if (stalled_after != stalled_before)
+      wrong = {wrong, $sformatf(", STALLED +%0d", stalled_after - stalled_before)};
+    if (held_after - held_before > HORIZON_BURST - 1)
+      wrong = {wrong, $sformatf(", HELD +%0d", held_after - held_before)};
+    if (wrong != "")
+      mismatch($sformatf("burst of %0d on channel %0d%s", HORIZON_BURST, c, wrong));
+  endtask
+
+  // Pairs beside a deep channel whose framer asks for no header
+  // P takes the shallow channel, which then holds the flow's horizon, and F must follow it there
+  // rather than go behind the deep channel's entries.
+  task automatic pair_cases(input string name, input int shallow, input int deep, input int deep_depth,
+                            input int flows [$], input int windows [$], input int lengths [$], input int spacing);
+    int first;
+    int channel_p;
+    int channel_f;
+    foreach (flows[i]) begin
+      repeat (spacing) @(posedge core_clk);
+      first = model.packets.size();
+      send(flows[i], lengths[2 * i], 0, 0);
+      send(flows[i], lengths[2 * i + 1], 0, 0);
+      wait_sent();
+      wait_served(first, 2000, channel_p);
+      wait_served(first + 1, 2000, channel_f);
+      note($sformatf("%s%0d: window %0d, P of %0d bytes on channel %0d, F of %0d bytes on channel %0d", name, i,
+                     windows[i], lengths[2 * i], channel_p, lengths[2 * i + 1], channel_f));
+      $display("FIGURE horizonchannel_%s%0d_f_channel %0d", name, i, channel_f);
+      if (channel_p != shallow || channel_f != shallow)
+        mismatch($sformatf("%s%0d: P on channel %0d and F on channel %0d (-1: still queued), expected both on %0d",
+                           name, i, channel_p, channel_f, shallow));
+    end
+    check_depth(name, deep, deep_depth);
+  endtask
+
+  // Compare a depth that the model does not know before the headers come back
+  task automatic check_depth(input string name, input int c, input int expected);
+    logic [31:0] depth;
+    reg_get(REG_CH_DEPTH + 16'(c), depth);
+    if (depth != expected)
+      mismatch($sformatf("%s: channel %0d holds %0d entries, expected %0d", name, c, depth, expected));
+  endtask
+
+  task automatic run_horizonchannel();
+    int port_channels [$] = '{0, 1, 2, 3, 5, 6, 7, 8, 9, 10, 11};
+    int wide_channels [$] = '{32, 33, 34, 35, 44};
+    int deep_flows [$] = '{110, 111, 112, 113};
+    int deep_windows [$] = '{0, 0, 4, 4};
+    int deep_lengths [$] = '{60, 66, 66, 60, 64, 64, 66, 62};
+    int wide_flows [$] = '{115, 115, 115};
+    int wide_windows [$] = '{1000, 1000, 1000};
+    int wide_lengths [$] = '{40, 40, 40, 40, 40, 40};
+    logic [31:0] held_before;
+    logic [31:0] held_after;
+    longint filled;
+    bring_up();
+    if (model.port_channels != 16) begin
+      mismatch($sformatf("horizonchannel needs CHANNELS = 32, the block has %0d", 2 * model.port_channels));
+      return;
+    end
+
+    // Check that the sweep left a record at horizon 0 on channel 0
+    reg_check(REG_WINDOW + 115);
+
+    // Configure the channels, buckets filling at the highest rate meanwhile
+    note("channel 5 alone in group 7, channels 0 to 3 in group 8, cases beside them on RF ports 0 and 1");
+    foreach (port_channels[i])
+      setup_channel(port_channels[i], 64, 65535, 4000, 1);
+    foreach (wide_channels[i])
+      setup_channel(wide_channels[i], 64, 65535, 4000, 1);
+    sync();
+    filled = cycle + 4200;
+
+    // Configure the followers on channels 5 to 8, their others on 0 to 3, and the burst on 9
+    write_async(REG_GROUP_MASK + 7, 32'h0000_0020);
+    write_async(REG_GROUP_MASK + 8, 32'h0000_000F);
+    for (int k = 1; k < 4; k++)
+      write_async(REG_GROUP_MASK + 16'(12 + k), 32'd1 << (5 + k));
+    write_async(REG_GROUP_MASK + 16, 32'h0000_0200);
+    setup_flow(100, 7, 0, $urandom);
+    for (int k = 1; k < 4; k++) begin
+      setup_flow(100 + k, 12 + k, 0, $urandom);
+      setup_flow(104 + k, 12 + k, 16'hFFFF, $urandom);
+    end
+    setup_flow(108, 8, 16'hFFFF, $urandom);
+    setup_flow(109, 16, 0, $urandom);
+
+    // Configure the deep pairs on channels 10 and 11, and the wide pairs on 32 to 35 and 44
+    write_async(REG_GROUP_MASK + 17, 32'h0000_0C00);
+    write_async(REG_GROUP_MASK + 18, 32'h0000_0800);
+    foreach (deep_flows[i])
+      setup_flow(deep_flows[i], 17, deep_windows[i], $urandom);
+    setup_flow(114, 18, 16'hFFFF, $urandom);
+    write_async(REG_GROUP_MASK + 33, 32'h0000_100F);
+    write_async(REG_GROUP_MASK + 34, 32'h0000_1000);
+    setup_flow(115, 33, 1000, $urandom);
+    setup_flow(116, 34, 16'hFFFF, $urandom);
+    sync();
+    wait_until_cycle(filled);
+
+    // Run RF port 0 at the line rate, with framers that take every header at once
+    // The deep channels' framers ask for no header, so that their entries stay queued.
+    foreach (port_channels[i])
+      write_async(REG_CH_RATE + 16'(port_channels[i]), LINE_UNITS);
+    reg_write(REG_CTRL, 1);
+    line_framers();
+    framer_auto[11] = 0;
+    framer_auto[44] = 0;
+    wait_requests();
+
+    // Run the followers and the burst at the reset rate (allowance 72 bytes)
+    for (int k = 0; k < 4; k++)
+      follow_case(k, 5 + k, 100 + k, 104 + k, 108);
+    burst_on_idle(9, 109);
+
+    // Run the deep pairs of 60 to 66 bytes beside ten packets of 1,000 bytes queued on channel 11
+    note("deep: channels 10 and 11 in group 17, channel 11 holding ten packets of 1000 bytes");
+    repeat (10)
+      send(114, 1000, 0, 0);
+    wait_sent();
+    check_depth("deep", 11, 10);
+    pair_cases("deep", 10, 11, 10, deep_flows, deep_windows, deep_lengths, 0);
+
+    // Run the wide pairs at the highest line rate (allowance 1,057 bytes) with a window of 1,000
+    // No flow with a live horizon sends after the rate write. The bench's copy of the channel time
+    // then runs slow, which only delays credit returns. Channel 44 holds 100,002 bytes in seven
+    // entries.
+    note("wide: line rate 65535, channels 32 to 35 and 44 in group 33, channel 44 holding 100002 bytes");
+    reg_write(REG_LINE_RATE, 65535);
+    repeat (6)
+      send(116, 16383, 0, 0);
+    send(116, 1704, 0, 0);
+    wait_sent();
+    check_depth("wide", 44, 7);
+    reg_get(REG_HELD, held_before);
+    pair_cases("wide", 32, 44, 7, wide_flows, wide_windows, wide_lengths, 300);
+    reg_get(REG_HELD, held_after);
+    $display("FIGURE horizonchannel_wide_held %0d", held_after - held_before);
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -4924,6 +5256,8 @@ module dbd_tb;
     run_follower();
     next_part("burstbound");
     run_burstbound();
+    next_part("horizonchannel");
+    run_horizonchannel();
   endtask
 
   // One process per run
@@ -5076,6 +5410,14 @@ module dbd_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "horizonchannel") begin
+      run_horizonchannel();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "resets") begin
       run_resets();
       test_finished = 1;
@@ -5119,7 +5461,7 @@ module dbd_tb;
     $display("dbd_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
     if (!(test_name inside {"workload", "sameflow", "fullqueue", "masked", "skew", "overload", "wrap", "ring",
                             "reset_core", "reset_ring", "reset_both", "resets", "requests", "burst", "scrub",
-                            "service", "hcs", "headers", "follower", "burstbound", "followers"}))
+                            "service", "hcs", "headers", "follower", "burstbound", "horizonchannel", "followers"}))
       mismatch($sformatf("unknown test %s", test_name));
     else begin
       test_started = 1;
