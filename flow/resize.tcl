@@ -163,6 +163,16 @@ proc row_room {block} {
     return $room
 }
 
+# Swap a cell's master about its DEF origin
+# The database keeps the cell's transform origin in a swap, so a wider master on a cell mirrored in x
+# (MY or R180) grows to the left, over its neighbour (19 cells of b0-13). The origin is set back, so
+# that every swapped cell grows to the right, where row_room measured the room.
+proc swap_in_place {inst master} {
+    lassign [$inst getLocation] x y
+    $inst swapMaster $master
+    $inst setLocation $x $y
+}
+
 # Swap the drivers of nets over the target for stronger cells that fit in place
 # Returns the names of the swapped cells. Passes repeat, since a stronger cell loads its own inputs.
 proc resize_in_place {block target passes restore} {
@@ -196,7 +206,7 @@ proc resize_in_place {block target passes restore} {
             set best ""
             set best_slew $slew
             foreach master $stronger {
-                $driver swapMaster $master
+                swap_in_place $driver $master
                 set new_slew [net_worst_slew $net]
                 if {$new_slew < $best_slew - 0.005} {
                     set best $master
@@ -207,9 +217,9 @@ proc resize_in_place {block target passes restore} {
                 }
             }
             if {$best eq ""} {
-                $driver swapMaster $start
+                swap_in_place $driver $start
             } else {
-                $driver swapMaster $best
+                swap_in_place $driver $best
                 if {![dict exists $swapped [$driver getName]]} {
                     dict set swapped [$driver getName] [$start getName]
                 }

@@ -110,7 +110,8 @@ if {!$::env(TUNE_REPAIR)} {
 # Note each cell's master and placement, to hold unchanged cells in place
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] \
+        [$inst getLocation] [$inst getOrient]]
 }
 
 # Hold every start cell to its size and place where the placement is frozen
@@ -180,6 +181,13 @@ if {$resize_in_place} {
 }
 
 # Legalize new and resized cells only
+# Under TUNE_KEEP_PLACES every start cell is locked, resized or not, so only added cells move.
+proc hold_cells {held locked} {
+    foreach pair $held {
+        lassign $pair inst status
+        $inst setPlacementStatus [expr {$locked ? "LOCKED" : $status}]
+    }
+}
 set added 0
 set resized 0
 set held {}
@@ -193,7 +201,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master} {
         incr resized
         # a cell swapped where it stands is legal there and keeps its place
-        if {$name ni $swapped} {
+        if {!$keep_places && $name ni $swapped} {
             continue
         }
     }
@@ -204,10 +212,7 @@ foreach inst [$block getInsts] {
 }
 note "cells_added $added cells_resized $resized"
 detailed_placement
-foreach pair $held {
-    lassign $pair inst status
-    $inst setPlacementStatus $status
-}
+hold_cells $held 0
 if {$keep_places} {
     foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
@@ -232,13 +237,37 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$inserted == 0} {
         break
     }
+    # place the diodes around the start cells where the placement is frozen
+    if {$keep_places} {
+        hold_cells $held 1
+    }
     detailed_placement
+    hold_cells $held 0
     global_connect
     detailed_route -output_drc $build_dir/reports/${tune_to}_drc.rpt \
         -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
     set antennas [check_antennas -report_file $build_dir/reports/${tune_to}_antenna.rpt]
 }
 note "antenna_nets $antennas"
+
+# Check that no start cell moved where the placement is frozen
+if {$keep_places} {
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            continue
+        }
+        lassign [dict get $before $name] _ _ location orient
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            lappend moved "$name ($location $orient to [$inst getLocation] [$inst getOrient])"
+        }
+    }
+    note "start_cells_moved [llength $moved]"
+    if {$moved ne {}} {
+        error "tune: [llength $moved] start cells moved: [join [lrange $moved 0 4] {, }]"
+    }
+}
 
 # Count the router's violations
 set violations 0
