@@ -70,9 +70,42 @@ proc test_controls {live} {
     }
     if {$live} {
         unset_case_analysis [get_ports {scan_en test_mode}]
+        tie_cases 1
     } else {
+        tie_cases 0
         read_sdc $tune_sdc
         set_propagated_clock [all_clocks]
+    }
+}
+
+# Time the nets behind tie cells as the sign-off does
+# The router's timer gives no drive transition to a cell whose inputs a tie cell holds constant, and
+# leaves constant pins out of its transition checks, while the sign-off times every arc and checks
+# every pin. In b0-13 a tie-low through three buffers read 1.093 ns at load_slew67613/A in the
+# sign-off and 0.433 ns here, and no round saw it. A rising case on each tie output makes the nets
+# behind it unknown to the timer, which then times them both ways (1.095 ns on the same SPEF).
+set tie_pins {}
+proc tie_cases {live} {
+    global block tie_pins
+    if {$tie_pins ne {}} {
+        unset_case_analysis $tie_pins
+        set tie_pins {}
+    }
+    if {!$live} {
+        return
+    }
+    foreach inst [$block getInsts] {
+        if {![string match *__conb_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend tie_pins [sta::db_to_sta_pin $iterm]
+            }
+        }
+    }
+    if {$tie_pins ne {}} {
+        set_case_analysis rising $tie_pins
     }
 }
 
@@ -144,7 +177,10 @@ if {$resize_in_place} {
     }
     set swapped [resize_in_place $block $tune_resize_target 3 restore_constraints]
     clone_ties $block $tune_resize_target restore_constraints
+    # constant nets are found with the tie cells' values in force
+    tie_cases 0
     set tied [tie_constant_loads $block $tune_drive_cap sky130_fd_sc_hd__conb_1]
+    tie_cases 1
     lassign [buffer_at_drivers $block $tune_resize_target restore_constraints $tune_drive_buffer \
         $tune_drive_slew $tune_drive_cap] drive_buffers held_nets
     lassign [repeat_on_routes $block $tune_resize_target restore_constraints $tune_drive_buffer \
