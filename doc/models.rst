@@ -10,7 +10,8 @@ group bound and hold rule. Both are checked exhaustively by rumur at the sizes b
 You run both models with ``make model``, or directly with ``model/murphi/run.sh``. The
 script builds each verifier into ``build/murphi/`` (or the folder named by
 ``MODEL_BUILD``), runs it with 4 threads and a limit of 300 s, and exits non-zero when a
-model reports an error, runs out of time or ends without a verdict.
+model reports an error, runs out of time or ends without a verdict. The pipeline model is
+checked twice, with a window of 0 as written and with a window of 2 bytes.
 ``model/murphi/run.sh mutants`` flips each design rule of the models in turn (the
 ``true`` constants at the top of each file) and passes only when every flipped rule is
 caught by the property named for it. Neither command runs in CI.
@@ -30,19 +31,28 @@ backlog does not drain while the line idles. A packet reaches the modem when its
 byte has been sent, so the arrival time comes from the line and not from the estimate.
 
 The distributor picks the shallowest eligible channel (credit, room, not masked by the
-window, lowest index on a tie) and writes back the horizon as the maximum of the old
-horizon and ``T + lag + L + S``, where ``S`` is the service allowance of 2 bytes. A
-packet is charged behind at most one queued packet, so at most two service waits fall
-between its charge and its first byte, and it arrives no later than ``T + lag + L + 2``.
-The window is 3 bytes, longer than the allowance, because with a window no longer than
-the allowance every estimate is at or after the previous horizon and the maximum rule of
-the horizon could not be shown to be needed. Credit is returned when a packet leaves
-the line. The modem accepts the next expected packet, holds later ones, and gives up on
-a hole once a held packet has waited longer than the window, as a DOCSIS resequencer
-does. A packet that arrives after its number was passed, or twice, is an error.
+window, lowest index on a tie). The window record holds the horizon and the channel that
+holds it. When ``T + lag + L + S`` of the picked channel is later than the horizon, it
+becomes the horizon and the picked channel its holder, and otherwise the record is kept.
+``S`` is the service allowance of 2 bytes. A packet is charged behind at most one queued
+packet, so at most two service waits fall between its charge and its first byte, and it
+arrives no later than ``T + lag + L + 2``. A channel is masked when ``T + lag + L`` lies
+more than the window before the horizon, except the holder, which its own horizon never
+masks. Credit is returned when a packet leaves the line. The modem accepts the next
+expected packet, holds later ones, and gives up on a hole once a held packet has waited
+longer than the window, as a DOCSIS resequencer does. A packet that arrives after its
+number was passed, or twice, is an error.
+
+Each window from 0 to 3 bytes is a start state of the same run. With a window of 0, a
+1-byte packet and its window are shorter than the allowance, which is the case where a
+horizon would mask its own holder. Windows longer than the allowance are needed to show
+that the horizon must be a maximum. With a window no longer than the allowance, a new
+arrival plus the allowance is never below the horizon, so replacing the record gives the
+same result as keeping the later one.
 
 Time is kept relative to the channel-time counter (the horizon is stored as ``H - T``),
-so the state space is finite without a wrap. The model leaves out the pipeline timing,
+so the state space is finite without a wrap. A horizon that has reached the channel time
+masks nothing, and its channel is set to 0. The model leaves out the pipeline timing,
 a second flow, the token buckets, the counter wrap, the expiry rule and the scrub. A
 second flow would only add backlog, which the varied packet lengths already produce.
 
@@ -58,7 +68,7 @@ second flow would only add backlog, which the varied packet lengths already prod
    * - Packets, lengths
      - 5, 1 to 3 bytes
    * - Resequencing window
-     - 3 bytes of line time
+     - 0 to 3 bytes of line time, one start state each
    * - Service wait before each fetch, service allowance
      - 0 to 1 byte time, 2 bytes of line time
 
@@ -82,6 +92,12 @@ and the follower check with the allowance, which the pipeline model and the benc
      - The host receives every packet in sequence without a gap (assertion in the
        modem's release). A window violation shows here, because the modem skips the
        hole.
+   * - Horizon channel
+     - A pending descriptor is never left without an eligible channel while the channel
+       that holds the horizon has credit and room (invariant ``no wait beside the horizon
+       channel``). Every channel is in the flow's group. With the exemption this follows
+       from the mask itself. The property shows that the rule without it stalls, and the
+       order property shows that the exemption keeps the window.
    * - Credit
      - Depth, fetched packets and credit of each channel add up to its credit grant.
    * - Deadlock
@@ -96,46 +112,56 @@ cycle's inputs: a descriptor or none, a byte tick of the channel-time counter wi
 without the lines draining, and one framer event (a dequeue or a credit return on one
 channel). It contains these tables and registers:
 
-* word B (sequence) and the window record of each flow,
+* word B (sequence) and the window record (horizon and the channel that holds it) of
+  each flow,
 * depth, credit and backlog of each channel, and the group bound of each group,
 * the ingress, context read, flow result, mask, pick (queue-write) and write-back
   registers,
 * the group bound of flow 0's group as the hold check reads it, and the charge of the
   previous edge.
 
-The sequence number is read at edge 1 and bypassed from the flow result and mask
-stages, newest first, and written back when the flow result moves to the mask stage.
-The horizon is read at edge 1 and written at edge 5. It is forwarded from the
-queue-write stage and from the register that holds the previous cycle's write, the
-newest match replacing the stage's own value, and the write-back takes the maximum of
-the forwarded horizon and the picked arrival. The pick ANDs the registered eligible set
-with live credit and not-full bits. The group bound is raised by every charge, and one
-group a cycle is recomputed from the lags.
+The sequence number is read at edge 1 and bypassed from the flow result and mask stages,
+newest first, and written back when the flow result moves to the mask stage. The window
+record is read at edge 1 and written at edge 5. The whole record, horizon and channel,
+is forwarded from the queue-write stage and from the register that holds the previous
+cycle's write, the newest match replacing the stage's own value. The write-back replaces
+the forwarded record with the picked arrival plus the allowance and the picked channel
+when that is later than the forwarded horizon, and keeps it otherwise. Every mask
+exempts the channel of the record it is formed with. The pick ANDs the registered
+eligible set with live credit and not-full bits. The group bound is raised by every
+charge, and one group a cycle is recomputed from the lags.
 
 The follower of a same-flow descriptor in the pick stage is checked against the reach
 of its predecessor, the group bound as the RTL reads it two cycles back, raised by the
 new backlog of each channel charged on the last two edges that the predecessor's
 eligible set holds. The follower must be held when a channel of its group lies below
-the reach by more than the window and its own length, and it may be held when the
-channel lies below by more than the window alone. The RTL holds in every such case.
-The model takes each case both ways, so it checks the RTL's rule and every rule between
-it and the exact one.
+the reach plus the predecessor's length and the allowance by more than the window and
+its own length, and it may be held when the channel lies below by more than the window
+alone. The RTL holds in every such case. The model takes each case both ways, so it
+checks the RTL's rule and every rule between it and the exact one. With a window of 0
+the first case applies whenever a channel of the group lies less than 2 bytes above the
+reach, so nearly every same-flow follower is held. With a window of 2 bytes a follower
+must be held when a channel lies below the reach and may be held when one lies at it.
 
 A read of a word that is written on the same edge returns undefined data. The model
-gives it any value of its range, and each value is explored. A descriptor that finds no
-channel waits in the mask stage, and the stages behind it hold.
+keeps such data undefined and stops with an error if it is ever used, so the bypass and
+the forwarding must replace it in every case. A descriptor that finds no channel waits
+in the mask stage, and the stages behind it hold.
 
 The model keeps time relative to the counter like the message model, so it leaves out
-the 32-bit wrap, the expiry rule and the scrub. Those are left to the RTL tests of the
-skew tracker. The groups are fixed, so the model has no ``GROUP_MASK`` write and no port
-bound, which RTL assertions cover. Flow 1's followers are not checked against the bound
-and are never held. It also leaves out the skid buffer, ``desc_group_ready``, flows whose word A is
-not valid, register access to the SRAMs and the token buckets. A dequeue is taken as
-soon as the entry is written, which is earlier than the header builder can, so every
-real timing is included. The backlog drains on a byte tick by the model's choice, not
-from the queued packets, and saturates at its maximum, as the RTL counter does. Flow 1
-is background traffic. It occupies stages and charges channel 1, but its own sequence
-number and horizon are not tracked. All descriptors are one byte long.
+the wrap of the counter and of the 26-bit horizon, the expiry rule and the scrub. Those
+are left to the RTL tests of the skew tracker. A horizon no more than the window and one
+byte ahead masks nothing, now or after a later charge, so the model clears it with its
+channel to keep the states few. The groups are fixed, so the model has no ``GROUP_MASK``
+write and no port bound, which RTL assertions cover. Flow 1's followers are not checked
+against the bound and are never held. It also leaves out the skid buffer,
+``desc_group_ready``, flows whose word A is not valid, register access to the SRAMs and
+the token buckets. A dequeue is taken as soon as the entry is written, which is earlier
+than the header builder can, so every real timing is included. The backlog drains on a
+byte tick by the model's choice, not from the queued packets, and saturates at its
+maximum, as the RTL counter does. Flow 1 is background traffic. It occupies stages and
+charges channel 1, but its own sequence number and horizon are not tracked. All
+descriptors are one byte long.
 
 .. list-table:: Pipeline model sizes
    :header-rows: 1
@@ -148,8 +174,10 @@ number and horizon are not tracked. All descriptors are one byte long.
      - 2, 1, 2
    * - Bonding groups
      - flow 0 on channels 0 and 1, flow 1 on channel 1
-   * - Window, backlog range, sequence numbers
-     - 1 byte, 0 to 2 bytes, modulo 3
+   * - Window, service allowance
+     - 0 bytes (2 bytes in the second run), 2 bytes
+   * - Backlog range, sequence numbers
+     - 0 to 2 bytes, modulo 3
 
 .. list-table:: Pipeline model properties
    :header-rows: 1
@@ -160,13 +188,17 @@ number and horizon are not tracked. All descriptors are one byte long.
      - Each flow-0 descriptor reaches the pick with the next sequence number, with no
        duplicate and no skip.
    * - No lost update
-     - The horizon that a pick writes back is never below the arrival of any earlier
-       descriptor of the flow. This covers the same-flow gaps of 1 to 5 descriptors,
-       with other flows, bubbles and stalls between.
+     - The record that a pick writes back, horizon and channel, equals the record that
+       the rule gives from the exact arrivals of the flow's earlier descriptors. This
+       covers the same-flow gaps of 1 to 5 descriptors, with other flows, bubbles and
+       stalls between.
    * - Window
-     - A descriptor never arrives more than the window ahead of an earlier descriptor of
-       its flow, including the follower of the hold rule. The pick is checked against the
-       exact arrivals of the flow's earlier descriptors.
+     - A descriptor is placed on the channel that holds its flow's horizon, or its
+       arrival is no more than the window before that horizon, both taken from the exact
+       record. This includes the follower of the hold rule.
+   * - Undefined data
+     - No read of a sequence word or window record that met a write of the same word
+       is ever used.
    * - Depth and credit
      - Depth never exceeds the queue and credit never goes below zero.
    * - Group bound
@@ -175,59 +207,163 @@ number and horizon are not tracked. All descriptors are one byte long.
      - A descriptor in the pick stage never waits two cycles in a row while a channel of
        its group has credit, room and an open window, and no state is without a
        successor.
+   * - Horizon channel
+     - A descriptor of flow 0 in the pick stage never waits two cycles in a row while the
+       channel that holds its flow's horizon in the exact record has credit and room.
 
 Results
 -------
 
-.. list-table:: Model results, run model-3 (``model/murphi/run.sh`` on 2026-12-26, 4 threads)
+.. list-table:: Model results, run model-4 (``model/murphi/run.sh`` on 2026-12-26, 4 threads)
    :header-rows: 1
 
    * - Model
      - States
+     - Rules fired
      - Time
      - Result
    * - Message model
-     - 175,486
-     - 4 s
+     - 349,298
+     - 884,828
+     - 8 s
      - pass
-   * - Pipeline model
-     - 2,311,398
-     - 190 s
+   * - Pipeline model, window 0
+     - 1,924,911
+     - 52,161,651
+     - 206 s
+     - pass
+   * - Pipeline model, window 2 bytes
+     - 1,014,210
+     - 28,275,966
+     - 115 s
      - pass
 
-Times were taken with other jobs on the machine. In the same run ``model/murphi/run.sh
-mutants`` caught all 15 flipped rules of its list, each by the property named beside it
-in the script. Two of them cover the service allowance, and both are caught by the order
-property, the modem skipping a packet.
+Times were taken with other jobs on the machine (a load of 9 to 14 on 15 cores) and vary
+with the load. The pipeline model at a window of 0 took between 206 s and 257 s in runs
+of the same model, so it has little margin to the limit. In the same run
+``model/murphi/run.sh mutants`` caught 20 of the 21 mutants of its list and exited
+non-zero for the one it missed.
 
-.. list-table:: Mutants of the service allowance, run model-3
+.. list-table:: Mutants, run model-4
    :header-rows: 1
 
-   * - Change
-     - Property
+   * - Model
+     - Change
+     - Caught by
      - States, time
-   * - ``SERVICE_ALLOWANCE`` (no allowance)
+   * - Message
+     - ``UNSENT_COUNTED`` (unsent bytes left out of the backlog)
      - Order
-     - 7,451, 1 s
-   * - Allowance of one wait (1 byte)
+     - 62,250, 0 s
+   * - Message
+     - ``HORIZON_MAX`` (horizon replaced by every charge)
      - Order
-     - 32,699, 0 s
+     - 203,985, 2 s
+   * - Message
+     - ``LINE_BUSY`` (framer lets its line idle)
+     - Order
+     - 7,481, 1 s
+   * - Message
+     - ``SERVICE_ALLOWANCE`` (no allowance)
+     - Order
+     - 3,346, 0 s
+   * - Message
+     - Allowance of one wait (1 byte)
+     - Order
+     - 53,197, 0 s
+   * - Message
+     - ``HORIZON_CHANNEL_EXEMPT`` (holder masked by its horizon)
+     - Horizon channel
+     - 10, 0 s
+   * - Message
+     - Every channel whose backlog ends at or after the horizon less the allowance exempt
+     - Order
+     - 21,702, 0 s
+   * - Message
+     - The shallowest channels exempt
+     - Order
+     - 4,366, 0 s
+   * - Message
+     - Pick keeps the descriptor
+     - Ownership
+     - 7, 0 s
+   * - Message
+     - Credit not charged
+     - Credit
+     - 7, 0 s
+   * - Pipeline
+     - ``LIVE_BITS`` (credit and room registered at the mask stage)
+     - Depth and credit
+     - 171, 0 s
+   * - Pipeline
+     - ``SEQ_BYPASS``
+     - Undefined data (sequence word)
+     - 435, 0 s
+   * - Pipeline
+     - ``FORWARD_QUEUE_WRITE``
+     - Window
+     - 4,449, 0 s
+   * - Pipeline
+     - ``FORWARD_WRITE_REGISTER``
+     - Undefined data (window record)
+     - 1,538, 0 s
+   * - Pipeline
+     - ``HOLD_RULE``
+     - Window
+     - 5,508, 0 s
+   * - Pipeline
+     - ``STALL_REFRESH``, window 0
+     - not caught
+     - 1,924,911, 196 s, no error
+   * - Pipeline
+     - ``STALL_REFRESH``, window 2 bytes
+     - No lost update
+     - 361,782, 19 s
+   * - Pipeline
+     - ``RESULT_REFRESH``
+     - Window
+     - 832,464, 44 s
+   * - Pipeline
+     - ``WALK_RAISE``
+     - Group bound
+     - 57, 0 s
+   * - Pipeline
+     - ``HORIZON_CHANNEL_EXEMPT`` (holder masked by its horizon)
+     - Horizon channel
+     - 148,335, 3 s
+   * - Pipeline
+     - ``WRITE_REGISTER_CHANNEL`` (write register forwards the horizon with the stage's
+       own channel)
+     - Undefined data (window record)
+     - 1,125, 0 s
 
-Without the allowance, a 3-byte packet is charged to a channel behind a 1-byte packet in
-its framer, and the next packet of the flow (1 byte) goes to an empty channel exactly
-the window below the horizon. The first channel then idles for one byte time before it
-fetches the 3-byte packet, which arrives 4 byte times after the later packet, and the
-modem skips it.
+The mutants of the allowance and of the exemption fail on the shortest sequences, at a
+window of 0. Without the allowance, two 1-byte packets go to channels 0 and 1. Channel
+0's line waits one byte time before its fetch while channel 1 fetches at once, so the
+second packet arrives first and the modem skips the first. Exempting the shallowest
+channel fails the same way, because channel 1 is exempted although the first packet is
+on channel 0. Exempting by the backlog end frees an idle channel as soon as the channel
+time reaches the horizon less the allowance, while the packet that set the horizon can
+still start up to two service waits late. Without the exemption, the second 1-byte
+packet finds every channel masked while channel 0 has room and credit.
+
+The refresh of the mask stage is not shown at a window of 0. There the hold rule holds a
+same-flow follower in the cycle its predecessor is picked, so the follower enters the
+mask stage with the predecessor's record already forwarded, and the run without the
+refresh reaches the same number of states as the design with no error. The entry stays
+in the list as a miss beside the run at a window of 2 bytes, which catches it.
 
 The list leaves out ``HOLD_PICKED`` and ``HOLD_PREVIOUS``, the two charge terms of the
-reach. Flipped with the same edit and run with the same options, neither is caught at
-these sizes (2,336,454 and 2,400,462 states, no error). With lengths of one byte and a
-window of one byte a single charge cannot lift a channel past the window, so the model
-cannot show either term is needed. With lengths of up to two bytes neither mutant ended
-within 600 s. The terms are checked in the RTL instead, by assertions that the reach
-covers every channel the predecessor can take and that a follower let through lies
-within the window less the predecessor's length of each of them. No present testbench run needs either term (record *Group bound
-register stage*).
+reach. Flipped with the same edit and run with the same options, neither is caught in
+either run. At a window of 2 bytes they end without error after 1,023,930 and 1,040,346
+states. At a window of 0 each reaches the same 1,924,911 states as the design, because
+nearly every follower is held whatever the reach. At a window of 2 bytes the one-byte
+descriptors most likely cannot lift a channel far enough in the two edges that the terms
+cover, so the model cannot show either term is needed. The terms are checked in the RTL
+instead, by assertions that the reach covers every channel the predecessor can take and
+that a follower let through lies within the window less the predecessor's length of each
+of them. No present testbench run needs either term (record *Group bound register
+stage*).
 
 Decisions made while modelling
 ------------------------------
@@ -255,6 +391,19 @@ must follow them.
   the last two edges itself, for the channels that the predecessor can take.
 * The credit and not-full bits at the pick are live, so the eligible set registered
   at the mask stage holds only the group, enable and window terms.
+* The channel of the window record travels with the horizon through every stage and
+  both forwarding sources. A descriptor leaving the read stage takes the write register
+  exactly when its own read met that write, so a source that forwards the horizon
+  without its channel leaves the channel undefined.
+* Exempting the picked channel from the forwarded horizon, as the forwarded limit does,
+  cannot open a channel the exact record masks. With a window shorter than the
+  allowance, a pick that keeps the older horizon can only be on the channel that holds
+  it, and with a window no shorter than the allowance the holder is never masked. Run
+  as a mutant of the pipeline model (the queue-write source naming the picked channel
+  as holder), the change passed at a window of 0 (2,012,121 states, 235 s, no error).
+  At a window of 2 bytes only the exact record check caught it (856,104 states, 71 s),
+  because the written-back record then names a channel that does not hold the
+  horizon. It is not in the mutant list.
 
 Counterexamples
 ---------------
@@ -320,5 +469,6 @@ A credit return in cycle *n* means ``credit_valid`` high in the cycle before edg
    in the backlog no error is reachable.
 
 The hold rule, the sequence bypass, both forwarding sources, the live credit and
-not-full bits and the refresh of the mask stage are each needed. With any one of them
-removed, the pipeline model finds a failing sequence within 120 s.
+not-full bits, the refresh of the mask stage and the channel that travels with the
+horizon are each needed. With any one of them removed, one of the two runs of the
+pipeline model finds a failing sequence within 60 s.

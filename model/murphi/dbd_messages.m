@@ -7,10 +7,10 @@ const
   FRAMER_SLOTS: 2;
   PACKETS: 5;
   MAXLEN: 3;
-  -- Keep the window above the allowance. With a window no longer than the allowance
-  -- every estimate is at or after the previous horizon's estimate, and a flipped
-  -- HORIZON_MAX would go uncaught.
-  WINDOW: 3;
+  -- Every window up to MAXWINDOW is a start state. A window of 0 makes a 1-byte packet and
+  -- its window shorter than the allowance, and a flipped HORIZON_MAX is caught only with a
+  -- window longer than the allowance.
+  MAXWINDOW: 3;
   SERVICE_WAIT: 1;
 
   -- design rules, flipped only to show that a check fails
@@ -18,6 +18,7 @@ const
   HORIZON_MAX: true;
   LINE_BUSY: true;
   SERVICE_ALLOWANCE: true;
+  HORIZON_CHANNEL_EXEMPT: true;
 
   MAXLAG: CREDIT * MAXLEN;
 
@@ -34,6 +35,7 @@ type
   len_t: 1..MAXLEN;
   lag_t: 0..MAXLAG;
   horizon_t: 0..MAXLAG + MAXLEN + ALLOWANCE;
+  window_t: 0..MAXWINDOW;
 
   packet_t: record
     seq: seq_t;
@@ -63,14 +65,17 @@ var
   channel: array[chan_t] of channel_t;
   -- horizon less channel time, floored at 0 because every arrival is at least 1 ahead
   horizon: horizon_t;
+  -- channel of the packet that set the horizon
+  holder: chan_t;
+  window: window_t;
   expected: 0..PACKETS;
   held: array[seq_t] of boolean;
-  age: array[seq_t] of 0..WINDOW+1;
+  age: array[seq_t] of 0..MAXWINDOW+1;
   host: 0..PACKETS;
 
 function masked(c: chan_t; length: len_t): boolean;
 begin
-  return channel[c].lag + length < horizon - WINDOW;
+  return !(HORIZON_CHANNEL_EXEMPT & c = holder) & channel[c].lag + length < horizon - window;
 end;
 
 function eligible(c: chan_t; length: len_t): boolean;
@@ -167,9 +172,10 @@ begin
   if SERVICE_ALLOWANCE then
     arrival := arrival + ALLOWANCE;
   end;
-  if HORIZON_MAX & horizon > arrival then
+  if HORIZON_MAX & horizon >= arrival then
   else
     horizon := arrival;
+    holder := best;
   end;
 
   -- charge the channel
@@ -219,6 +225,7 @@ var done: array[chan_t] of boolean;
 begin
   -- age held packets
   if horizon > 0 then horizon := horizon - 1; end;
+  if horizon = 0 then holder := 0; end;
   for s: seq_t do
     if held[s] then
       age[s] := age[s] + 1;
@@ -226,7 +233,7 @@ begin
   end;
 
   -- give up on a hole older than the window
-  if exists s: seq_t do held[s] & age[s] > WINDOW end then
+  if exists s: seq_t do held[s] & age[s] > window end then
     skip();
   end;
 
@@ -270,8 +277,9 @@ rule "idle"
 begin
 end;
 
-startstate
+ruleset w: window_t do startstate
 begin
+  window := w;
   next_seq := 0;
   pending := false;
   undefine descriptor;
@@ -286,13 +294,14 @@ begin
     undefine channel[c].framer;
   end;
   horizon := 0;
+  holder := 0;
   expected := 0;
   for s: seq_t do
     held[s] := false;
   end;
   undefine age;
   host := 0;
-end;
+end; end;
 
 invariant "ownership"
   forall s: seq_t do
@@ -306,6 +315,10 @@ invariant "depth and credit"
 
 invariant "host order"
   host = expected;
+
+invariant "no wait beside the horizon channel"
+  !pending | channel[holder].credit = 0 | channel[holder].depth = DEPTH
+  | exists c: chan_t do eligible(c, descriptor.length) end;
 
 liveness "every packet delivered"
   host = PACKETS;

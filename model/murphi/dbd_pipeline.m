@@ -6,7 +6,10 @@ const
   GROUPS: 2;
   DEPTH: 1;
   CREDIT: 2;
-  WINDOW: 1;
+  -- A descriptor and the window together are shorter than the allowance, so a horizon
+  -- would mask its own channel without the exemption. run.sh also checks a window of 2.
+  WINDOW: 0;
+  ALLOWANCE: 2;
   MAXLEN: 1;
   MAXLAG: 2;
   SEQMOD: 3;
@@ -22,8 +25,10 @@ const
   STALL_REFRESH: true;
   RESULT_REFRESH: true;
   WALK_RAISE: true;
+  HORIZON_CHANNEL_EXEMPT: true;
+  WRITE_REGISTER_CHANNEL: true;
 
-  MAXHZ: MAXLAG + MAXLEN;
+  MAXHZ: MAXLAG + MAXLEN + ALLOWANCE;
 
 type
   flow_t: 0..FLOWS-1;
@@ -34,6 +39,12 @@ type
   lag_t: 0..MAXLAG;
   hz_t: 0..MAXHZ;
   mask_t: array[chan_t] of boolean;
+
+  -- horizon and the channel that holds it
+  window_t: record
+    hz: hz_t;
+    holder: chan_t;
+  end;
 
   channel_t: record
     depth: 0..DEPTH+1;
@@ -52,7 +63,7 @@ type
     flow: flow_t;
     length: len_t;
     seq_data: seq_t;
-    hz_data: hz_t;
+    window_data: window_t;
   end;
 
   result_t: record
@@ -60,7 +71,7 @@ type
     flow: flow_t;
     length: len_t;
     seq: seq_t;
-    hz: hz_t;
+    window: window_t;
   end;
 
   mask_stage_t: record
@@ -68,7 +79,7 @@ type
     flow: flow_t;
     length: len_t;
     seq: seq_t;
-    hz: hz_t;
+    window: window_t;
     eligible: mask_t;
   end;
 
@@ -77,7 +88,7 @@ type
     flow: flow_t;
     channel: chan_t;
     lag: lag_t;
-    hz: hz_t;
+    window: window_t;
   end;
 
   charge_t: record
@@ -89,13 +100,13 @@ type
   write_t: record
     valid: boolean;
     flow: flow_t;
-    hz: hz_t;
+    window: window_t;
   end;
 
 var
   -- tables
   seq_ram: array[flow_t] of seq_t;
-  window_ram: array[flow_t] of hz_t;
+  window_ram: array[flow_t] of window_t;
   channel: array[chan_t] of channel_t;
   bound: array[group_t] of lag_t;
   walk_group: group_t;
@@ -114,8 +125,9 @@ var
   written: write_t;
 
   -- reference values, with flow 0 sequence numbers kept relative to the next expected one
-  latest: array[flow_t] of hz_t;
+  exact: array[flow_t] of window_t;
   starved: 0..2;
+  shut_out: 0..2;
 
 -- Bonding groups: flow 0 on group 0 (channels 0 and 1), flow 1 on group 1 (channel 1)
 function group_of(f: flow_t): group_t;
@@ -134,16 +146,32 @@ begin
   return f = 0;
 end;
 
-function max(a: hz_t; b: hz_t): hz_t;
+-- Horizon after a charge: the arrival takes the horizon and its channel only when it is later
+function charge(w: window_t; c: chan_t; arrival: hz_t): window_t;
+var r: window_t;
 begin
-  if a > b then return a; else return b; end;
+  r := w;
+  if arrival + ALLOWANCE > w.hz then
+    r.hz := arrival + ALLOWANCE;
+    r.holder := c;
+  end;
+  return r;
 end;
 
-function window_mask(f: flow_t; hz: hz_t; length: len_t): mask_t;
+function cleared(): window_t;
+var r: window_t;
+begin
+  r.hz := 0;
+  r.holder := 0;
+  return r;
+end;
+
+function window_mask(f: flow_t; w: window_t; length: len_t): mask_t;
 var m: mask_t;
 begin
   for c: chan_t do
-    m[c] := in_group(group_of(f), c) & !(channel[c].lag + length < hz - WINDOW);
+    m[c] := in_group(group_of(f), c)
+            & (HORIZON_CHANNEL_EXEMPT & c = w.holder | !(channel[c].lag + length < w.hz - WINDOW));
     if !LIVE_BITS then
       m[c] := m[c] & channel[c].credit > 0 & channel[c].depth < DEPTH;
     end;
@@ -152,12 +180,17 @@ begin
 end;
 
 -- Newest same-flow horizon in flight, else the stage's own
-function forwarded(f: flow_t; own: hz_t): hz_t;
+function forwarded(f: flow_t; own: window_t): window_t;
+var r: window_t;
 begin
   if FORWARD_QUEUE_WRITE & picked.valid & picked.flow = f then
-    return picked.hz;
+    return picked.window;
   elsif FORWARD_WRITE_REGISTER & written.valid & written.flow = f then
-    return written.hz;
+    r := written.window;
+    if !WRITE_REGISTER_CHANNEL then
+      r.holder := own.holder;
+    end;
+    return r;
   else
     return own;
   end;
@@ -177,9 +210,18 @@ begin
   end;
 end;
 
-function decrement(h: hz_t): hz_t;
+-- A horizon no more than the window and a byte ahead masks nothing, now or after a later charge,
+-- so it is cleared with its channel to keep the states few
+function decrement(w: window_t): window_t;
+var r: window_t;
 begin
-  if h > 0 then return h - 1; else return 0; end;
+  r := w;
+  if w.hz > WINDOW + 2 then
+    r.hz := w.hz - 1;
+  else
+    r := cleared();
+  end;
+  return r;
 end;
 
 -- Largest lag that the descriptor in the mask stage can pick, as the hold check sees it: the bound
@@ -207,14 +249,15 @@ end;
 function hold_must(): boolean;
 begin
   return exists c: chan_t do
-    in_group(group_of(result.flow), c) & channel[c].lag + WINDOW + result.length < reach() + masking.length
+    in_group(group_of(result.flow), c)
+    & channel[c].lag + WINDOW + result.length < reach() + masking.length + ALLOWANCE
   end;
 end;
 
 function hold_may(): boolean;
 begin
   return exists c: chan_t do
-    in_group(group_of(result.flow), c) & channel[c].lag + WINDOW < reach() + masking.length
+    in_group(group_of(result.flow), c) & channel[c].lag + WINDOW < reach() + masking.length + ALLOWANCE
   end;
 end;
 
@@ -225,19 +268,18 @@ ruleset input: 0..MAXLEN+1; step: 0..2; framer: 0..2*CHANNELS; loose: boolean do
     (framer = 0
      | framer >= 1 & framer <= CHANNELS & queued(framer-1) > 0
      | framer > CHANNELS & channel[framer-CHANNELS-1].credit + channel[framer-CHANNELS-1].depth < CREDIT)
-    & !(reading.valid & (isundefined(reading.seq_data) | isundefined(reading.hz_data)))
     & (!loose | hold_checked() & !hold_must() & hold_may())
   ==>
   var pick_ok: boolean;
       best: chan_t;
       arrival: hz_t;
-      new_hz: hz_t;
+      new_window: window_t;
       hold: boolean;
-      mask_hz: hz_t;
+      mask_window: window_t;
       mask_now: mask_t;
       bound_start: lag_t;
       result_seq: seq_t;
-      result_hz: hz_t;
+      result_window: window_t;
       mask_moves: boolean;
       result_moves: boolean;
       result_free: boolean;
@@ -277,7 +319,7 @@ ruleset input: 0..MAXLEN+1; step: 0..2; framer: 0..2*CHANNELS; loose: boolean do
 
     -- count cycles in which the pick waits beside a channel it could take
     if masking.valid then
-      mask_now := window_mask(masking.flow, forwarded(masking.flow, masking.hz), masking.length);
+      mask_now := window_mask(masking.flow, forwarded(masking.flow, masking.window), masking.length);
     end;
     if masking.valid & !pick_ok
        & exists c: chan_t do mask_now[c] & channel[c].credit > 0 & channel[c].depth < DEPTH end then
@@ -287,6 +329,15 @@ ruleset input: 0..MAXLEN+1; step: 0..2; framer: 0..2*CHANNELS; loose: boolean do
       starved := 0;
     end;
 
+    -- count cycles in which the pick waits beside the channel that holds its flow's horizon
+    if masking.valid & tracked(masking.flow) & !pick_ok
+       & channel[exact[masking.flow].holder].credit > 0 & channel[exact[masking.flow].holder].depth < DEPTH then
+      assert shut_out < 2 "descriptor waits beside its horizon channel";
+      shut_out := shut_out + 1;
+    else
+      shut_out := 0;
+    end;
+
     -- check the pick against the reference values
     charged := false;
     next_picked.valid := false;
@@ -294,21 +345,22 @@ ruleset input: 0..MAXLEN+1; step: 0..2; framer: 0..2*CHANNELS; loose: boolean do
       alias f: masking.flow do
         assert masking.seq = 0 "sequence number duplicated or skipped";
         arrival := channel[best].lag + masking.length;
-        assert arrival + WINDOW >= latest[f] "follower lands outside the window of an earlier descriptor";
+        assert best = exact[f].holder | arrival + WINDOW >= exact[f].hz
+          "follower lands outside the window of an earlier descriptor";
         if tracked(f) then
           renumber := true;
-          latest[f] := max(latest[f], arrival);
-        end;
-        if tracked(f) then
-          new_hz := max(forwarded(f, masking.hz), arrival);
+          exact[f] := charge(exact[f], best, arrival);
+          new_window := charge(forwarded(f, masking.window), best, arrival);
         else
-          new_hz := 0;
+          new_window := cleared();
         end;
-        assert new_hz >= latest[f] "written-back horizon below an earlier descriptor's";
+        assert new_window.hz >= exact[f].hz "written-back horizon below an earlier descriptor's";
+        assert new_window.hz = exact[f].hz & new_window.holder = exact[f].holder
+          "written-back horizon differs from the exact record";
         next_picked.valid := true;
         next_picked.flow := f;
         next_picked.channel := best;
-        next_picked.hz := new_hz;
+        next_picked.window := new_window;
       end;
       charged := true;
       charged_lag := channel[best].lag + masking.length;
@@ -326,8 +378,8 @@ ruleset input: 0..MAXLEN+1; step: 0..2; framer: 0..2*CHANNELS; loose: boolean do
     mask_moves := !masking.valid | pick_ok;
     hold := false;
     if result.valid then
-      mask_hz := forwarded(result.flow, result.hz);
-      mask_now := window_mask(result.flow, mask_hz, result.length);
+      mask_window := forwarded(result.flow, result.window);
+      mask_now := window_mask(result.flow, mask_window, result.length);
       if pick_ok & hold_checked() then
         hold := hold_must() | !loose & hold_may();
       end;
@@ -340,7 +392,7 @@ ruleset input: 0..MAXLEN+1; step: 0..2; framer: 0..2*CHANNELS; loose: boolean do
       next_masking.flow := result.flow;
       next_masking.length := result.length;
       next_masking.seq := result.seq;
-      next_masking.hz := mask_hz;
+      next_masking.window := mask_window;
       next_masking.eligible := mask_now;
     elsif mask_moves then
       undefine next_masking;
@@ -349,12 +401,12 @@ ruleset input: 0..MAXLEN+1; step: 0..2; framer: 0..2*CHANNELS; loose: boolean do
       -- a stalled descriptor selects its masks again from fresh state
       next_masking := masking;
       if STALL_REFRESH then
-        next_masking.hz := forwarded(masking.flow, masking.hz);
+        next_masking.window := forwarded(masking.flow, masking.window);
       end;
       if !tracked(masking.flow) then
-        next_masking.hz := 0;
+        next_masking.window := cleared();
       end;
-      next_masking.eligible := window_mask(masking.flow, next_masking.hz, masking.length);
+      next_masking.eligible := window_mask(masking.flow, next_masking.window, masking.length);
     end;
 
     -- form the flow result
@@ -375,16 +427,16 @@ ruleset input: 0..MAXLEN+1; step: 0..2; framer: 0..2*CHANNELS; loose: boolean do
       else
         result_seq := reading.seq_data;
       end;
-      result_hz := forwarded(reading.flow, reading.hz_data);
+      result_window := forwarded(reading.flow, reading.window_data);
       next_result.valid := true;
       next_result.flow := reading.flow;
       next_result.length := reading.length;
       if tracked(reading.flow) then
         next_result.seq := result_seq;
-        next_result.hz := result_hz;
+        next_result.window := result_window;
       else
         next_result.seq := 0;
-        next_result.hz := 0;
+        next_result.window := cleared();
       end;
     elsif result_moves | !result.valid then
       undefine next_result;
@@ -393,7 +445,7 @@ ruleset input: 0..MAXLEN+1; step: 0..2; framer: 0..2*CHANNELS; loose: boolean do
       -- a held result takes the forwarded horizon again, or a write that passes while it waits is lost
       next_result := result;
       if RESULT_REFRESH then
-        next_result.hz := mask_hz;
+        next_result.window := mask_window;
       end;
     end;
 
@@ -413,7 +465,7 @@ ruleset input: 0..MAXLEN+1; step: 0..2; framer: 0..2*CHANNELS; loose: boolean do
     end;
     if next_reading.valid & !tracked(next_reading.flow) then
       next_reading.seq_data := 0;
-      next_reading.hz_data := 0;
+      next_reading.window_data := cleared();
     elsif next_reading.valid then
       -- a write of the same word on the same edge leaves the read data undefined
       if seq_write & seq_write_flow = next_reading.flow then
@@ -422,9 +474,9 @@ ruleset input: 0..MAXLEN+1; step: 0..2; framer: 0..2*CHANNELS; loose: boolean do
         next_reading.seq_data := seq_ram[next_reading.flow];
       end;
       if picked.valid & picked.flow = next_reading.flow then
-        undefine next_reading.hz_data;
+        undefine next_reading.window_data;
       else
-        next_reading.hz_data := window_ram[next_reading.flow];
+        next_reading.window_data := window_ram[next_reading.flow];
       end;
     end;
 
@@ -433,10 +485,10 @@ ruleset input: 0..MAXLEN+1; step: 0..2; framer: 0..2*CHANNELS; loose: boolean do
       seq_ram[seq_write_flow] := seq_write_data;
     end;
     if picked.valid then
-      window_ram[picked.flow] := picked.hz;
+      window_ram[picked.flow] := picked.window;
       next_written.valid := true;
       next_written.flow := picked.flow;
-      next_written.hz := picked.hz;
+      next_written.window := picked.window;
     else
       undefine next_written;
       next_written.valid := false;
@@ -540,35 +592,16 @@ ruleset input: 0..MAXLEN+1; step: 0..2; framer: 0..2*CHANNELS; loose: boolean do
       end;
       for f: flow_t do
         window_ram[f] := decrement(window_ram[f]);
-        latest[f] := decrement(latest[f]);
+        exact[f] := decrement(exact[f]);
       end;
-      if reading.valid & !isundefined(reading.hz_data) then
-        reading.hz_data := decrement(reading.hz_data);
+      if reading.valid & !isundefined(reading.window_data.hz) then
+        reading.window_data := decrement(reading.window_data);
       end;
-      if result.valid then result.hz := decrement(result.hz); end;
-      if masking.valid then masking.hz := decrement(masking.hz); end;
-      if picked.valid then picked.hz := decrement(picked.hz); end;
-      if written.valid then written.hz := decrement(written.hz); end;
+      if result.valid then result.window := decrement(result.window); end;
+      if masking.valid then masking.window := decrement(masking.window); end;
+      if picked.valid then picked.window := decrement(picked.window); end;
+      if written.valid then written.window := decrement(written.window); end;
     end;
-  end;
-end;
-
--- Undefined read data takes any value
-ruleset value: seq_t do
-  rule "undefined sequence read"
-    reading.valid & isundefined(reading.seq_data)
-  ==>
-  begin
-    reading.seq_data := value;
-  end;
-end;
-
-ruleset value: hz_t do
-  rule "undefined horizon read"
-    reading.valid & !isundefined(reading.seq_data) & isundefined(reading.hz_data)
-  ==>
-  begin
-    reading.hz_data := value;
   end;
 end;
 
@@ -576,10 +609,11 @@ startstate
 begin
   for f: flow_t do
     seq_ram[f] := 0;
-    window_ram[f] := 0;
-    latest[f] := 0;
+    window_ram[f] := cleared();
+    exact[f] := cleared();
   end;
   starved := 0;
+  shut_out := 0;
   for c: chan_t do
     channel[c].depth := 0;
     channel[c].credit := CREDIT;

@@ -35,6 +35,7 @@ check_model() {
   status=$?
   result_time=$((SECONDS - start))
   result_states=$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' "$log" | tail -1 | cut -d' ' -f1)
+  result_rules=$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' "$log" | tail -1 | cut -d' ' -f3)
   result_error=$(grep -A2 'error trace for the error' "$log" | sed -n 3p | sed 's/^[[:space:]]*//')
   if [ $status -eq 124 ]; then
     result=undecided
@@ -49,6 +50,10 @@ check_model() {
 
 failures=0
 
+# The pipeline model is also checked with a window of 2 bytes, no shorter than the
+# allowance, where a same-flow follower is not always held.
+window2="s/WINDOW: 0;/WINDOW: 2;/"
+
 if [ "${1:-}" = mutants ]; then
   # model, name, edit, expected message
   mutants=(
@@ -57,16 +62,22 @@ if [ "${1:-}" = mutants ]; then
     "dbd_messages|framer_idles|s/LINE_BUSY: true/LINE_BUSY: false/|host receives a gap"
     "dbd_messages|no_service_allowance|s/SERVICE_ALLOWANCE: true/SERVICE_ALLOWANCE: false/|host receives a gap"
     "dbd_messages|allowance_one_wait|s/ALLOWANCE: DEPTH \\* SERVICE_WAIT;/ALLOWANCE: SERVICE_WAIT;/|host receives a gap"
+    "dbd_messages|no_horizon_channel_exemption|s/HORIZON_CHANNEL_EXEMPT: true/HORIZON_CHANNEL_EXEMPT: false/|no wait beside the horizon channel"
+    "dbd_messages|exempt_backlog_end|s/c = holder)/channel[c].lag + ALLOWANCE >= horizon)/|host receives a gap"
+    "dbd_messages|exempt_shallowest|s/c = holder)/forall d: chan_t do channel[d].depth >= channel[c].depth end)/|host receives a gap"
     "dbd_messages|pick_keeps_descriptor|/^rule \"pick\"/,/^end;/{/^  pending := false;/d;/^  undefine descriptor;/d}|ownership"
     "dbd_messages|credit_not_charged|s/    ch.credit := ch.credit - 1;//|depth and credit"
     "dbd_pipeline|stale_credit_and_room|s/LIVE_BITS: true/LIVE_BITS: false/|within the queue"
-    "dbd_pipeline|no_sequence_bypass|s/SEQ_BYPASS: true/SEQ_BYPASS: false/|sequence number"
+    "dbd_pipeline|no_sequence_bypass|s/SEQ_BYPASS: true/SEQ_BYPASS: false/|sequence number\\|undefined"
     "dbd_pipeline|no_queue_write_forward|s/FORWARD_QUEUE_WRITE: true/FORWARD_QUEUE_WRITE: false/|undefined\\|horizon below\\|outside the window"
     "dbd_pipeline|no_write_register_forward|s/FORWARD_WRITE_REGISTER: true/FORWARD_WRITE_REGISTER: false/|undefined\\|horizon below\\|outside the window"
     "dbd_pipeline|no_hold_rule|s/HOLD_RULE: true/HOLD_RULE: false/|outside the window"
     "dbd_pipeline|no_stall_refresh|s/STALL_REFRESH: true/STALL_REFRESH: false/|horizon below\\|outside the window"
+    "dbd_pipeline|no_stall_refresh_window2|$window2;s/STALL_REFRESH: true/STALL_REFRESH: false/|horizon below\\|outside the window\\|differs from the exact record"
     "dbd_pipeline|no_result_refresh|s/RESULT_REFRESH: true/RESULT_REFRESH: false/|horizon below\\|outside the window"
     "dbd_pipeline|walk_drops_charge|s/WALK_RAISE: true/WALK_RAISE: false/|group bound"
+    "dbd_pipeline|no_channel_exemption|s/HORIZON_CHANNEL_EXEMPT: true/HORIZON_CHANNEL_EXEMPT: false/|waits beside its horizon channel"
+    "dbd_pipeline|write_register_keeps_own_channel|s/WRITE_REGISTER_CHANNEL: true/WRITE_REGISTER_CHANNEL: false/|undefined\\|outside the window\\|differs from the exact record"
   )
   for entry in "${mutants[@]}"; do
     IFS='|' read -r model name edit expect <<< "$entry"
@@ -92,19 +103,26 @@ if [ "${1:-}" = mutants ]; then
   exit 0
 fi
 
-for model in dbd_messages dbd_pipeline; do
-  echo "model $model: building"
-  if ! build_model "$model" "$here/$model.m" ""; then
-    echo "FAIL: $model does not build"
+# run name, model, edit
+models=(
+  "dbd_messages|dbd_messages|"
+  "dbd_pipeline|dbd_pipeline|"
+  "dbd_pipeline_window2|dbd_pipeline|$window2"
+)
+for entry in "${models[@]}"; do
+  IFS='|' read -r name model edit <<< "$entry"
+  echo "model $name: building"
+  if ! build_model "$name" "$here/$model.m" "$edit"; then
+    echo "FAIL: $name does not build"
     failures=$((failures + 1))
     continue
   fi
-  echo "model $model: checking ($threads threads, limit ${limit} s)"
-  check_model "$model"
+  echo "model $name: checking ($threads threads, limit ${limit} s)"
+  check_model "$name"
   case $result in
-    pass) echo "model $model: PASS, $result_states states, ${result_time} s" ;;
-    error) echo "FAIL: model $model: $result_error (see $build/$model.log)"; failures=$((failures + 1)) ;;
-    *) echo "FAIL: model $model: undecided after ${result_time} s"; failures=$((failures + 1)) ;;
+    pass) echo "model $name: PASS, $result_states states, $result_rules rules, ${result_time} s" ;;
+    error) echo "FAIL: model $name: $result_error (see $build/$name.log)"; failures=$((failures + 1)) ;;
+    *) echo "FAIL: model $name: undecided after ${result_time} s"; failures=$((failures + 1)) ;;
   esac
 done
 
