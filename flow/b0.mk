@@ -105,8 +105,8 @@ b0_clock_report: $(B0_BUILD)/final.def
 b0_netsim: $(B0_BUILD)/final.v
 	$(MAKE) --no-print-directory scan_flush xreset NETLIST=$(B0_BUILD)/final.v NETSIM_DIR=$(B0_BUILD)/netsim
 
-# Show that the checks pass a sound ECO and fail one over its targets, a start too large to
-# repair and a start report cut short
+# Show that the checks pass a sound ECO and fail one over its targets, one whose resized cell
+# moved, a start too large to repair and a start report cut short
 B0_DEFECTS = $(B0_BUILD)/defects
 B0_CASE = python3 flow/checks/b0.py targets --start $(B0_DEFECTS)/start.def --final $(B0_DEFECTS)/$(1).def \
     --lef tests/cases/b0/cells.lef --budget $(B0_INSTANCE_BUDGET) --hold-area-pct $(B0_HOLD_AREA_PCT)
@@ -121,10 +121,16 @@ b0_check_defect:
 	    cat $(B0_DEFECTS)/over.log; echo "b0_check_defect: the check passed an ECO over its targets"; exit 1; \
 	fi
 	cat $(B0_DEFECTS)/over.log
-	for item in instances unchanged_cells hold_buffer_area; do \
+	for item in instances start_cells hold_buffer_area; do \
 	    grep -q "^b0: FAIL $$item:" $(B0_DEFECTS)/over.log \
 	        || { echo "b0_check_defect: $$item was not caught"; exit 1; }; \
 	done
+	if $(call B0_CASE,resized_moved) > $(B0_DEFECTS)/resized_moved.log 2>&1; then \
+	    cat $(B0_DEFECTS)/resized_moved.log; echo "b0_check_defect: the check passed a resized cell that moved"; exit 1; \
+	fi
+	cat $(B0_DEFECTS)/resized_moved.log
+	grep -q '^b0: FAIL start_cells:' $(B0_DEFECTS)/resized_moved.log \
+	    || { echo "b0_check_defect: the moved resized cell was not caught"; exit 1; }
 	if python3 flow/checks/b0.py size --budget $(B0_INSTANCE_BUDGET) $(B0_DEFECTS)/b0_start_func.rpt \
 	    > $(B0_DEFECTS)/size.log 2>&1; then \
 	    cat $(B0_DEFECTS)/size.log; echo "b0_check_defect: the size check passed a start over the budget"; exit 1; \

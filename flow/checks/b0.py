@@ -129,13 +129,13 @@ def check_targets(args):
     added = [name for name in final if name not in start]
     removed = [name for name in start if name not in final]
     resized = [name for name in final if name in start and final[name][0] != start[name][0]]
-    moved = [name for name in final if name in start and final[name][0] == start[name][0]
-             and final[name][1:3] != start[name][1:3]]
+    # A start cell keeps its origin and orientation, resized or not
+    moved = [name for name in final if name in start and final[name][1:] != start[name][1:]]
 
     # Count antenna diodes apart, because the sign-off's cells_added leaves them out
     diodes = [name for name in added if masters[final[name][0]]["class"] == "CORE ANTENNACELL"]
     print(f"b0: {len(added) - len(diodes)} added, {len(resized)} resized, {len(removed)} removed, "
-          f"{len(moved)} unchanged cells moved")
+          f"{len(moved)} start cells moved")
     print(f"b0: {len(diodes)} antenna diodes added and not counted, as in the sign-off's figures"
           + (f": {' '.join(diodes[:10])}" if diodes else "")
           + (f" and {len(diodes) - 10} more" if len(diodes) > 10 else ""))
@@ -143,8 +143,8 @@ def check_targets(args):
     changed = len(added) - len(diodes) + len(resized)
     results.judge("instances", changed <= args.budget,
                   f"{changed} added or resized, at most {args.budget}")
-    results.judge("unchanged_cells", not moved and not removed,
-                  f"{len(moved)} unchanged cells moved and {len(removed)} removed"
+    results.judge("start_cells", not moved and not removed,
+                  f"{len(moved)} start cells moved and {len(removed)} removed"
                   + (f" (first: {(moved + removed)[0]})" if moved or removed else ""))
 
     # Weigh the hold buffers against the cell area without fill, decap, taps and macros

@@ -43,6 +43,11 @@ sound += [(f"ANTENNA_{index}", "case_diode", "PLACED", 920 * index, ROW * 22) fo
 sound += [(f"FILLER_new_{index}", "case_fill", "PLACED", 460 * index, ROW * 11) for index in range(400)]
 write_def(os.path.join(args.out, "sound.def"), sound)
 
+# Build an otherwise sound ECO whose resized cell moved in legalization
+resized_moved = [(name, master, status, x + (460 if name == "cell_3" else 0), y)
+                 for name, master, status, x, y in sound]
+write_def(os.path.join(args.out, "resized_moved.def"), resized_moved)
+
 # Build an ECO over every target: too many new cells, a moved and a removed cell, too much hold area
 over = [entry for entry in start if not entry[0].startswith("FILLER_") and entry[0] != "cell_7"]
 over = [(name, master, status, x + (460 if name == "cell_5" else 0), y) for name, master, status, x, y in over]
