@@ -67,6 +67,24 @@ foreach {corner name} {fast ff slow ss} {
 # The scan enable and test mode switch in test, so their nets are timed live here, as the
 # sign-off's slew check times them.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Time the nets behind tie cells as well
+# The timer leaves a net that a tie cell holds constant out of its transition checks, and the
+# sign-off checks it, so a rising case on each tie output makes the timer time those nets.
+set tie_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *__conb_* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend tie_pins [sta::db_to_sta_pin $iterm]
+            }
+        }
+    }
+}
+if {$tie_pins ne {}} {
+    set_case_analysis rising $tie_pins
+}
+note "tie_outputs_timed [llength $tie_pins]"
 set path $build_dir/reports/b0_${stage}_${mode}_slew_ss.rpt
 report_check_types -max_slew -violators -corner slow -digits 3 > $path
 set slew_row {^\S+\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)}
