@@ -127,11 +127,15 @@ $(BUILD)/6_eco.odb: $(STAMPS)/6_eco.stamp $(BUILD)/6_route.odb
 eco: $(BUILD)/6_eco.odb
 
 # Fill, final views, and repair rounds on the sign-off's extraction
+# The rounds swap drivers in place and buffer at drivers and along routes before any other repair,
+# because the nets that plain buffering adds can be led round crowded channels by the router, which
+# left 6 pins over the limit and -0.19 ns at ss on a layout that these rounds closed in one repair.
 $(STAMPS)/7_finish.stamp: $(STAMPS)/6_eco.stamp FORCE
-	@flow/stamp.sh $@ flow/finish.tcl flow/tune.tcl flow/resize.tcl flow/tune.sh $(CLOSING_COMMON) $(STAMPS)/6_eco.stamp
+	@flow/stamp.sh $@ flow/finish.tcl flow/tune.tcl flow/resize.tcl flow/tune.sh flow/flow.mk $(CLOSING_COMMON) $(STAMPS)/6_eco.stamp
 
 $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/7_finish.stamp $(BUILD)/6_eco.odb
-	$(LAYOUT_ENV) PNR="$(PNR)" flow/tune.sh $(BUILD) signoff/$(DESIGN).toml 6_eco 2>&1 | tee $(LAYOUT_LOGS)/7_finish.log
+	$(LAYOUT_ENV) TUNE_TEST_NETS=1 TUNE_RESIZE_IN_PLACE=1 PNR="$(PNR)" flow/tune.sh $(BUILD) signoff/$(DESIGN).toml \
+	    6_eco 2>&1 | tee $(LAYOUT_LOGS)/7_finish.log
 
 finish: $(BUILD)/final.def
 
