@@ -745,3 +745,36 @@ it has no routing, so those columns are empty for it. Area includes the 14 SRAM 
      - 0
      - 948,293 cells only
      - 82,161 synthesized
+   * - route-15
+     - 2026-12-26
+     - first RTL of the horizon's channel (before commit 872fe6f), flow of commit 99171f8
+     - GDS, repair rounds on the sign-off's extraction, setup and transition missed
+     - -0.191
+     - -
+     - 0.136
+     - 3,811 after global route
+     - 0
+     - -
+     - 81,176 synthesized
+   * - finish-15r
+     - 2026-12-26
+     - route-15's routed ECO stage, rounds with swaps in place and buffers at drivers and on routes
+     - repair rounds clean on the first repair
+     - 0.046
+     - -
+     - 0.136
+     - -
+     - 0
+     - -
+     - 81,176 synthesized
+   * - model-4
+     - 2026-12-26
+     - 29c26ed
+     - ``model/murphi/run.sh`` and its mutants: both models pass (pipeline at windows of 0 and 2), 20 of 21 mutants caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
