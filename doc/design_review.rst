@@ -490,4 +490,5 @@ and the power run have not been run, so every cover that needs them is open.
        neither the horizon nor a forwarded arrival masks its own channel.
      - bench run followers (part horizonchannel), message model property
        of the horizon channel
-     - fixed; see the bench and model rows
+     - fixed; part horizonchannel passes at commit 872fe6f and fails on the
+       RTL before it, and the message model's property passes (run model-4)

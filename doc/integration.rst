@@ -12,11 +12,15 @@ layout, so both have the same outline and pins.
 
 Every figure here names the run that made it. The runs are listed in *Runs*.
 The outline and pin tables are read from the final DEF of route-14 (each pin
-at its placement point), the other layout figures are from route-14, the
-routed layout of the current flow,
-and the sign-off figures from signoff-15, the whole sign-off of that layout,
-which ends SIGNOFF PASS. B0's figures are from b0-13, the ECO on route-14,
-and from signoff-16, its whole sign-off.
+at its placement point), the other layout figures are from route-14, and the
+sign-off figures from signoff-15, the whole sign-off of that layout, which
+ends SIGNOFF PASS. B0's figures are from b0-13, the ECO on route-14, and from
+signoff-16, its whole sign-off. route-14 is the layout of the RTL before the
+window record gained the channel that holds each horizon. The layout of the
+present RTL, route-16, misses setup at ss and is not signed off, so these
+notes keep route-14's figures. The outline and pins do not change
+with the RTL, and the register map changes only in the ``WINDOW`` record's
+fields (*Keelson-DBD ports and registers*).
 
 Outline and pins
 ================

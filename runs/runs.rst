@@ -778,3 +778,58 @@ it has no routing, so those columns are empty for it. Area includes the 14 SRAM 
      - -
      - -
      - -
+   * - route-16
+     - 2026-12-26
+     - 872fe6f, flow of 6aae388
+     - GDS, in-place repair rounds on the sign-off's extraction, setup missed (listed)
+     - -0.207
+     - -
+     - 0.103
+     - 4,355 after global route
+     - 0
+     - -
+     - 81,241 synthesized
+   * - finish-16
+     - 2026-12-26
+     - route-16's ECO stage, long wires of failing paths split before the timing repair
+     - stopped after the first repair (6,575 cells resized on the split nets' stale extraction)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,840 added
+   * - finish-16a
+     - 2026-12-26
+     - route-16's ECO stage, slow wires of failing paths split after the timing repair
+     - first repair judged, then stopped
+     - -0.440
+     - -
+     - 0.103
+     - -
+     - 0
+     - -
+     - -
+   * - finish-16b
+     - 2026-12-26
+     - as finish-16a, only loads more than 500 um from their driver
+     - first repair judged, then stopped
+     - -0.268
+     - -
+     - 0.103
+     - -
+     - 0
+     - -
+     - -
+   * - b0-14
+     - 2026-12-26
+     - 6db2d5d's rounds, B0 on a copy of route-14
+     - ECO round 1 clean on the sign-off's extraction; sign-off groups run pass
+     - 0.029
+     - -
+     - 0.113
+     - -
+     - 0
+     - -
+     - 80 added, 95 resized

@@ -1,0 +1,166 @@
+The horizon's channel, and B0's slew and frozen placement (route-15, route-16, b0-14)
+=====================================================================================
+
+Cause
+-----
+
+Every arrival that becomes a flow's horizon carries the service allowance ``S``, and the mask
+compared every channel of the group with ``H - W``, the channel whose packet set ``H`` included. On
+that channel the next packet's estimate is ``A_P + L_F``, below ``H - W = A_P + S - W`` whenever
+``L_F + W < S``, so the flow's next packet waited up to ``S`` bytes of line time after the channel
+drained, and every descriptor behind it waited too. A packet queued behind the one that set the
+horizon leaves the line after it, so it cannot land outside the window there.
+
+Fix
+---
+
+The window record holds the horizon in bits 25:0, a byte time compared with ``T`` modulo 2^26, and
+the channel that holds it in bits 31:26. A charge that replaces the horizon moves it to the picked
+channel. The distributors leave that channel out of the stored limit, and the picked channel out of
+the forwarded limit of the next cycle (*Keelson-DBD specification*, sections Window mask and Window
+guarantee). The first version compared a horizon with the arrival directly in 26 bits, which kept
+a record more than about 2^25 less the extent behind ``T`` instead of replacing it. Bench run
+``wrap`` caught that, and horizon and arrival are now compared as distances from ``T``.
+
+Bench and models
+----------------
+
+Part ``horizonchannel`` of bench run ``followers`` plays the cases, each on the RTL before the fix
+(commit 99171f8) and after it (commit 872fe6f), with the same bench and model:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Before
+     - After
+   * - Pair of 64-byte packets, window 0, 16 descriptors of another group behind
+     - 1,086 cycles, ``STALLED`` +1,066
+     - 19 cycles, ``STALLED`` +0, ``HELD`` +1
+   * - The same behind one, two and three 1,000-byte packets of another flow
+     - 15,836, 30,793 and 45,746 cycles
+     - 19 cycles each
+   * - Burst of 12 descriptors of one flow on an idle channel
+     - 5,391 cycles
+     - 17 cycles, ``HELD`` +11
+   * - Windows of 0 and 4, lengths 60 to 66, a deep second channel
+     - follower on the deep channel (14 entries)
+     - follower behind its predecessor
+   * - ``LINE_RATE`` 65,535, window 1,000, 40-byte pairs, a channel 100,002 bytes deep
+     - followers on the deep channel (12 entries)
+     - followers behind their predecessors, ``HELD`` +3
+
+All 14 bench runs pass on commit 872fe6f but the listed burst miss. In run model-4 the message model,
+with the horizon's channel and windows of 0 to 3 bytes, keeps the order property, and a new invariant
+shows that the rule without the exemption leaves a descriptor waiting beside a free horizon channel.
+Both unsound exemptions tried (every channel whose backlog reaches the horizon less ``S``, and the
+shallowest channel) break the order property (*Protocol models*, run model-4).
+
+Layout of A0
+------------
+
+The A0 flow was run from synthesis at 8 threads. route-15 is the first RTL of the fix, route-16 that
+of commit 872fe6f. Both were more crowded after global routing than route-14 (3,811 and 4,355 tracks
+of overflow before detailed routing, against 958), and both started the repair rounds short of
+setup. On route-16 the group-mask registers' wires into the distributors and the backlog registers
+of distributor 1 fill most of the crowded grid cells of the global router's report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Synthesized cells
+     - After global route and repair (ns)
+     - Routed ECO stage (ns)
+     - Repair rounds on the sign-off's extraction (ns, pins over 1.5 ns)
+   * - route-14
+     - 82,175
+     - -0.512
+     - +0.020
+     - +0.007, +0.007, +0.008 (0)
+   * - route-15
+     - 81,176
+     - -4.138
+     - -0.121
+     - +0.005 (9), -0.191 (6), -0.209 (6); -0.191 kept
+   * - finish-15r
+     - route-15's ECO stage
+     -
+     -
+     - +0.005 (9), +0.046 (0), clean
+   * - route-16
+     - 81,241
+     - -2.558
+     - -0.202
+     - -0.207 (49), -0.207 (0), see below
+
+route-15's rounds buffered the slow nets with repair buffers whose new nets the router led round the
+crowded channels between the SRAMs. One scan net from ``load_slew111587`` to
+``u_flow_stage.last_b_data[2]`` ran from the channel between the west macro columns to the die's west
+edge, and its load saw 2.81 ns. finish-15r ran B0's rounds on route-15's ECO stage: drivers are
+swapped in place, strong buffers stand beside drivers, and nets still slow are split on their own
+routes before any other buffering. It was clean after one repair, so A0's finish now runs that way
+(commit 6aae388), with the nets behind tie cells timed as the sign-off times them.
+
+route-16's rounds mend every transition but leave one path 0.207 ns short:
+
+::
+
+    u_flow_stage.u_flow_b1.u_macro/dout1[16]   11.245   (falling-edge read)
+    rebuffer10494/Y  inv_16, 0.379 pF            11.791   wire of 1.35 mm down the west channel
+    _107203_/A1      transition 0.760 ns         12.112
+    _107203_/X       a221o_4                     12.803
+    ... adder of the window and the length ...
+    u_flow_stage.result_offset[14]/D             14.972   required 14.765, slack -0.207
+
+Splitting such wires on their routes was tried in the rounds. Split before the timing repair
+(finish-16), the split nets kept the extraction of their whole wire, the repair took them for slower
+and resized 6,575 cells, and the run was stopped. Split after it (finish-16a), short nets of the
+distributors' paths were split too and the worst path fell to -0.440 ns. Limited to loads more than
+500 um from their driver (finish-16b), a split on a queue macro's read path gave -0.268 ns. The
+splitting was taken out again, and the miss is listed with its next step in signoff/pending.
+
+B0
+--
+
+B0 was not rebuilt on route-16. Its two failures of signoff-16 were traced and mended on a copy of
+route-14 (b0-14, the rounds of commits 4a39c49 and 6db2d5d):
+
+* *Moved start cells.* An in-place swap keeps a cell's transform origin, so a wider cell mirrored in x
+  (MY or R180) grew to the left over its neighbour, and legalization then moved it. All 19 moved cells
+  of b0-13 were such swaps. The swap now restores the DEF origin, so every swapped cell grows to the
+  right where its room was measured, and every start cell is locked around each legalization.
+* *Transitions behind tie cells.* The 10 pins over 1.0 ns lay on one tie-low tree through three
+  buffers. The router's timer gives no drive transition behind a constant and leaves constant pins out
+  of its checks (0.433 ns at ``load_slew67613/A``), while the sign-off times every arc (1.093 ns). A
+  rising case on every tie output while the rounds judge transitions gives 1.095 ns on the same
+  extraction, and the rounds then buffer the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - b0-13
+     - b0-14
+   * - Added, resized
+     - 79, 95
+     - 80, 95
+   * - Start cells moved (sign-off's frozen check)
+     - 19
+     - 0
+   * - Worst transition at ss (sign-off)
+     - 1.093 ns, 10 pins over 1.0 ns
+     - 0.951 ns
+   * - Setup, hold (sign-off)
+     - +0.029, +0.116 ns
+     - +0.029, +0.113 ns
+   * - Hold buffers
+     - 1.234%
+     - 1.234%
+
+On b0-14 the sign-off's groups electrical, frozen, placement, antenna, routing, slack, corners,
+parasitics, clocks, sdc, constrained and exceptions pass, as do ``make b0_check`` and
+``make b0_grid_check``. B0's own check now also holds resized cells to their place (it passed b0-13's
+19 moved cells before) and B0's own figures time the nets behind tie cells (11 pins over 1.0 ns on
+b0-13, against 0 before). No whole B0 sign-off was run on b0-14.
