@@ -833,3 +833,14 @@ it has no routing, so those columns are empty for it. Area includes the 14 SRAM 
      - 0
      - -
      - 80 added, 95 resized
+   * - signoff-17
+     - 2026-12-26
+     - 4e6efea, working checkout (route-16)
+     - sign-off groups for timing, electrical, routing, antenna, power and IR; FAIL on slack (setup and recovery at ss, listed)
+     - -0.207
+     - -
+     - 0.105
+     - -
+     - 0
+     - -
+     - 81,241 synthesized
