@@ -121,6 +121,13 @@ distributors' paths were split too and the worst path fell to -0.440 ns. Limited
 500 um from their driver (finish-16b), a split on a queue macro's read path gave -0.268 ns. The
 splitting was taken out again, and the miss is listed with its next step in signoff/pending.
 
+signoff-17 ran the sign-off's timing, electrical, routing, antenna, power and IR groups on route-16.
+Every group passes but slack: setup at ss -0.207 ns on the path above, and recovery at ss -0.064 ns on
+6 of 8,594 endpoints behind the core reset (route-14 met recovery with 0.62 ns). The worst transition
+is 0.948 ns at ss, power 233.4 mW and IR drop 1.45% (estimates on the typical-only SRAM views). Both
+misses are listed in signoff/pending. The route-16 own checks give a register skew of 0.612 ns at ss
+(listed) and 7 of 868 placement bins at 0.70 or more, worst 0.765 (listed).
+
 B0
 --
 
