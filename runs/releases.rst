@@ -99,3 +99,21 @@ B0 final.def          48c862a3b70c7e826c8abd7709d1e915bc52ad8657898e2e36521f42b1
 B0 final.v            c9d72f4b72e817fe8cb1795e7fd23d9ba92db2b741a5a92fb228af4406fe3b8a
 B0 final.gds          9ee6aad87c155a9acb1417dce8369ec9e6b1c600d1557ec573982b2004d1a614
 ====================  ================================================================
+
+Commit 4e6efea carries the RTL of the horizon's channel, A0's finish with the in-place repair rounds
+and B0's mended rounds. ``.ci/run`` with an empty HOME on a clean clone of it passed 22 of 22 steps in
+about 65 minutes (2026-12-26, 18:53 to 19:58 UTC), while a sign-off run (signoff-17) and B0's rounds
+ran on the same machine. The bench lane took 1,759 s (``sim`` 318 s, ``signoff-function`` 1,197 s,
+``signoff-coverage`` 230 s), the layout lane about 65 minutes (``finish`` 3,255 s, since route-16's
+repair rounds are never clean and run all three extractions; ``signoff-early`` 196 s; ``equiv-routed``
+40 s). Its final DEF was byte for byte route-16's.
+
+These are the sha256 digests of route-16 as ``make gds THREADS=8`` built it in the working checkout:
+
+====================  ================================================================
+File                  sha256
+====================  ================================================================
+A0 final.def          20d764add2747f8b0cdc31f6bf495b2291181dd86446b3c2e168fe2c56bc73ee
+A0 final.v            c2e47ee72becc2dd62da4ece8acd870eb742c00a9b30f0d7c71a7d7222007a99
+A0 final.gds          7f58c6267fd40d6e45e398b24579e20c5d250bfb7d62de810944fbe8d87dad4c
+====================  ================================================================

@@ -9,7 +9,7 @@ fourteen SRAM macros, built from SystemVerilog RTL by the project's own Tcl flow
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed A0 design of route-14: the six flow macros (yellow) in the west, the
+The picture shows the routed A0 design of route-16: the six flow macros (yellow) in the west, the
 distribution logic in the middle region, the eight queue macros (green) in the east, met2 to met5
 wiring and the power grid, and the empty eFuse keep-out in the northeast corner.
 
@@ -22,57 +22,68 @@ in the tree and run at commit a98e7c3.
 
 ## Targets and results
 
-A0 figures come from signoff-15 (route-14, RTL and flow of commit aa089a1), B0 figures from signoff-16
-(b0-13, B0's repair rounds on route-14). Setup, hold, power and IR drop rest on the kit's typical-only SRAM
-timing and power views, which the sign-off derates by 10%, so those figures are estimates. Release
-1.2 (tag v1.2) holds the A0 and B0 of the RTL before the service allowance and the HCS byte order;
-the present A0 and B0 are not released.
+A0 figures come from route-16 (RTL of commit 872fe6f, flow of commit 6aae388): its repair rounds'
+reading of the sign-off's extraction, its own checks, and signoff-17, a run of the sign-off's timing,
+electrical, routing, antenna and power groups on it. B0 figures come from b0-14, B0's mended repair
+rounds on a copy of route-14 (the A0 of commit aa089a1), and the sign-off groups run on it. B0 has not
+been rebuilt on route-16. Setup, hold, power and IR drop rest on the kit's typical-only SRAM timing
+and power views, which the sign-off derates by 10%, so those figures are estimates. Release 1.2 (tag
+v1.2) holds the A0 and B0 of the RTL before the service allowance and the HCS byte order; the present
+A0 and B0 are not released.
 
-| Target | Specification | A0 | B0 |
+| Target | Specification | A0 (route-16) | B0 (b0-14, on route-14) |
 |---|---|---|---|
-| Core clock | 9.615 ns (104 MHz), setup at ss | +0.007 ns (estimate) | +0.029 ns (estimate) |
-| Hold | 40 ps uncertainty (B0 60 ps) | +0.136 ns at ff (estimate) | +0.116 ns at ff (estimate) |
-| Transition | 1.5 ns on core nets (B0 1.0 ns) | worst 1.355 ns | worst 1.093 ns, 10 pins over 1.0 ns at ss (listed) |
-| ECO size | B0 at most 2,500 instances added or resized, hold buffers under 2% | - | 174 (79 added, none of them antenna diodes, 95 resized), 1.234% |
-| Size | about 80,000 cells | 82,175 synthesized (82,161 by the sign-off's count) | same netlist |
+| Core clock | 9.615 ns (104 MHz), setup at ss | -0.207 ns (estimate, listed) | +0.029 ns (estimate) |
+| Hold, recovery | 40 ps uncertainty (B0 60 ps) | hold +0.105 ns at ff; recovery -0.064 ns at ss (estimates, listed) | +0.113 ns at ff (estimate) |
+| Transition | 1.5 ns on core nets (B0 1.0 ns) | worst 0.948 ns at ss | worst 0.951 ns |
+| Frozen placement | B0 moves existing cells only to legalize | - | 0 start cells moved |
+| ECO size | B0 at most 2,500 instances added or resized, hold buffers under 2% | - | 175 (80 added, 95 resized), 1.234% |
+| Size | about 80,000 cells | 81,241 synthesized | 82,175 synthesized (RTL of aa089a1) |
 | Outline | die at most 7,317,140 um2 | 7,317,136 um2 | unchanged |
-| Layers, DRC, LVS, antenna | signals on met1 to met4 | 0 violations, pass | 0 violations, pass |
-| Power and IR drop | drop at most 3% | 232.4 mW, 1.42% (estimates) | 232.4 mW, 1.42% (estimates) |
-| Window | no packet lands outside its flow's window at the rated line rate | bench run headers: the late-header case keeps the follower off the early channel | same RTL |
-| HCS | DOCSIS MAC header HCS, low byte first | bench run headers: C1 5F for the DOCSIS vector | same RTL |
-| Same-flow burst | one descriptor a cycle | 32 in at most 57 cycles with a channel marked, 54 in run burst (listed) | same RTL |
-| Descriptor acceptance | 100 per 100 cycles | 100.0 | same RTL |
-| Channel rate | at least 55.0 Mbps | 55.47 Mbps | same RTL |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.83%, 99.01%; 28 of 30, 19 of 20 | same RTL and bench (99.83%, 99.01%; 28 of 30, 19 of 20 in signoff-16) |
-| Equivalence | netlist equal to the RTL | routed netlist proved | B0 netlist proved |
-| Scan, reset | 16 chains flush; outputs known after reset | pass | pass |
-| Own clock report | register skew at most 0.30 ns | 0.613 ns at ss (listed) | 0.615 ns at ss (listed) |
-| Supply grid | B0 keeps A0's grid on every layer | - | `make b0_grid_check` passes on b0-13 (126,760 wires, vias and fields) |
+| Layers, routing, antenna | signals on met1 to met4 | 0 router violations; routing and antenna pass, DRC and LVS not run | pass (routing, antenna) |
+| Power and IR drop | drop at most 3% | 233.4 mW, 1.45% (estimates) | not run |
+| Window | no packet lands outside its flow's window at the rated line rate; the channel that holds a flow's horizon is never masked for the flow | bench runs headers and followers (part horizonchannel: 19 cycles where the RTL before took 1,086) | RTL of aa089a1, before the horizon's channel |
+| HCS | DOCSIS MAC header HCS, low byte first | bench run headers: C1 5F for the DOCSIS vector | same |
+| Same-flow burst | one descriptor a cycle | 32 in at most 57 cycles with a channel marked, 54 in run burst (listed); 12 on one idle channel in 17 | RTL of aa089a1 |
+| Descriptor acceptance, channel rate | 100 per 100 cycles, at least 55.0 Mbps | bench run workload passes | - |
+| Equivalence | netlist equal to the RTL | routed netlist proved (CI's rebuild of commit 4e6efea, whose final DEF is route-16's byte for byte) | - |
+| Own clock report | register skew at most 0.30 ns | 0.612 ns at ss (listed) | - |
+| Placed check | port-register bins under 0.70 | 7 of 868 at 0.70 or more, worst 0.765 (listed) | - |
+| Supply grid | B0 keeps A0's grid on every layer | - | `make b0_grid_check` passes on b0-14 |
 
 ## What is closed and what is open
 
-A0 and B0 carry the service allowance in every flow horizon, which keeps the resequencing window
-at the rated line rate while packets wait for their headers, and send the HCS low byte first, as
-DOCSIS does. A0 is signed off (signoff-15, SIGNOFF PASS).
+The RTL never masks the channel that holds a flow's horizon for the flow's later packets. The window
+record keeps that channel beside the horizon, and a packet queued behind the one that set the horizon
+leaves the line after it, so the service allowance now narrows the window only on the other channels.
+A flow's next packet no longer waits up to the allowance after that channel drains: in bench run
+followers a pair with a window of 0 and 16 descriptors behind it take 19 cycles (1,086 on the RTL
+before), and a burst of 12 takes 17 (5,391). Both protocol models carry the horizon's channel and pass
+(run model-4). All 14 bench runs pass but the listed burst miss.
 
-B0 is not signed off. Its sign-off (signoff-16) fails on two items, both listed in signoff/pending
-with their next step: 10 pins between 1.0 and 1.093 ns at ss, which the repair rounds' own timer
-read far lower on the same extraction, and 19 start cells that its repair moved in legalization,
-against the configuration's frozen placement. Every other check of B0 passes, among them setup,
-hold, equivalence to the RTL, LVS, DRC, the grid and the ECO's size of 174 instances.
+A0 is not signed off. route-16 ends 0.207 ns short of setup at ss on one wire from the north-west
+word B macro down the channel between the west macro columns, which its repair rounds cannot mend; the
+item is listed in signoff/pending with its next step (a placement region for the word B read logic).
+signoff-17 ran the sign-off's timing, electrical, routing, antenna, power and IR groups on route-16.
+All pass but slack, which fails on that setup miss and on recovery at ss (-0.064 ns on 6 endpoints
+behind the core reset, also listed). Its other groups (among them DRC, LVS, equivalence and the bench)
+were not run on route-16.
 
-The own checks of both pass but for three listed misses: the core clock tree's register skew (0.613
-ns at ss against 0.30 ns), 8 of 871 placement bins near port registers at 0.70 or more, and the
-same-flow burst, which goes at one descriptor a cycle only while the follower check marks no
-channel and otherwise takes 32 descriptors in at most 57 cycles (bench runs followers and burst).
-The twelve bench runs of the sign-off take 57 s by its count, against the 40 s that it asks, which
-it notes without failing. The sign-offs ran in the working checkout on the layouts that `make gds`
-and `make b0` built there; no whole `make signoff` on a clean checkout has been run for these
-layouts, and they are not released.
+B0 is not signed off either, because it has not been rebuilt on route-16, and it would carry A0's
+setup miss. Its two failures of signoff-16 are mended in the repair rounds: start cells now keep their
+origin (0 moved on b0-14, against 19 on b0-13), and the rounds time the nets behind tie cells as the
+sign-off does (worst 0.951 ns on b0-14, against 1.093 ns). On b0-14 every sign-off group that was run
+passes; no whole B0 sign-off was run.
+
+The own checks list three misses: route-16's setup, the core clock tree's register skew, and 7 of
+868 placement bins near port registers at 0.70 or more. The same-flow burst goes at one descriptor a
+cycle only while the follower check marks no channel (bench runs followers and burst). The run
+records are runs/horizon_channel.rst and runs/window_service.rst.
 
 C0 is not built: it keeps the rule of A0 and B0, which the bench run followers checks on the case
-that drew the C0 follower onto the deepest channel (*Keelson-DBD design review*, row C1). Its
-scripts run at commit a98e7c3, where its ECO had not routed clean.
+that drew the C0 follower onto the deepest channel (*Keelson-DBD design review*, row C1). Its scripts
+run at commit a98e7c3, where its ECO had not routed clean. The setup-wire splitting that was tried in
+the repair rounds on route-16 was taken out again; its three runs are described in the run record.
 
 ## Using the repository
 
@@ -85,9 +96,9 @@ defect cases of B0's own check) beside a layout lane at
 8 threads (the flow from synthesis to the repaired routed layout, the own routed, placed, clock,
 scan, reset and grid checks with their defect cases, the early sign-off, the GDS merge, the routed
 netlist's equivalence proof and B0's size on the A0 layout), and ends with one line of passed and
-failed steps. On a clean clone of commit 03fc7b8 it passed 22 of 22 steps in about 50 minutes,
-the layout lane setting the time, since route-14's repair rounds run all three extractions (*Releases
-and CI runs*). The stages (`make synth floorplan pdn place cts grt route eco finish gds`) redo
+failed steps. On a clean clone of commit 4e6efea it passed 22 of 22 steps in about 65 minutes,
+the layout lane setting the time, since route-16's repair rounds are never clean and run all three
+extractions, with a sign-off run and B0's rounds sharing the machine (*Releases and CI runs*). The stages (`make synth floorplan pdn place cts grt route eco finish gds`) redo
 themselves when the content of their inputs changes, and repeat bit for bit at a fixed thread
 count (8 by default).
 
