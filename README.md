@@ -24,9 +24,10 @@ in the tree and run at commit a98e7c3.
 
 A0 figures come from route-16 (RTL of commit 872fe6f, flow of commit 6aae388): its repair rounds'
 reading of the sign-off's extraction, its own checks, and signoff-17, a run of the sign-off's timing,
-electrical, routing, antenna and power groups on it. B0 figures come from b0-14, B0's mended repair
-rounds on a copy of route-14 (the A0 of commit aa089a1), and the sign-off groups run on it. B0 has not
-been rebuilt on route-16. Setup, hold, power and IR drop rest on the kit's typical-only SRAM timing
+electrical, routing, antenna, power and IR groups on it. Bench figures come from `make sim` on commit
+872fe6f. B0 figures come from b0-14, B0's mended repair
+rounds on a copy of route-14 (the A0 of commit aa089a1), and the sign-off groups run on it. b0-15,
+B0's rounds on route-16, was run at 4 threads and not signed off. Setup, hold, power and IR drop rest on the kit's typical-only SRAM timing
 and power views, which the sign-off derates by 10%, so those figures are estimates. Release 1.2 (tag
 v1.2) holds the A0 and B0 of the RTL before the service allowance and the HCS byte order; the present
 A0 and B0 are not released.
@@ -45,7 +46,7 @@ A0 and B0 are not released.
 | Window | no packet lands outside its flow's window at the rated line rate; the channel that holds a flow's horizon is never masked for the flow | bench runs headers and followers (part horizonchannel: 19 cycles where the RTL before took 1,086) | RTL of aa089a1, before the horizon's channel |
 | HCS | DOCSIS MAC header HCS, low byte first | bench run headers: C1 5F for the DOCSIS vector | same |
 | Same-flow burst | one descriptor a cycle | 32 in at most 57 cycles with a channel marked, 54 in run burst (listed); 12 on one idle channel in 17 | RTL of aa089a1 |
-| Descriptor acceptance, channel rate | 100 per 100 cycles, at least 55.0 Mbps | bench run workload passes | - |
+| Descriptor acceptance, channel rate | 100 per 100 cycles, at least 55.0 Mbps | 100.0, 55.47 Mbps (bench run workload) | - |
 | Equivalence | netlist equal to the RTL | routed netlist proved (CI's rebuild of commit 4e6efea, whose final DEF is route-16's byte for byte) | - |
 | Own clock report | register skew at most 0.30 ns | 0.612 ns at ss (listed) | - |
 | Placed check | port-register bins under 0.70 | 7 of 868 at 0.70 or more, worst 0.765 (listed) | - |
@@ -69,8 +70,9 @@ All pass but slack, which fails on that setup miss and on recovery at ss (-0.064
 behind the core reset, also listed). Its other groups (among them DRC, LVS, equivalence and the bench)
 were not run on route-16.
 
-B0 is not signed off either, because it has not been rebuilt on route-16, and it would carry A0's
-setup miss. Its two failures of signoff-16 are mended in the repair rounds: start cells now keep their
+B0 is not signed off either. b0-15, its rounds on route-16, reads the same -0.207 ns of setup and
++0.083 ns of hold on the sign-off's extraction, with no pin over 1.0 ns and no start cell moved from
+its second round on, so it carries A0's setup miss; its sign-off was not run. Its two failures of signoff-16 are mended in the repair rounds: start cells now keep their
 origin (0 moved on b0-14, against 19 on b0-13), and the rounds time the nets behind tie cells as the
 sign-off does (worst 0.951 ns on b0-14, against 1.093 ns). On b0-14 every sign-off group that was run
 passes; no whole B0 sign-off was run.
