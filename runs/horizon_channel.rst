@@ -166,6 +166,11 @@ route-14 (b0-14, the rounds of commits 4a39c49 and 6db2d5d):
      - 1.234%
      - 1.234%
 
+b0-15 ran the mended rounds on route-16 at 4 threads. Its first three rounds read -0.207 ns of setup
+and +0.083 ns of hold on the sign-off's extraction, 28 pins over 1.0 ns before the first repair and
+none after it, and no start cell moved, having added 55 cells and resized 2. It carries A0's setup
+miss, and its sign-off was not run.
+
 On b0-14 the sign-off's groups electrical, frozen, placement, antenna, routing, slack, corners,
 parasitics, clocks, sdc, constrained and exceptions pass, as do ``make b0_check`` and
 ``make b0_grid_check``. B0's own check now also holds resized cells to their place (it passed b0-13's

@@ -844,3 +844,14 @@ it has no routing, so those columns are empty for it. Area includes the 14 SRAM 
      - 0
      - -
      - 81,241 synthesized
+   * - b0-15
+     - 2026-12-26
+     - 4e6efea's rounds, B0 on route-16, 4 threads
+     - three rounds judged on the sign-off's extraction, setup missed as in A0, no start cell moved; not signed off
+     - -0.207
+     - -
+     - 0.083
+     - -
+     - 0
+     - -
+     - 55 added, 2 resized in the first three rounds
