@@ -131,8 +131,8 @@ misses are listed in signoff/pending. The route-16 own checks give a register sk
 B0
 --
 
-B0 was not rebuilt on route-16. Its two failures of signoff-16 were traced and mended on a copy of
-route-14 (b0-14, the rounds of commits 4a39c49 and 6db2d5d):
+B0's two failures of signoff-16 were traced and mended on a copy of route-14 (b0-14, the rounds of
+commits 4a39c49 and 6db2d5d):
 
 * *Moved start cells.* An in-place swap keeps a cell's transform origin, so a wider cell mirrored in x
   (MY or R180) grew to the left over its neighbour, and legalization then moved it. All 19 moved cells
