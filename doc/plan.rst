@@ -826,7 +826,10 @@ credit and backlog state) take a branch of their own, so that the loop's
 launch and capture registers share the trunk and the top of that branch. With
 the branches balanced by this structure the tree builder needs no skew bound,
 which would make it pad short branches with chains of buffers. Each SRAM clock pin hangs one or two levels
-above its leaf for the half-period read paths (section SRAM read and use).
+above its leaf for the half-period read paths (section SRAM read and use). The
+core reset's second stage hangs two levels above its leaf: it sits by the reset
+pin on the south edge and launches the recovery paths to every core register,
+the longest wires of the design.
 
 A clock gate is balanced by hanging it as many levels above its registers'
 leaves as its own tree is deep. A gate whose registers spread over several
@@ -1223,11 +1226,12 @@ Flow region
 Both 512x32 columns are unrotated. Each macro has port-0 controls on its west
 face, port-0 data and mask on its south face, port-1 data and clock on its
 north face and port-1 controls on its east face, so no face can sit against
-the core edge and four horizontal channels are needed. Word A takes the east
-column, nearest the header builder (``u_flow_a0`` south, ``u_flow_a1`` north),
-and word B the west column (``u_flow_b0``, ``u_flow_b1``). A column holds three
-macros, so the two window records share the middle row (``u_window0`` west,
-``u_window1`` east). The rows sit at y = 170.96, 895.46 and 1,613.06 um, which
+the core edge and four horizontal channels are needed. The two banks of a word
+share a row, so that the bank select of the word's read data sits between
+them: word B, whose 32 read bits feed the lookup's adder within half a period, takes the south row
+(``u_flow_b0`` west, ``u_flow_b1`` east) and word A the north row
+(``u_flow_a0`` west, ``u_flow_a1`` east). The two window records
+share the middle row (``u_window0`` west, ``u_window1`` east). The rows sit at y = 170.96, 895.46 and 1,613.06 um, which
 leaves channels of 160.1, 308.0, 301.1 and 168.2 um from south to north. The
 descriptor pins take a 500 um span centred on the west edge.
 

@@ -19,6 +19,9 @@ set clock_max_slew 0.18
 set sram_clock_pins {clk0 clk1}
 set sram_clock_levels {sky130_sram_2kbyte_1rw1r_32x512_8 2 sky130_sram_1kbyte_1rw1r_32x256_8 1}
 set sram_early_allowance 0.5
+# Registers clocked early, by name pattern and tree levels: the core reset's second stage
+# launches the recovery paths to every core register, across the die from the reset pin
+set early_clock_registers {u_core_reset.second_stage* 2}
 
 # Timing repair
 # Slew and load repair keeps a margin, because extraction at sign-off reads more wire than the estimates.

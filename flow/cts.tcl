@@ -31,11 +31,39 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
     {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
+# Move a clock pin up the register tree by a number of levels
+# The pin leaves its leaf net for the net that feeds the leaf's buffer, level by level, and a
+# buffer left without loads is removed.
+proc raise_clock_pin {inst iterm levels} {
+    for {set level 0} {$level < $levels} {incr level} {
+        set leaf_net [$iterm getNet]
+        set driver ""
+        foreach candidate [$leaf_net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+            error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock buffer"
+        }
+        set buffer [$driver getInst]
+        set parent_net [[$buffer findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $parent_net
+        if {[llength [$leaf_net getITerms]] == 1} {
+            [$buffer findITerm A] disconnect
+            $driver disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $leaf_net
+        }
+    }
+}
+
 # Clock the SRAMs early on the register tree
 # An SRAM launches read data from the falling edge, so its read paths have half a period and
-# its input paths a full one. Each SRAM clock pin moves from its leaf net up the register
-# tree by the levels set for its master, and a buffer left without loads is removed. The
-# flow memories go further up, because their read data feed an adder before the next edge.
+# its input paths a full one. Each SRAM clock pin moves up the register tree by the levels set
+# for its master. The flow memories go further up, because their read data feed an adder
+# before the next edge.
 set srams {}
 foreach inst [$block getInsts] {
     if {[dict exists $sram_clock_levels [[$inst getMaster] getName]]} {
@@ -46,33 +74,30 @@ set moved 0
 foreach inst $srams {
     set levels [dict get $sram_clock_levels [[$inst getMaster] getName]]
     foreach pin_name $sram_clock_pins {
-        set iterm [$inst findITerm $pin_name]
-        for {set level 0} {$level < $levels} {incr level} {
-            set leaf_net [$iterm getNet]
-            set driver ""
-            foreach candidate [$leaf_net getITerms] {
-                if {[$candidate isOutputSignal]} {
-                    set driver $candidate
-                }
-            }
-            if {$driver eq "" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
-                error "cts: [$inst getName]/$pin_name is not driven by a clock buffer"
-            }
-            set buffer [$driver getInst]
-            set parent_net [[$buffer findITerm A] getNet]
-            $iterm disconnect
-            $iterm connect $parent_net
-            if {[llength [$leaf_net getITerms]] == 1} {
-                [$buffer findITerm A] disconnect
-                $driver disconnect
-                odb::dbInst_destroy $buffer
-                odb::dbNet_destroy $leaf_net
-            }
-        }
+        raise_clock_pin $inst [$inst findITerm $pin_name] $levels
         incr moved
     }
 }
 note "sram_clock_pins_moved $moved"
+
+# Clock the registers that launch the widest fans early
+# The core reset's second stage drives the reset pin of every core register over the whole die,
+# so its recovery paths are the longest wires of the design; its clock pin moves up the tree.
+set raised 0
+dict for {pattern levels} $early_clock_registers {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            raise_clock_pin $inst [$inst findITerm CLK] $levels
+            incr found
+        }
+    }
+    if {$found != 1} {
+        error "cts: $found registers match $pattern, expected one"
+    }
+    incr raised
+}
+note "early_clock_registers $raised"
 detailed_placement
 
 # Read the constraints again, so that port budgets follow the mean clock arrival

@@ -57,14 +57,15 @@ set sram_grid 6.9
 set sram_grid_offset 1.0
 
 # Floorplan: flow macros by column and row (row 0 at the south)
-# Word A takes the east column, nearest the header builder, and word B the west one. A column
-# holds three macros, so the two window records share the middle row.
+# The two banks of a word share a row, so that the bank select of its read data sits between
+# them: word B, whose 32 bits feed the lookup's adder, takes the south row and word A the north
+# one. The two window records share the middle row.
 set flow_slots {
     u_flow_b0 {west 0}
-    u_flow_a0 {east 0}
+    u_flow_b1 {east 0}
     u_window0 {west 1}
     u_window1 {east 1}
-    u_flow_b1 {west 2}
+    u_flow_a0 {west 2}
     u_flow_a1 {east 2}
 }
 
