@@ -193,7 +193,7 @@ clock_report_defect: $(BUILD)/3_place.odb $(BUILD)/4_cts.odb
 	    echo "clock_report_defect: the report passed the placed design"; exit 1; \
 	fi
 	grep '^FAIL' $(LAYOUT_LOGS)/clock_report_no_tree.log
-	for item in clock_tree register_skew sram_latency; do \
+	for item in clock_tree register_skew early_registers sram_latency; do \
 	    grep -q "^FAIL $$item:" $(LAYOUT_LOGS)/clock_report_no_tree.log \
 	        || { echo "clock_report_defect: $$item was not caught on the placed design"; exit 1; }; \
 	done

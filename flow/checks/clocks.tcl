@@ -25,6 +25,9 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 set corners {slow fast}
+# A register clocked early on purpose must lead the registers' mean by at least this much (a
+# tree level takes about 0.3 ns at ss and 0.1 ns at ff)
+set early_margin 0.05
 set passed 0
 set failed 0
 proc verdict {name ok detail} {
@@ -106,6 +109,8 @@ foreach inst [$block getInsts] {
 }
 set sinks {}
 set clocked {}
+# Registers that the flow clocks early on purpose (early_clock_registers), measured apart
+set early_pins {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     foreach {option transition} {-rise_clock rise -fall_clock fall} {
@@ -116,6 +121,11 @@ foreach clock [all_clocks] {
                 continue
             }
             dict lappend sinks $name [list $pin $transition]
+            foreach {pattern levels} $early_clock_registers {
+                if {[string match $pattern [$inst getName]]} {
+                    dict set early_pins [get_full_name $pin] 1
+                }
+            }
         }
     }
 }
@@ -252,6 +262,7 @@ foreach corner $corners {
     dict for {name entries} $sinks {
         set period [get_property [get_clocks $name] period]
         set register_latencies {}
+        set early_latencies {}
         foreach entry $entries {
             lassign $entry pin transition
             set found [latencies $pin $corner $transition]
@@ -259,7 +270,11 @@ foreach corner $corners {
                 lappend missing [get_full_name $pin]
                 continue
             }
-            lappend register_latencies [dict get $found $name]
+            if {[dict exists $early_pins [get_full_name $pin]]} {
+                lappend early_latencies [list [get_full_name $pin] [dict get $found $name]]
+            } else {
+                lappend register_latencies [dict get $found $name]
+            }
             set slew [worst_slew $pin $corner]
             if {$slew ne "" && $slew > $worst} {
                 set worst $slew
@@ -277,6 +292,24 @@ foreach corner $corners {
         set skew_limit [expr {max(0.3, 0.02 * $period)}]
         verdict register_skew [expr {$skew <= $skew_limit}] \
             [format "%s at %s: %.3f ns, limit %.3f ns" $name $corner $skew $skew_limit]
+
+        # Hold each register clocked early on purpose ahead of the registers' mean, by at least
+        # the early margin and at most as far as the SRAMs may go
+        if {[llength $early_latencies] > 0} {
+            set early_limit [expr {max(0.5, 0.03 * $period) + $sram_early_allowance}]
+            set early_ok 1
+            set early_text {}
+            foreach early $early_latencies {
+                lassign $early pin latency
+                set offset [expr {$latency - $mean}]
+                if {$offset > -$early_margin || -$offset > $early_limit} {
+                    set early_ok 0
+                }
+                lappend early_text [format "%s %+.3f ns" $pin $offset]
+            }
+            verdict early_registers $early_ok [format "%s at %s: %s from the register mean, early by %.3f to %.3f ns" \
+                $name $corner [join $early_text ", "] $early_margin $early_limit]
+        }
 
         # Hold the SRAMs' mean latency to the registers' within 0.5 ns or 3% of the period
         # The flow clocks the SRAMs up to two tree levels early on purpose, for their half-period
