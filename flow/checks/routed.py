@@ -33,13 +33,19 @@ def read_figures(path):
 
 
 def listed_items(path, design):
+    """Sign-off items that a pending row lists (design:ITEM:...), and figures that a row of this
+    check lists on their own (routed.FIGURE), each with a reason."""
     items = set()
+    figures = set()
     with open(path) as stream:
         for line in stream:
             match = re.match(rf"{re.escape(design)}:(\S+)\s+\S", line)
             if match:
                 items.add(match.group(1).split(":")[0])
-    return items
+            match = re.match(r"routed\.(\S+)\s+\S", line)
+            if match:
+                figures.add(match.group(1))
+    return items, figures
 
 
 def main():
@@ -49,7 +55,7 @@ def main():
     parser.add_argument("--design", default="dbd")
     args = parser.parse_args()
 
-    listed = listed_items(args.pending, args.design)
+    listed, listed_figures = listed_items(args.pending, args.design)
     failures = 0
     cache = {}
     for name, (report, item) in FIGURES.items():
@@ -69,9 +75,20 @@ def main():
             print(f"routed: pass {name} {value:g}")
         elif item in listed:
             print(f"routed: listed {name} {value:g} (pending {args.design}:{item})")
+        elif name in listed_figures:
+            print(f"routed: listed {name} {value:g} (pending routed.{name})")
         else:
             print(f"routed: FAIL {name} {value:g}, not listed in {args.pending}")
             failures += 1
+    for name in sorted(listed_figures):
+        if name not in FIGURES:
+            print(f"routed: FAIL pending row routed.{name} names no figure of this check")
+            failures += 1
+        elif name in cache.get(f"{args.reports}/{FIGURES[name][0]}", {}):
+            value = cache[f"{args.reports}/{FIGURES[name][0]}"][name]
+            if not (value < 0 if name.endswith("_ns") else value > 0):
+                print(f"routed: FAIL pending row routed.{name} lists a figure that passes")
+                failures += 1
     print(f"routed: {failures} failed")
     return 1 if failures else 0
 
