@@ -248,3 +248,147 @@ measured cleanly, because the machine was shared with a load average of about 12
 In two passes that took each run from the sign-off's own build of the bench before and after the
 cases in turn, the twelve runs used 41.2 and 31.8 s of CPU time before and 49.5 and 34.0 s after.
 ``test=burst`` stays a listed miss. The sign-off's coverage and gate-level groups were not run on this bench.
+
+Mutant 107
+==========
+
+The sign-off's mutation check on the RTL of commit 872fe6f reports one new control survivor:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 32 50
+
+   * - Mutant
+     - Draw
+     - Line (commit 872fe6f)
+     - Mutation
+   * - 107
+     - control
+     - ``dbd_skew_tracker.sv:491``, ``stage4_extent``
+     - ``charged`` stuck at 1 in ``if (charged)``, so ``stage4_extent`` is loaded on every clock while
+       the other stage-4 registers keep their enable
+
+Why no test can catch it
+------------------------
+
+``stage4_extent`` is read only in ``merged_margin``, whose sign bit ``merged_later`` chooses the
+arrival over the write-back horizon in ``new_horizon`` and ``new_channel`` when ``merged_hit`` is 1.
+Those two nets feed nothing but ``stage5_horizon`` and ``stage5_channel``, which are loaded on every
+clock. Every reader of these registers is qualified by ``stage5_valid``: the loads of the result,
+skid and candidate horizons, ``candidate_base``, the write-back limits of the three mask sources
+(through ``stage5_hit``) and the write port of the window macros.
+
+``stage5_valid`` is ``stage4_valid`` of the cycle before, and ``stage4_valid`` is ``|pick_valid``.
+Each distributor loads ``pick_valid`` with its own ``charge`` on every edge and clears it at the core
+reset, and ``charged`` is ``|charge``. ``stage4_valid`` is therefore 1 only in the cycle after a
+charge, and on that edge both designs loaded ``stage4_extent`` with the same ``charge_extent``. In a
+cycle with ``stage4_valid`` at 0 the mutant can give another ``merged_later``, but the
+``stage5_horizon`` it then writes carries a ``stage5_valid`` of 0, nothing reads it, and the next
+edge loads the register again. The mutant is equivalent, and no bench run can catch it.
+
+The same argument applies to ``stage4_time``, which is read only in ``merged_margin`` and ``merged_expired``.
+``stage4_time`` loaded on every clock was proved equivalent in the same way, so it cannot serve as
+the wrong variant.
+
+Checks behind the argument
+--------------------------
+
+The mutated RTL was synthesized with the project's script, and its netlist was first compared with
+the unmutated RTL over the whole of ``dbd_top`` by the equivalence checker, with the project's job settings (both clocks, control rule off, ``scan_en``
+held at 0). It found no answer in 799 s, and with both resets named and compared after the reset it
+found none in 1,043 s. Neither is a pass::
+
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the
+    reset, which may be core_rst_n=0, ring_rst_n=0
+
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at
+    1042 s; no-proof no relation between the registers was found
+
+The argument was then proved with Yosys's SAT prover (``sat -tempinduct -prove-asserts``) on copies
+of ``dbd_skew_tracker`` from the RTL of commit 872fe6f, with the clock gates written as enables and
+the two window macros cut out at their pins. A small wrapper registers ``charge`` into
+``pick_valid`` with the core reset, as each distributor does, and leaves every other input of the
+tracker free. A miter of the unmutated and the mutated wrapper compares every output of the
+tracker, every input pin of both macros, every register except ``stage4_extent``, ``stage4_time``,
+``stage5_horizon`` and ``stage5_channel``, the extent and time while ``stage4_valid`` is 1, and the
+write-back while ``stage5_valid`` is 1. Both copies share the macros' data outputs, which is sound
+because their input pins are proved equal on every cycle. The base case starts both copies from the
+same state (all zero), and every common start state meets the invariant because all compared terms
+are then equal. The induction step starts from any state that meets it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Variant
+     - Property
+     - Result
+   * - 107, ``stage4_extent`` loaded on every clock
+     - the miter above
+     - proved at induction length 1 in 18 s
+   * - ``stage4_time`` loaded on every clock
+     - the miter above
+     - proved at induction length 1 in 20 s
+   * - ``stage4_extent`` never loaded (``if (1'b0)``)
+     - the miter above
+     - fails, counterexample from the common start at step 3
+   * - ``stage4_extent`` loaded on a charge of RF port 0 only
+     - the miter above
+     - fails, counterexample at step 3
+   * - ``stage4_extent`` never loaded
+     - tracker outputs and macro pins alone, 8 cycles from the common start
+     - fails in 68 s
+   * - ``stage4_extent`` loaded on a charge of RF port 0 only
+     - tracker outputs and macro pins alone, 8 cycles from the common start
+     - fails in 195 s
+   * - 107
+     - tracker outputs and macro pins alone, 8 cycles from the common start
+     - no answer within 900 s at 8 cycles, nor at 5 (not a pass)
+
+The verdict lines of the prover for mutant 107 and for the variant that never loads the extent are::
+
+    Base case for induction length 1 proven.
+    Induction step proven: SUCCESS!
+
+    Base case for induction length 2 proven.
+    SAT temporal induction proof finished - model found for base case: FAIL!
+
+The proof stops at the tracker's ports and the macro pins. The rest of ``dbd_top`` is the same in both
+designs, so equal signals there give equal outputs of the block. The wrapper's ``pick_valid`` rests
+on reading the distributor and ``dbd_top``, where both distributors and the tracker share
+``core_clk`` and ``core_reset_n``, and it was not proved. The asynchronous clears are modelled as
+acting at the clock edge, and ``scan_en`` is taken as 0.
+
+Bench runs
+----------
+
+The mutant was built by hand into a copy of the RTL, and the bench of ``make sim`` was built in
+Verilator from that copy and from an unmutated copy, each in its own folder. All fourteen runs were
+made with both builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Runs
+     - Unmutated RTL
+     - Mutant 107
+   * - ``workload``, ``sameflow``, ``fullqueue``, ``masked``, ``skew``, ``overload``, ``wrap``,
+       ``ring``, ``resets``, ``requests``, ``headers``, ``followers``, ``scrub``
+     - pass
+     - pass
+   * - ``burst``
+     - fails (listed miss), ``took 54 cycles for 32 descriptors (22 gaps)``
+     - the same
+
+Every log equals that of the unmutated RTL, apart from the simulator's wall and CPU time, so no run
+catches the mutant.
+
+What was not run
+----------------
+
+The sign-off's mutation check was not run again, so mutant 107 stays counted as a survivor. The
+bounded check on outputs alone did not finish for the mutant, and it adds nothing that the
+induction proof does not cover. Neither full-design check of the equivalence checker gave an
+answer, and the variants that fail were not given to it. The gate-level runs, the coverage group
+and the four-state simulator were not run on the mutant.
