@@ -1,5 +1,5 @@
-The horizon's channel, and B0's slew and frozen placement (route-15, route-16, b0-14)
-=====================================================================================
+The horizon's channel, and B0's slew and frozen placement (route-15 to route-17, b0-14 to b0-16)
+================================================================================================
 
 Cause
 -----
@@ -94,6 +94,11 @@ of distributor 1 fill most of the crowded grid cells of the global router's repo
      - -2.558
      - -0.202
      - -0.207 (49), -0.207 (0), see below
+   * - route-17
+     - 81,241
+     - -0.801
+     - -0.033
+     - +0.001 (22), +0.011 (0), clean
 
 route-15's rounds buffered the slow nets with repair buffers whose new nets the router led round the
 crowded channels between the SRAMs. One scan net from ``load_slew111587`` to
@@ -120,6 +125,47 @@ and resized 6,575 cells, and the run was stopped. Split after it (finish-16a), s
 distributors' paths were split too and the worst path fell to -0.440 ns. Limited to loads more than
 500 um from their driver (finish-16b), a split on a queue macro's read path gave -0.268 ns. The
 splitting was taken out again, and the miss is listed with its next step in signoff/pending.
+
+route-17 (flow of commit 0695aab) mends both misses in the floorplan and the clock tree, from the same
+netlist. The two banks of word B stood in the south and north rows of the west column, so the bank
+select of the 32 read bits sat 1.35 mm from one of them. They now share the south row (``u_flow_b0``
+west, ``u_flow_b1`` east), and word A's banks share the north row, with the window records between.
+The core reset's second stage stood by the reset pin on the south edge, on a leaf 0.87 ns later than
+the capture registers of its worst recovery paths, so it now hangs two tree levels above its leaf.
+The early clock of one register is left out of the clock report's register skew and held to its own
+window (item ``early_registers``). Global routing overflowed on 2,595 tracks, against 4,355 on
+route-16, and the worst slack after global routing and repair was -0.801 ns, against -2.558 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at ss
+     - route-16
+     - route-17
+   * - Setup, sign-off's extraction after the rounds
+     - -0.207 ns (``u_flow_b1`` read into ``result_offset``)
+     - +0.011 ns (``u_skew_tracker.channel_time[0]`` to ``u_distributor0.eligible[10]``)
+   * - Recovery
+     - -0.064 ns on 6 endpoints (signoff-17)
+     - +0.178 ns (signoff-18)
+   * - Clock arrival of the reset's second stage, capture register
+     - 6.373, 5.500 ns
+     - 5.90, 5.83 ns
+   * - Register skew, clock report
+     - 0.612 ns
+     - 0.621 ns without the reset stage, which leads the mean by 0.647 ns
+
+The repair rounds were clean after the first repair. The router's own extraction of the final layout
+reads -0.035 ns on five paths into the distributors, where the sign-off's reads +0.011 ns; the rounds
+stop at the first round that the sign-off's extraction finds clean, so the routed check lists that
+figure. signoff-18, the whole sign-off of route-17 at commit 0695aab with the pending rows brought
+to it, passed every group but the record, whose figures had not been written (the run had no
+``--record``). signoff-20 ran it again with ``--record`` at commit d1716a3 and ends SIGNOFF PASS,
+with the same figures: setup +0.012 ns and recovery +0.178 ns at ss, hold +0.131 ns at ff, worst
+transition 0.990 ns at ss on an SRAM address pin, 234.5 mW and 1.42% of IR drop (estimates). The
+own checks of route-17 pass or miss only as listed: routed (the router's own extraction), placed
+(4 of 866 bins at 0.70 or more, worst 0.765), clock report (register skew 0.621 ns at ss), scan
+flush and reset runs on the final netlist, and the routed netlist's equivalence proof.
 
 signoff-17 ran the sign-off's timing, electrical, routing, antenna, power and IR groups on route-16.
 Every group passes but slack: setup at ss -0.207 ns on the path above, and recovery at ss -0.064 ns on
@@ -176,3 +222,21 @@ parasitics, clocks, sdc, constrained and exceptions pass, as do ``make b0_check`
 ``make b0_grid_check``. B0's own check now also holds resized cells to their place (it passed b0-13's
 19 moved cells before) and B0's own figures time the nets behind tie cells (11 pins over 1.0 ns on
 b0-13, against 0 before). No whole B0 sign-off was run on b0-14.
+
+b0-16 ran B0's rounds on route-17 at 8 threads. The start read +0.011 ns of setup and +0.111 ns of
+hold on the sign-off's extraction, with two pins over the 1.0 ns limit (scan and test nets live); the
+first repair added 33 cells and resized 2, and the next round was clean (+0.011 ns, +0.112 ns, no
+pin over). signoff-19, the whole B0 sign-off with ``--record``, ends SIGNOFF PASS:
+
+::
+
+    slack setup/func/ss_100C_1v60: pass, 0.011863 ns (at least 0), u_skew_tracker.channel_time[0]$_DFF_PP0_/Q to u_distributor0.eligible[10]$_DFFE_PP0P_/D
+    slack hold/func/ff_n40C_1v95: pass, 0.11237 ns (at least 0)
+    electrical slew/func/ss_100C_1v60: pass, 0 pins over; worst u_flow_stage.u_flow_b0.u_macro/addr0[7] 0.932 ns (at most 1)
+    frozen placement: pass, 0 changes
+    SIGNOFF PASS dbd_b0: 30 passed; not applicable: rebuilt, levels, faults, record
+
+B0's own checks on b0-16 pass: 35 cells added or resized, no start cell moved, hold buffers 1.237%
+of the cell area, the supply grid equal to A0's on every layer, the scan flush and reset runs on its
+netlist, and its routed netlist proved equal to the RTL. Its clock report lists the same register
+skew as A0's (0.621 ns at ss).

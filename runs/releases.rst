@@ -117,3 +117,25 @@ A0 final.def          20d764add2747f8b0cdc31f6bf495b2291181dd86446b3c2e168fe2c56
 A0 final.v            c2e47ee72becc2dd62da4ece8acd870eb742c00a9b30f0d7c71a7d7222007a99
 A0 final.gds          7f58c6267fd40d6e45e398b24579e20c5d250bfb7d62de810944fbe8d87dad4c
 ====================  ================================================================
+
+Commit 5541814 carries route-17's floorplan, in which each flow word's two banks share a macro row,
+and the core reset's second stage clocked two tree levels early. ``.ci/run`` with an empty HOME on a
+clean clone of it passed 22 of 22 steps in about 52 minutes (2026-12-26, 23:07 to 23:59 UTC), while
+the B0 sign-off (signoff-19) and a bench probe ran on the same machine. The bench lane took 1,714 s
+(``sim`` 239 s, ``signoff-function`` 1,259 s, ``signoff-coverage`` 204 s), the layout lane about 52
+minutes (``finish`` 2,520 s, with one repair round, since the first repaired layout is clean). Its
+final DEF, netlist and GDS were byte for byte route-17's.
+
+These are the sha256 digests of route-17 and b0-16 as ``make gds THREADS=8`` and ``make b0
+THREADS=8`` built them in the working checkout:
+
+====================  ================================================================
+File                  sha256
+====================  ================================================================
+A0 final.def          ffdc89b90869aee11120fef48023ff3ddfd034e5c7dd209fc6a7aba10dd41220
+A0 final.v            d2233f22a55fb343513fd5dd2b5973304d5d2240eed7c4e78410ca2c033f7f61
+A0 final.gds          6668f28c6800f894adbfd4937d603ebbebd715823629586d4a80d5c52b2bdaa1
+B0 final.def          c0c8a8941bf79d0ecf4f328f4107f16ef2c399843e83449d75c68b05386b8bae
+B0 final.v            33598c719c3ee3686ed336cc68d24fa9f2f13090d730f83c102600175543a561
+B0 final.gds          65ef89f427e5c5eeb2dc5e8023aa3192e51ceb5d6cdd43a90ea3a62cc826287e
+====================  ================================================================

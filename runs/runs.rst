@@ -855,3 +855,80 @@ it has no routing, so those columns are empty for it. Area includes the 14 SRAM 
      - 0
      - -
      - 55 added, 2 resized in the first three rounds
+   * - route-17
+     - 2026-12-26
+     - 872fe6f, flow of 0695aab
+     - GDS, repair rounds on the sign-off's extraction, clean after one repair
+     - 0.011
+     - -
+     - 0.131
+     - 2,595 after global route
+     - 0
+     - -
+     - 81,241 synthesized
+   * - signoff-18
+     - 2026-12-26
+     - 0695aab, working checkout (route-17)
+     - whole sign-off, every group passes but the record (run without ``--record``)
+     - 0.012
+     - -
+     - 0.131
+     - -
+     - 0
+     - -
+     - 81,241 synthesized
+   * - b0-16
+     - 2026-12-26
+     - 0695aab's rounds, B0 on route-17, 8 threads
+     - ECO round 1 clean on the sign-off's extraction
+     - 0.011
+     - -
+     - 0.112
+     - -
+     - 0
+     - -
+     - 33 added, 2 resized
+   * - ci-17
+     - 2026-12-26
+     - clean clone of 5541814
+     - ``.ci/run`` with an empty HOME, 22 of 22 steps in about 52 minutes beside signoff-19
+     - 0.011
+     - -
+     - 0.131
+     - -
+     - 0
+     - -
+     - final DEF byte for byte route-17's
+   * - signoff-19
+     - 2026-12-26
+     - 5541814, working checkout (b0-16)
+     - whole B0 sign-off with ``--record``, SIGNOFF PASS
+     - 0.012
+     - -
+     - 0.112
+     - -
+     - 0
+     - -
+     - 35 added or resized
+   * - views-17
+     - 2026-12-27
+     - d1716a3, working checkout (route-17, b0-16)
+     - ``make views views_check views_check_defect``: 119 of 119 view items pass for A0 and for B0, 20 of 20 defect cases caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - signoff-20
+     - 2026-12-27
+     - d1716a3, working checkout (route-17)
+     - whole A0 sign-off with ``--record``, SIGNOFF PASS
+     - 0.012
+     - -
+     - 0.131
+     - -
+     - 0
+     - -
+     - 81,241 synthesized

@@ -9,9 +9,10 @@ fourteen SRAM macros, built from SystemVerilog RTL by the project's own Tcl flow
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed A0 design of route-16: the six flow macros (yellow) in the west, the
-distribution logic in the middle region, the eight queue macros (green) in the east, met2 to met5
-wiring and the power grid, and the empty eFuse keep-out in the northeast corner.
+The picture shows the routed A0 design of route-17: the six flow macros (yellow) in the west, each
+word's two banks side by side in one row, the distribution logic in the middle region, the eight
+queue macros (green) in the east, met2 to met5 wiring and the power grid, and the empty eFuse keep-out
+in the northeast corner.
 
 There are two steppings. A0 is the layout built from the RTL. B0 is a timing ECO on A0's routed
 database for tighter hold and transition limits. A third, C0, was planned as a functional ECO on
@@ -22,65 +23,62 @@ in the tree and run at commit a98e7c3.
 
 ## Targets and results
 
-A0 figures come from route-16 (RTL of commit 872fe6f, flow of commit 6aae388): its repair rounds'
-reading of the sign-off's extraction, its own checks, and signoff-17, a run of the sign-off's timing,
-electrical, routing, antenna, power and IR groups on it. Bench figures come from `make sim` on commit
-872fe6f. B0 figures come from b0-14, B0's mended repair
-rounds on a copy of route-14 (the A0 of commit aa089a1), and the sign-off groups run on it. b0-15,
-B0's rounds on route-16, was run at 4 threads and not signed off. Setup, hold, power and IR drop rest on the kit's typical-only SRAM timing
-and power views, which the sign-off derates by 10%, so those figures are estimates. Release 1.2 (tag
-v1.2) holds the A0 and B0 of the RTL before the service allowance and the HCS byte order; the present
-A0 and B0 are not released.
+A0 figures come from route-17 (RTL of commit 872fe6f, flow of commit 0695aab), its own checks and
+signoff-20, its whole sign-off with `--record` at commit d1716a3. B0 figures come from b0-16, B0's
+repair rounds on route-17, its own checks and signoff-19, its whole sign-off with `--record` at commit
+5541814. Bench figures come from the sign-off's bench group on commit 872fe6f's RTL. Setup, hold,
+power and IR drop rest on the kit's typical-only SRAM timing and power views, which the sign-off
+derates by 10%, so those figures are estimates. Release 1.2 (tag v1.2, commit cc87445) holds the A0
+and B0 of the RTL before the service allowance and the HCS byte order; the present A0 and B0 are not
+released.
 
-| Target | Specification | A0 (route-16) | B0 (b0-14, on route-14) |
+| Target | Specification | A0 (route-17) | B0 (b0-16, on route-17) |
 |---|---|---|---|
-| Core clock | 9.615 ns (104 MHz), setup at ss | -0.207 ns (estimate, listed) | +0.029 ns (estimate) |
-| Hold, recovery | 40 ps uncertainty (B0 60 ps) | hold +0.105 ns at ff; recovery -0.064 ns at ss (estimates, listed) | +0.113 ns at ff (estimate) |
-| Transition | 1.5 ns on core nets (B0 1.0 ns) | worst 0.948 ns at ss | worst 0.951 ns |
+| Core clock | 9.615 ns (104 MHz), setup at ss | +0.012 ns (estimate) | +0.012 ns (estimate) |
+| Hold, recovery | 40 ps uncertainty (B0 60 ps) | hold +0.131 ns at ff, recovery +0.178 ns at ss (estimates) | hold +0.112 ns at ff, recovery +0.178 ns at ss (estimates) |
+| Transition | 1.5 ns on core nets (B0 1.0 ns) | worst 0.990 ns at ss, on an SRAM address pin | worst 0.932 ns at ss |
 | Frozen placement | B0 moves existing cells only to legalize | - | 0 start cells moved |
-| ECO size | B0 at most 2,500 instances added or resized, hold buffers under 2% | - | 175 (80 added, 95 resized), 1.234% |
-| Size | about 80,000 cells | 81,241 synthesized | 82,175 synthesized (RTL of aa089a1) |
+| ECO size | B0 at most 2,500 instances added or resized, hold buffers under 2% | - | 35 (33 added, 2 resized), 1.237% |
+| Size | about 80,000 cells | 81,241 synthesized | the same netlist |
 | Outline | die at most 7,317,140 um2 | 7,317,136 um2 | unchanged |
-| Layers, routing, antenna | signals on met1 to met4 | 0 router violations; routing and antenna pass, DRC and LVS not run | pass (routing, antenna) |
-| Power and IR drop | drop at most 3% | 233.4 mW, 1.45% (estimates) | not run |
-| Window | no packet lands outside its flow's window at the rated line rate; the channel that holds a flow's horizon is never masked for the flow | bench runs headers and followers (part horizonchannel: 19 cycles where the RTL before took 1,086) | RTL of aa089a1, before the horizon's channel |
-| HCS | DOCSIS MAC header HCS, low byte first | bench run headers: C1 5F for the DOCSIS vector | same |
-| Same-flow burst | one descriptor a cycle | 32 in at most 57 cycles with a channel marked, 54 in run burst (listed); 12 on one idle channel in 17 | RTL of aa089a1 |
-| Descriptor acceptance, channel rate | 100 per 100 cycles, at least 55.0 Mbps | 100.0, 55.47 Mbps (bench run workload) | - |
-| Equivalence | netlist equal to the RTL | routed netlist proved (CI's rebuild of commit 4e6efea, whose final DEF is route-16's byte for byte) | - |
-| Own clock report | register skew at most 0.30 ns | 0.612 ns at ss (listed) | - |
-| Placed check | port-register bins under 0.70 | 7 of 868 at 0.70 or more, worst 0.765 (listed) | - |
-| Supply grid | B0 keeps A0's grid on every layer | - | `make b0_grid_check` passes on b0-14 |
+| Layers, DRC, LVS, antenna | signals on met1 to met4 | pass | pass |
+| Power and IR drop | drop at most 3% | 234.5 mW, 1.42% (estimates) | 234.5 mW, 1.42% (estimates) |
+| Window | no packet lands outside its flow's window at the rated line rate; the channel that holds a flow's horizon is never masked for the flow | bench runs headers and followers (part horizonchannel: 19 cycles where the RTL before took 1,086) | same RTL |
+| HCS | DOCSIS MAC header HCS, low byte first | bench run headers: C1 5F for the DOCSIS vector | same RTL |
+| Same-flow burst | one descriptor a cycle | 32 in at most 57 cycles with a channel marked, 54 in run burst (listed); 12 on one idle channel in 17 | same RTL |
+| Descriptor acceptance, channel rate | 100 per 100 cycles, at least 55.0 Mbps | 100.0, 55.47 Mbps (bench run workload) | same |
+| Equivalence | netlist equal to the RTL | routed netlist proved (`make equiv-routed` and the sign-off) | routed netlist proved (`make equiv-b0` and the sign-off) |
+| Own clock report | register skew at most 0.30 ns | 0.621 ns at ss (listed) | 0.621 ns at ss (listed) |
+| Placed check | port-register bins under 0.70 | 4 of 866 at 0.70 or more, worst 0.765 (listed) | - |
+| Routed check | no setup miss on the router's own extraction | -0.035 ns at ss where the sign-off's reads +0.011 ns (listed) | - |
+| Supply grid | B0 keeps A0's grid on every layer | - | `make b0_grid_check` passes on b0-16 |
 
 ## What is closed and what is open
 
+A0 and B0 sign off at their own targets: signoff-20 (A0) and signoff-19 (B0) end SIGNOFF PASS on
+route-17 and b0-16. Each flow word's two banks share a macro row, so the bank select of word B's 32
+read bits sits between its two macros, and the core reset's second stage hangs two clock tree levels
+above its leaf, for its recovery paths across the die (*Keelson-DBD specification*, sections Flow
+region and Core clock tree; the runs that led there are in the run record *The horizon's channel,
+and B0's slew and frozen placement*). B0's repair rounds on route-17 were clean after one repair,
+with no start cell moved and no pin over 1.0 ns at ss.
+
 The RTL never masks the channel that holds a flow's horizon for the flow's later packets. The window
 record keeps that channel beside the horizon, and a packet queued behind the one that set the horizon
-leaves the line after it, so the service allowance now narrows the window only on the other channels.
-A flow's next packet no longer waits up to the allowance after that channel drains: in bench run
-followers a pair with a window of 0 and 16 descriptors behind it take 19 cycles (1,086 on the RTL
-before), and a burst of 12 takes 17 (5,391). Both protocol models carry the horizon's channel and pass
-(run model-4). All 14 bench runs pass but the listed burst miss.
+leaves the line after it, so the service allowance narrows the window only on the other channels. In
+bench run followers a pair with a window of 0 and 16 descriptors behind it take 19 cycles (1,086 on
+the RTL before), and a burst of 12 takes 17 (5,391). Both protocol models carry the horizon's channel
+and pass (run model-4). All 14 bench runs pass but the listed burst miss. The mutation check's one new
+survivor (mutant 107) is equivalent, as an induction proof shows (*Mutant closure*, section Mutant
+107).
 
-A0 is not signed off. route-16 ends 0.207 ns short of setup at ss on one wire from the north-west
-word B macro down the channel between the west macro columns, which its repair rounds cannot mend; the
-item is listed in signoff/pending with its next step (a placement region for the word B read logic).
-signoff-17 ran the sign-off's timing, electrical, routing, antenna, power and IR groups on route-16.
-All pass but slack, which fails on that setup miss and on recovery at ss (-0.064 ns on 6 endpoints
-behind the core reset, also listed). Its other groups (among them DRC, LVS, equivalence and the bench)
-were not run on route-16.
-
-B0 is not signed off either. b0-15, its rounds on route-16, reads the same -0.207 ns of setup and
-+0.083 ns of hold on the sign-off's extraction, with no pin over 1.0 ns and no start cell moved from
-its second round on, so it carries A0's setup miss; its sign-off was not run. Its two failures of signoff-16 are mended in the repair rounds: start cells now keep their
-origin (0 moved on b0-14, against 19 on b0-13), and the rounds time the nets behind tie cells as the
-sign-off does (worst 0.951 ns on b0-14, against 1.093 ns). On b0-14 every sign-off group that was run
-passes; no whole B0 sign-off was run.
-
-The own checks list three misses: route-16's setup, the core clock tree's register skew, and 7 of
-868 placement bins near port registers at 0.70 or more. The same-flow burst goes at one descriptor a
-cycle only while the follower check marks no channel (bench runs followers and burst). The run
-records are runs/horizon_channel.rst and runs/window_service.rst.
+The own checks list four misses: the core clock tree's register skew (0.621 ns at ss against 0.30 ns),
+4 of 866 placement bins near port registers at 0.70 or more, the router's own extraction of route-17,
+which reads -0.035 ns of setup at ss on five paths where the sign-off's reads +0.011 ns, and the
+same-flow burst, which goes at one descriptor a cycle only while the follower check marks no channel
+(bench runs followers and burst). Each is listed with its reason in signoff/pending. The run records
+of the present RTL are *The horizon's channel, and B0's slew and frozen placement* and *Header
+wait, HCS byte order and the follower rule*.
 
 C0 is not built: it keeps the rule of A0 and B0, which the bench run followers checks on the case
 that drew the C0 follower onto the deepest channel (*Keelson-DBD design review*, row C1). Its scripts
@@ -98,9 +96,9 @@ defect cases of B0's own check) beside a layout lane at
 8 threads (the flow from synthesis to the repaired routed layout, the own routed, placed, clock,
 scan, reset and grid checks with their defect cases, the early sign-off, the GDS merge, the routed
 netlist's equivalence proof and B0's size on the A0 layout), and ends with one line of passed and
-failed steps. On a clean clone of commit 4e6efea it passed 22 of 22 steps in about 65 minutes,
-the layout lane setting the time, since route-16's repair rounds are never clean and run all three
-extractions, with a sign-off run and B0's rounds sharing the machine (*Releases and CI runs*). The stages (`make synth floorplan pdn place cts grt route eco finish gds`) redo
+failed steps. On a clean clone of commit 5541814 it passed 22 of 22 steps in about 52 minutes,
+the layout lane setting the time, with B0's sign-off sharing the machine, and rebuilt route-17 byte
+for byte (*Releases and CI runs*). The stages (`make synth floorplan pdn place cts grt route eco finish gds`) redo
 themselves when the content of their inputs changes, and repeat bit for bit at a fixed thread
 count (8 by default).
 
