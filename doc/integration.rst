@@ -11,16 +11,12 @@ are two revisions. A0 is built from the RTL, and B0 is an ECO on the routed A0
 layout, so both have the same outline and pins.
 
 Every figure here names the run that made it. The runs are listed in *Runs*.
-The outline and pin tables are read from the final DEF of route-14 (each pin
-at its placement point), the other layout figures are from route-14, and the
-sign-off figures from signoff-15, the whole sign-off of that layout, which
-ends SIGNOFF PASS. B0's figures are from b0-13, the ECO on route-14, and from
-signoff-16, its whole sign-off. route-14 is the layout of the RTL before the
-window record gained the channel that holds each horizon. The layout of the
-present RTL, route-16, misses setup at ss and is not signed off, so these
-notes keep route-14's figures. The outline and pins do not change
-with the RTL, and the register map changes only in the ``WINDOW`` record's
-fields (*Keelson-DBD ports and registers*).
+A0's layout figures are from route-17, the layout of the present RTL, and its
+sign-off figures from signoff-20, the whole sign-off of that layout, which
+ends SIGNOFF PASS. The outline and pin tables are read from the final DEF of
+route-17 (each pin at its placement point). B0's figures are from b0-16, the
+ECO on route-17, and from signoff-19, its whole sign-off, which also ends
+SIGNOFF PASS.
 
 Outline and pins
 ================
@@ -30,7 +26,7 @@ Outline and pins
    :widths: 40 60
 
    * - Item
-     - Value (route-14)
+     - Value (route-17)
    * - Die
      - 3312.96 x 2208.64 um, origin at the southwest corner
    * - Core
@@ -51,27 +47,27 @@ Every port is on the west, east or south edge, and the north edge has none.
    * - Edge
      - Layer
      - Ports
-     - Position (route-14)
+     - Position (route-17)
    * - West
      - met3
      - ``desc_valid``, ``desc_ready``, ``desc_flow``, ``desc_length``,
        ``desc_handle``, ``desc_group_ready`` (114 pins)
-     - y 1,342.7 to 1,496.3 um
+     - y 1,342.7 to 1,582.0 um
    * - East
      - met3
      - ``hreq_*``, ``hdr_*``, ``credit_*`` (155 pins)
-     - y 47.9 to 1,927.5 um, below the keep-out
+     - y 374.3 to 1,938.3 um, below the keep-out
    * - South
      - met2
      - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``,
        ``core_rst_n``, ``test_mode``, ``core_clk``, ``scan_en``
-     - x 1,656.7 to 1,925.8 um, under the middle region (``core_clk`` at
-       1,656.7 um, ``ring_clk`` at 1,871.5 um)
+     - x 1,537.6 to 1,767.6 um, under the middle region (``core_clk`` at
+       1,656.7 um, ``ring_clk`` at 1,580.8 um)
    * - South
      - met2
      - ``scan_in[i]`` and ``scan_out[i]``, one pair per chain
      - x 130.4 to 3,206.4 um. Each core chain's pair sits under its fifteenth
-       of the width, and chain 15 uses x 1,470.4 and 2,034.4 um.
+       of the width, and chain 15 uses x 1,471.3 and 1,947.0 um.
 
 The keep-out holds no cells and no signal wires. It is blocked for cells and
 for met1 to met3, and only the block's met4 and met5 supply straps cross it.
@@ -92,13 +88,13 @@ Clocks
    * - ``core_clk``
      - 9.615 ns
      - south
-     - everything but the ring node, 10,330 register clock pins and 28 SRAM
-       clock pins (route-14)
+     - everything but the ring node, 10,328 register clock pins and 28 SRAM
+       clock pins (route-17)
    * - ``ring_clk``
      - 40 ns
      - south
      - ring node and the ring side of the register crossing, 215 register
-       clock pins (route-14)
+       clock pins (route-17)
 
 The two clocks are asynchronous. The only paths between them are in the
 register crossing, which uses two-flop synchronizers and held words.
@@ -122,39 +118,44 @@ Latency and skew
      - tt
      - Run
    * - ``core_clk`` register latency, mean (min to max)
-     - 5.955 ns (5.688 to 6.302)
-     - 2.307 ns (2.154 to 2.453)
+     - 6.029 ns (5.817 to 6.438)
+     - 2.337 ns (2.230 to 2.480)
      -
-     - route-14, clock report
+     - route-17, clock report
    * - ``core_clk`` register skew
-     - 0.613 ns
-     - 0.299 ns
+     - 0.621 ns
+     - 0.250 ns
      -
-     - route-14, clock report
+     - route-17, clock report
    * - ``core_clk`` SRAM clock latency, mean
-     - 5.487 ns
-     - 2.121 ns
+     - 5.513 ns
+     - 2.130 ns
      -
-     - route-14, clock report
+     - route-17, clock report
    * - ``ring_clk`` register latency, mean (skew)
-     - 1.588 ns (0.041 ns)
-     - 0.632 ns (0.021 ns)
+     - 2.037 ns (0.049 ns)
+     - 0.798 ns (0.008 ns)
      -
-     - route-14, clock report
+     - route-17, clock report
    * - Port register skew, worst of the three corners
-     - 0.314 ns
+     - 0.197 ns
      -
      -
-     - signoff-15
+     - signoff-20
    * - Worst register clock pin slew
      -
      -
-     - 105.4 ps
-     - signoff-15
+     - 121.5 ps
+     - signoff-20
 
 The clock report takes each pin's latency midway between its early and late
-arrival, and reports the slow and fast corners only. The register skew of
-``core_clk`` misses the project's own 0.30 ns limit at ss (see Known misses).
+arrival, and reports the slow and fast corners only. Its ``core_clk``
+register figures leave out the second stage of the core reset synchronizer,
+which the layout clocks two tree levels early on purpose so that the reset's
+release meets recovery. The report holds that stage to its own window of 0.05
+to 1.0 ns ahead of the register mean, and it leads by 0.647 ns at ss and
+0.231 ns at ff (route-17). The register skew of ``core_clk`` misses the
+project's own 0.30 ns limit at ss (see Known misses).
 
 Clock tree delay in the timing models
 -------------------------------------
@@ -165,7 +166,7 @@ clock pin). Each model is written in a session of its own, with only its
 corner's cells and its corner's SPEF loaded, so the fast model holds fast
 delays. The figures are the mean rise delay over the model's input
 transitions (0 to 1.5 ns), as ``make views_check`` prints them, read from the
-views of route-14 (A0) and b0-13 (B0).
+views of route-17 (A0) and b0-16 (B0).
 
 .. list-table::
    :header-rows: 1
@@ -176,35 +177,32 @@ views of route-14 (A0) and b0-13 (B0).
      - tt
      - ff
    * - A0 ``core_clk``
-     - 5.600 to 6.714 ns
-     - 3.105 to 3.730 ns
-     - 2.044 to 2.455 ns
+     - 5.601 to 6.687 ns
+     - 3.111 to 3.701 ns
+     - 2.058 to 2.428 ns
    * - B0 ``core_clk``
-     - 5.579 to 6.698 ns
-     - 3.099 to 3.726 ns
-     - 2.046 to 2.458 ns
+     - 5.581 to 6.667 ns
+     - 3.105 to 3.695 ns
+     - 2.059 to 2.430 ns
    * - A0 ``ring_clk``
-     - 1.615 to 1.667 ns
-     - 0.905 to 0.933 ns
-     - 0.591 to 0.608 ns
+     - 2.178 to 2.228 ns
+     - 1.225 to 1.240 ns
+     - 0.808 to 0.813 ns
    * - B0 ``ring_clk``
-     - 1.595 to 1.647 ns
-     - 0.899 to 0.927 ns
-     - 0.593 to 0.609 ns
+     - 2.158 to 2.208 ns
+     - 1.219 to 1.233 ns
+     - 0.810 to 0.815 ns
 
 The early ``core_clk`` figure is lower than the register minimum of the clock
 report because the SRAM clock pins, tapped higher up the tree, set it. The
-clock report gives no tt figure; the tt models stand for it.
+clock report gives no tt figure, so the tt models stand for it.
 
-B0 keeps A0's clock tree: its sign-off's frozen check finds the tree's
-cells, places and sinks unchanged. The clock report on the b0-13 layout with
-B0's constraints (``make b0_clock_report``) reads a ``core_clk`` register
-latency of 5.955 ns mean (5.688 to 6.303) and 0.615 ns of skew at ss, and
-2.307 ns mean and 0.300 ns of skew at ff, against 0.613 and 0.299 ns for A0;
-``ring_clk`` skew is 0.041 ns at ss and 0.021 ns at ff. Its sign-off (signoff-16)
-reads a mean ``core_clk`` arrival of 6.204 ns at ss, port register skew of
-0.315 ns and a worst register clock pin slew of 105.4 ps at tt, against
-6.203 ns, 0.314 ns and 105.4 ps for A0 in signoff-15.
+B0 keeps A0's clock tree, and its sign-off's frozen check finds the tree's
+cells, places and sinks unchanged. The clock report on the b0-16 layout with
+B0's constraints (``make b0_clock_report``) reads the same latency and skew
+figures as A0's in the table above. Both sign-offs (signoff-19 for B0 and
+signoff-20 for A0) read a mean ``core_clk`` arrival of 6.264 ns at ss, and the
+same port register skew and worst register clock pin slew.
 
 Resets
 ======
@@ -320,7 +318,7 @@ Every flop is a scan flop. There are 16 chains, and none mixes clocks.
 
    * - Chains
      - Clock
-     - Flops per chain (route-14)
+     - Flops per chain (route-17)
    * - 0 to 14
      - ``core_clk``
      - 688 or 689
@@ -370,17 +368,17 @@ Power and IR drop
      - Value
      - Run
    * - Power on the sustained workload
-     - 232.4 mW
-     - signoff-15
+     - 234.5 mW
+     - signoff-20
    * - Worst IR drop, fed at both ends of every strap
-     - 1.42% (25.5 mV) on VPWR, 1.28% on VGND
-     - signoff-15
+     - 1.42% (25.6 mV) on VPWR, 1.30% on VGND
+     - signoff-20
    * - B0: power on the sustained workload
-     - 232.4 mW
-     - signoff-16
+     - 234.5 mW
+     - signoff-19
    * - B0: worst IR drop, fed at both ends of every strap
-     - 1.42% (25.5 mV) on VPWR, 1.28% on VGND
-     - signoff-16
+     - 1.42% (25.6 mV) on VPWR, 1.30% on VGND
+     - signoff-19
 
 SRAM timing
 ===========
@@ -392,7 +390,8 @@ other cell, to stand for the missing slow and fast views. Any path through an
 SRAM is therefore an estimate. If you time the block flat in your chip, apply
 the same derate to the two SRAM masters. The SRAMs' address and mask pins
 carry a 0.04 ns transition limit in that view, which no cell of the library
-meets at ss, so they are held to the block's 1.5 ns limit instead.
+meets at ss, so they are held to the block's own limit instead (1.5 ns in
+A0, 1.0 ns in B0).
 
 Timing exceptions
 =================
@@ -437,9 +436,8 @@ constraints, counts the endpoints of each one and gives its proof.
 Known misses
 ============
 
-A0 is signed off (signoff-15). B0 is not, because signoff-16 fails its frozen
-and electrical checks, as given after the table. The project's own checks
-still find the items below, and they are open.
+A0 is signed off (signoff-20), and so is B0 (signoff-19). The project's own
+checks still find the items below, and they are open.
 
 .. list-table::
    :header-rows: 1
@@ -449,26 +447,29 @@ still find the items below, and they are open.
      - Figure
      - Run
    * - ``core_clk`` register skew
-     - A0 0.613 ns and B0 0.615 ns at ss, against the project's 0.30 ns.
-       At ff both are within it (0.299 and 0.300 ns).
-     - route-14 and b0-13, clock report
+     - A0 and B0 0.621 ns at ss, against the project's 0.30 ns, with the
+       core reset's second stage left out. At ff both are within it
+       (0.250 ns).
+     - route-17 and b0-16, clock report
    * - Placement room for the B0 ECO
-     - 8 of 871 bins near port registers at 0.70 or more, worst 0.836
-     - route-14, placed check
+     - 4 of 866 bins near port registers at 0.70 or more, worst 0.765
+     - route-17, placed check
+   * - Setup on the router's own extraction
+     - -0.035 ns at ss on 16 endpoints in the distributors, where the
+       sign-off's extraction of the same layout reads +0.012 ns
+     - route-17, routed check
    * - Same-flow burst with a channel marked
      - 32 descriptors in at most 57 cycles (every follower held), 54 cycles in
        the burst near the window, against one a cycle
      - bench runs ``followers`` and ``burst``
 
-A0 meets setup at every corner, by +0.007 ns at ss, and hold by +0.136 ns at
-ff (signoff-15). The worst transition at ss is 1.355 ns, on an SRAM address
-pin. B0 meets setup by +0.029 ns at ss and hold by +0.116 ns at ff with its
-60 ps of hold uncertainty (signoff-16). Its worst transition at ss is
-1.093 ns, on the input of the buffer ``load_slew67613``, and 10 pins are over
-its 1.0 ns limit at ss (two buffer inputs and eight register inputs in
-``u_distributor1``), so signoff-16 fails its electrical check. It also fails
-its frozen check, because 19 of A0's cells are moved or turned in B0,
-although the clock tree, the logic, the pins and the outline are unchanged.
+A0 meets setup at every corner, by +0.012 ns at ss, and hold by +0.131 ns at
+ff (signoff-20). The worst transition at ss is 0.990 ns, on an SRAM address
+pin. B0 meets setup by +0.012 ns at ss and hold by +0.112 ns at ff with its
+60 ps of hold uncertainty (signoff-19). Its worst transition at ss is
+0.932 ns, also on an SRAM address pin, within its 1.0 ns limit. Its frozen
+check finds none of A0's cells moved or turned, and the clock tree, the
+logic, the pins and the outline unchanged (signoff-19).
 
 Rebuilding
 ==========

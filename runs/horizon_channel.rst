@@ -156,7 +156,7 @@ route-16, and the worst slack after global routing and repair was -0.801 ns, aga
      - 0.621 ns without the reset stage, which leads the mean by 0.647 ns
 
 The repair rounds were clean after the first repair. The router's own extraction of the final layout
-reads -0.035 ns on five paths into the distributors, where the sign-off's reads +0.011 ns; the rounds
+reads -0.035 ns on 16 endpoints in the distributors, where the sign-off's reads +0.012 ns; the rounds
 stop at the first round that the sign-off's extraction finds clean, so the routed check lists that
 figure. signoff-18, the whole sign-off of route-17 at commit 0695aab with the pending rows brought
 to it, passed every group but the record, whose figures had not been written (the run had no

@@ -50,7 +50,7 @@ released.
 | Equivalence | netlist equal to the RTL | routed netlist proved (`make equiv-routed` and the sign-off) | routed netlist proved (`make equiv-b0` and the sign-off) |
 | Own clock report | register skew at most 0.30 ns | 0.621 ns at ss (listed) | 0.621 ns at ss (listed) |
 | Placed check | port-register bins under 0.70 | 4 of 866 at 0.70 or more, worst 0.765 (listed) | - |
-| Routed check | no setup miss on the router's own extraction | -0.035 ns at ss where the sign-off's reads +0.011 ns (listed) | - |
+| Routed check | no setup miss on the router's own extraction | -0.035 ns at ss on 16 endpoints where the sign-off's reads +0.012 ns (listed) | - |
 | Supply grid | B0 keeps A0's grid on every layer | - | `make b0_grid_check` passes on b0-16 |
 
 ## What is closed and what is open
@@ -74,7 +74,7 @@ survivor (mutant 107) is equivalent, as an induction proof shows (*Mutant closur
 
 The own checks list four misses: the core clock tree's register skew (0.621 ns at ss against 0.30 ns),
 4 of 866 placement bins near port registers at 0.70 or more, the router's own extraction of route-17,
-which reads -0.035 ns of setup at ss on five paths where the sign-off's reads +0.011 ns, and the
+which reads -0.035 ns of setup at ss on 16 endpoints where the sign-off's reads +0.012 ns, and the
 same-flow burst, which goes at one descriptor a cycle only while the follower check marks no channel
 (bench runs followers and burst). Each is listed with its reason in signoff/pending. The run records
 of the present RTL are *The horizon's channel, and B0's slew and frozen placement* and *Header
