@@ -139,3 +139,7 @@ B0 final.def          c0c8a8941bf79d0ecf4f328f4107f16ef2c399843e83449d75c68b0538
 B0 final.v            33598c719c3ee3686ed336cc68d24fa9f2f13090d730f83c102600175543a561
 B0 final.gds          65ef89f427e5c5eeb2dc5e8023aa3192e51ceb5d6cdd43a90ea3a62cc826287e
 ====================  ================================================================
+
+The same rehearsal on a clean clone of commit acbc67b, which adds only records and documents, passed
+22 of 22 steps in about 39 minutes (2026-12-27, 01:43 to 02:22 UTC) with nothing else running
+(``signoff-function`` 998 s, ``finish`` 1,814 s), and its final DEF was again route-17's.

@@ -96,9 +96,8 @@ defect cases of B0's own check) beside a layout lane at
 8 threads (the flow from synthesis to the repaired routed layout, the own routed, placed, clock,
 scan, reset and grid checks with their defect cases, the early sign-off, the GDS merge, the routed
 netlist's equivalence proof and B0's size on the A0 layout), and ends with one line of passed and
-failed steps. On a clean clone of commit 5541814 it passed 22 of 22 steps in about 52 minutes,
-the layout lane setting the time, with B0's sign-off sharing the machine, and rebuilt route-17 byte
-for byte (*Releases and CI runs*). The stages (`make synth floorplan pdn place cts grt route eco finish gds`) redo
+failed steps. On a clean clone of commit acbc67b it passed 22 of 22 steps in about 39 minutes, the
+layout lane setting the time, and rebuilt route-17 byte for byte (*Releases and CI runs*). The stages (`make synth floorplan pdn place cts grt route eco finish gds`) redo
 themselves when the content of their inputs changes, and repeat bit for bit at a fixed thread
 count (8 by default).
 
